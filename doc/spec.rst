@@ -1,0 +1,591 @@
+.. ===========================================================================
+.. spec.rst    Ravenna-VENC specification
+.. ===========================================================================
+
+==============================
+Ravenna-VENC specification
+==============================
+
+1. Design
+=========
+
+Ravenna-VENC is a line-based wavelet video encoder for one 4K60 4:2:2 10-bit
+input. Pixels arrive on the west port on clk_vin, cross into clk_core through a
+two-clock FIFO and pass one vertical and five horizontal 5/3 lifting levels.
+Each band is then coded either intra or as a residual against the previous
+frame's reconstruction, which is read from the frame store over AXI4 on the
+north port. Every candidate truncation of a precinct is costed while the
+precinct fills its buffer, the finest one that fits the budget plus the carried
+slack is chosen, and the precinct is coded into 128-bit words on the east port.
+The reconstruction is written back to the frame store. The south port carries
+the register interface on clk_reg.
+
+The block is hardened flat as the level ``venc`` in the ASAP7 kit. Its ports and
+registers are given in the interface description (Ravenna-VENC interface,
+sections 2 and 3). This document defines the function bit-exactly, the timing
+rules that the function depends on, and the floorplan and clocking.
+
+1.1 Parameters
+--------------
+
+The design has one parameter. Every other size follows from the maximum line
+and frame given below.
+
+.. table:: Design parameters
+
+   =============  =========  =======  ==============================================
+   Name           Range      Value    Meaning
+   =============  =========  =======  ==============================================
+   CANDIDATES     8 to 16    12       candidate truncations costed for each precinct
+   =============  =========  =======  ==============================================
+
+1.2 Terms
+---------
+
+The following terms are used throughout.
+
+.. table:: Terms
+
+   ============  ================================================================
+   Term          Meaning
+   ============  ================================================================
+   W             line width in pixels (register LINE_WIDTH)
+   H             frame height in lines (register FRAME_HEIGHT)
+   LC            clk_core cycles from one line start to the next (LINE_CYCLES)
+   pair n        input lines 2n and 2n+1 of a frame, n = 0 to H/2-1
+   precinct n    the coefficients of pair n after both transforms
+   K             CANDIDATES
+   group         four consecutive coefficients of one band
+   position      index of a coefficient in the precinct's canonical order
+   ============  ================================================================
+
+2. Video input
+==============
+
+2.1 Samples and lanes
+---------------------
+
+Each west word (vin_data, 80 bits) carries four pixels of a line in 4:2:2 as
+eight 10-bit samples. The sample order in the word is given in the following
+table.
+
+.. table:: West word layout
+
+   ==========  =======  ==========  =======
+   Bits        Sample   Bits        Sample
+   ==========  =======  ==========  =======
+   9:0         Cb0      49:40       Cb1
+   19:10       Y0       59:50       Y2
+   29:20       Cr0      69:60       Cr1
+   39:30       Y1       79:70       Y3
+   ==========  =======  ==========  =======
+
+A line is W/4 words. vin_line_start is 1 with the first word of every line, and
+vin_frame_start is 1 with the first word of every frame (together with
+vin_line_start). Both are read only when vin_valid is 1.
+
+The FIFO read side emits one column per clk_core cycle in which a column is
+available. Column c (c = 0 to W-1) carries one luma sample Y[c] and one chroma
+sample: Cb[c/2] for even c and Cr[(c-1)/2] for odd c. So the four columns of one
+word carry (Y0, Cb0), (Y1, Cr0), (Y2, Cb1) and (Y3, Cr1). Every sample is level
+shifted on the read side: x = s - 512, so x lies in -512 to 511.
+
+2.2 Line and frame tracking
+---------------------------
+
+The core counts words and lines against the active W and H. The rules are:
+
+* A frame begins at a word with vin_frame_start. Configuration that was
+  written since the previous frame start takes effect there (section 9.2).
+* Words of a line beyond W/4 are dropped. Lines of a frame beyond H are
+  dropped until the next frame start.
+* A frame is cut when vin_frame_start or vin_line_start arrives before the
+  current frame or line is complete, when the FIFO overflows, or when either
+  FIFO side is reset. Precincts whose rows had left the transform completely
+  before the cut are still coded. The precinct whose rows are leaving is
+  aborted, and it and the rest of the frame are dropped, the reference becomes invalid (section 5.3), and the core starts
+  again at the next frame start.
+* A frame is not encoded (it is skipped, with no output) while ENABLE is 0, or
+  while the active LATENCY lies outside its legal range (section 7.2), in which
+  case STATUS.LATENCY_REJECTED is set.
+
+W must be a multiple of 64 from 64 to 3,840, and H must be even from 8 to
+2,160. Other values give undefined output.
+
+3. Wavelet transform
+====================
+
+3.1 Lifting
+-----------
+
+Both transforms use the reversible 5/3 lifting steps with symmetric extension.
+For a sequence x[0] to x[N-1] with N even, the high and low outputs are
+
+.. code-block:: text
+
+   d[i] = x[2i+1] - floor((x[2i] + x[2i+2]) / 2)      with x[N] = x[N-2]
+   s[i] = x[2i]   + floor((d[i-1] + d[i] + 2) / 4)    with d[-1] = d[0]
+
+for i = 0 to N/2-1. All values are signed integers and floor rounds towards
+minus infinity (an arithmetic right shift).
+
+3.2 Vertical level
+------------------
+
+dwt_vert applies the lifting to every column of both lanes, over the lines of
+a frame (N = H). Pair n gives the low row l[n] and the high row h[n]. The line
+memories hold two partial sums for each of the 2W sample positions of a line:
+2x[2n+1] - x[2n] (12 bits) and 4x[2n] + h[n-1] + 2 (13 bits, within plus or
+minus 3,069 because the samples are level shifted). Ten positions (250 bits)
+fill one 256-bit word, so a 3,840-pixel line needs exactly the 768 words of the
+three line memories.
+
+Rows l[n] and h[n] of every pair but the last leave during input line 2n+2, one
+column a cycle as its samples arrive. The rows of the last pair are computed
+with the mirrored line x[H] = x[H-2] during the last line, kept in the line
+memories, and leave in a flush pass of W columns that starts when the last
+column of the frame has been processed. The flush pass runs at one column a
+cycle and does not wait for input, so it always finishes inside the slot of the
+line that would have followed. Note that the last pair must not leave during the
+last line itself, because at the full input rate precinct H/2-2 is then still
+being coded and the precinct buffer would overflow.
+
+3.3 Horizontal levels
+---------------------
+
+dwt_horz splits each emitted row into six streams: Y low, Y high, Cb low, Cb
+high, Cr low and Cr high (the low and high rows of each component). The Y
+streams have W samples and the Cb and Cr streams W/2. The high-row streams get
+one horizontal level. The low-row streams get five, each level after the first
+taking the previous level's low output s as its input.
+
+Each component has eight bands. The band index b is 8 times the component
+(Y 0, Cb 1, Cr 2) plus the index i below.
+
+.. table:: Bands of one component (component width M: W for Y, W/2 for Cb and Cr)
+
+   ===  ==============================  ========
+   i    Band                            Length
+   ===  ==============================  ========
+   0    low row, level 5 low            M/32
+   1    low row, level 5 high           M/32
+   2    low row, level 4 high           M/16
+   3    low row, level 3 high           M/8
+   4    low row, level 2 high           M/4
+   5    low row, level 1 high           M/2
+   6    high row, level 1 low           M/2
+   7    high row, level 1 high          M/2
+   ===  ==============================  ========
+
+A precinct has 4W coefficients (15,360 at W = 3,840).
+
+3.4 Emission steps and canonical order
+--------------------------------------
+
+The order in which coefficients leave the transform, and so the order of the
+precinct buffer, the frame store and the coded stream, is defined by emission
+steps, and does not depend on when the columns arrive.
+
+* The columns of one emitted pair are steps 0 to W-1. Eight drain steps, W to
+  W+7, follow the last column.
+* Level-1 inputs: the Y streams take x[c] at step c. The Cb streams take
+  Cb[j] at step 2j and the Cr streams take Cr[j] at step 2j+1.
+* A level whose input x[t] arrives at step s(t) emits d[i] and s[i] at step
+  s(2i+2) + 1 for i < N/2-1, and d[N/2-1] and s[N/2-1] at step s(N-1) + 1.
+  The s outputs of a low-row level at steps s' are the next level's inputs at
+  those steps.
+* A band coefficient is emitted when its d or s value is emitted (level-5 s
+  for band i = 0, the high-row s for i = 6).
+
+Groups are formed per band from its coefficients in order. A group is complete
+at the step at which its fourth coefficient is emitted. The last group of a
+band whose length is not a multiple of four is complete when the band's last
+coefficient is emitted, and its missing coefficients are 0. The canonical order
+of groups is by completion step, and by band index within one step. Position
+p = 4g + q is coefficient q (0 to 3) of the g-th group in that order. G is the
+number of groups of the precinct, and 4G the number of positions (4W where W is
+a multiple of 128).
+
+4. Coefficient format
+=====================
+
+Coefficients in the precinct buffer, the frame store and the reconstruction are
+16-bit sign-magnitude values: bit 15 is the sign (1 for negative) and bits 14:0
+the magnitude. Zero is always coded with sign 0. A transform output never
+exceeds 15 bits of magnitude (its worst case is about 7,800), and residuals and
+reconstructions are saturated to plus or minus 32,767.
+
+5. Temporal prediction
+======================
+
+5.1 Band mode
+-------------
+
+Each band of a precinct is coded intra or inter. Band b of precinct n is inter
+when BAND_MODE bit b is 1, PRED_EN is 1 and the reference-valid flag of band b
+is 1 at the moment the precinct's first group reaches tpred. The modes are
+fixed for the whole precinct and travel with it to the coder.
+
+5.2 Reference and residual
+--------------------------
+
+The reference of precinct n, position p, is the 16-bit reconstruction stored at
+byte address FS_BASE + 32768 n + 2p (section 8). For an inter band the residual
+is e = sat(c - r), where c is the coefficient and r the reference. For an intra
+band e = c.
+
+tpred reads the reference from the prediction stream. If the reference of a
+group has not arrived when the group reaches tpred, or arrived with a non-OKAY
+response, the group and every later group of that band in the precinct take a
+zero reference, and STATUS.ZERO_REF is set. The band-relative index of the first
+such group is the band's zero-reference start z[b], which the precinct header
+carries. A band with no late group has z[b] equal to its number of groups. The
+beats that arrive after their groups have passed tpred are dropped.
+
+5.3 Reference validity
+----------------------
+
+Each band has one reference-valid flag. The flags are cleared by a core reset,
+by a cut frame, by a frame start that applies a changed LINE_WIDTH,
+FRAME_HEIGHT or FS_BASE, by a frame start with PRED_EN 0, and by the reference
+errors below. At each other frame start they are set to the clean flags of the
+previous frame.
+
+A second set of flags, the clean flags, follows the write-back. They are set
+to 1 at each frame start, after the valid flags have taken their value. A
+reference error clears the valid flags and the clean flags of the bands that it
+touches. The reference errors are:
+
+* a non-OKAY read or write response (all bands; it also sets
+  STATUS.AXI_ERROR);
+* a reconstruction beat later than RECON_WAIT cycles (the band of the waiting
+  group);
+* a write-back beat that was discarded because the write-back buffer was full
+  (all bands).
+
+The frame start here is the moment at which the first group of precinct 0
+reaches tpred. The frame store region of a precinct is read for frame f+1 a
+whole frame after frame f wrote it, so the flags only need to follow whole
+frames. Note that the valid flags for frame f+1 are taken before the write-back
+of frame f's last precincts has ended. This is safe because an error in that
+write-back clears the valid flags before the precinct that reads the region is
+costed. An error in the write-back of frame f+1 itself also clears the valid
+flags of frame f+1, which only makes its later precincts intra.
+
+6. Rate control
+===============
+
+6.1 Group bitplane count and truncation
+---------------------------------------
+
+The bitplane count of a group, gcli, is the bit length of the largest residual
+magnitude of its four coefficients (0 when all four are 0, at most 15).
+
+Candidate k (0 finest to K-1 coarsest) truncates band b by
+
+.. code-block:: text
+
+   T(k, b) = min(15, max(0, k - gain[b]) + (k > priority[b] ? 1 : 0))
+
+where gain[b] and priority[b] (4 bits each) are the band's entries of the
+band table. A group keeps m = max(gcli - T, 0) bitplanes.
+
+6.2 Bitplane-count prediction
+-----------------------------
+
+The kept count m is coded as a difference from the prediction
+mp = max(gprev - T, 0), where gprev is the gcli of the group at the same
+canonical index g in the previous precinct of the frame (0 in precinct 0 of
+every frame). The difference delta = m - mp is mapped to z = 2 delta for
+delta >= 0 and z = -2 delta - 1 otherwise, and coded as z one bits followed by
+one zero bit.
+
+6.3 Cost
+--------
+
+A group coded at candidate k takes
+
+.. code-block:: text
+
+   B(k, g) = (z + 1) + (m > 0 ? 4 (m + 1) : 0)     bits
+
+The cost of precinct n at candidate k is the header (280 bits, section 8.1)
+plus the sum of B over its groups, rounded up to whole 128-bit words and given
+in bytes: cost[k] = 16 ceil(bits / 128), saturated at 65,535. The east port has
+no byte count, so every precinct takes whole words, and the rounding makes the
+cost equal to the bytes that the coder sends.
+
+6.4 Rate table
+--------------
+
+When the last group of precinct n reaches the buffer, the K costs are written
+into the rate table as their running maximum from the coarsest end:
+e[K-1] = cost[K-1] and e[k] = max(cost[k], e[k+1]). The table is then sorted,
+and any entry that fits the budget guarantees a cost that fits. Entries K to 15
+read as 0.
+
+6.5 Budget, slack and choice
+----------------------------
+
+The remaining budget of precinct n is
+
+.. code-block:: text
+
+   R[n] = clamp(slack + profile[min(n >> PROFILE_SHIFT, 63)], 0, 65535)
+
+The chosen candidate is the smallest k with e[k] <= R[n]. When no k below K
+fits, the coarsest candidate K-1 is taken. The search is a binary search of
+four steps:
+
+.. code-block:: text
+
+   low = 0
+   for step in 8, 4, 2, 1:
+       if e[low + step - 1] > R[n]: low = low + step
+   k = min(low, K - 1)
+
+Each step reads one table entry, compares it (16 bits) with the registered
+R[n], and selects the next address, which goes back into the table macro in the
+same cycle.
+
+After precinct n is coded, with bytes[n] the bytes that the coder sent, the
+slack becomes
+
+.. code-block:: text
+
+   slack = clamp(slack + profile[min(n >> PROFILE_SHIFT, 63)] - bytes[n],
+                 -SLACK_LIMIT, SLACK_LIMIT)
+
+The slack is 0 after a core reset and at the first frame after a cut frame, and
+otherwise carries across frames.
+
+6.6 Fallback
+------------
+
+The coder starts precinct n at its fixed start time (section 7.1). If no
+candidate has been chosen by then, the precinct is coded at K-1 and
+STATUS.FALLBACK is set.
+
+7. Timing of a precinct
+=======================
+
+7.1 Start time
+--------------
+
+Let t0[n] be the cycle in which the first column of line 2n leaves the FIFO.
+The coder starts precinct n at t0[n] + LATENCY. cs_out holds the start times of
+the two precincts in flight in a queue of two entries. If the coder is still
+busy with precinct n-1 at that time, it starts as soon as it is free and
+STATUS.LATE_START is set.
+
+7.2 Legal LATENCY range
+-----------------------
+
+The costs of precinct n are complete when its last group has been costed.
+Line 2n+2 starts at t0[n] + 2 LC and its columns leave by t0[n] + 3 LC, after
+which the pipeline, the table write and the search need fewer than 64 cycles.
+The last pair's flush pass ends earlier than that, because it starts after
+line H-1 and lasts W cycles. So
+
+.. code-block:: text
+
+   LATENCY >= 3 LC + 64
+
+The coder of precinct n must stay ahead, position for position, of the costing
+of precinct n+1, which reads the bitplane counts that the coder writes. Costing
+of precinct n+1 starts at t0[n] + 4 LC and reaches position p no earlier than
+p/4 cycles later. The coder reaches it at LATENCY + p/2. For the last position
+of a 4W-coefficient precinct this gives
+
+.. code-block:: text
+
+   LATENCY <= 4 LC - W - 64
+
+The precinct buffer condition is 512 cycles weaker, because the buffer holds
+16,384 positions and a precinct at most 15,360. At the full input rate
+(LC = 4,400, W = 3,840) the legal range is 13,264 to 13,696. At 4K60
+(LC = 8,333) it is 25,063 to 29,428. A frame start with LATENCY outside the
+range is not encoded (section 2.2).
+
+7.3 Least line blanking
+-----------------------
+
+The coder takes W cycles per line pair at two coefficients a cycle, and needs
+the flush of the packer (2 cycles), the byte count to the slack register and
+the search of the next precinct (the budget loop, at most 8 cycles) before the
+next start. The least line blanking at the full input rate is therefore 16
+clk_core cycles per line pair. 4K60 has 1,120 at the full rate.
+
+8. Coded stream and frame store
+===============================
+
+8.1 Precinct bitstream
+----------------------
+
+A precinct is one bit string packed most significant bit first into 128-bit
+words: its first bit is cs_data[127] of its first word. The last word is padded
+with zeros. The header comes first.
+
+.. table:: Precinct header (280 bits, in order)
+
+   ======  ===========================================================
+   Bits    Field
+   ======  ===========================================================
+   12      precinct index n within the frame
+   4       chosen candidate k
+   24      band modes, band 0 first (1 for inter)
+   240     z[b] for b = 0 to 23, 10 bits each (section 5.2)
+   ======  ===========================================================
+
+The groups follow in canonical order. Each group is the code of its z (section
+6.2), and then, if m > 0, for each of its four coefficients in position order
+the sign bit and the magnitude bits gcli-1 down to T, most significant first.
+
+8.2 Reconstruction
+------------------
+
+For a coefficient with residual magnitude a and sign s, at truncation T, the
+decoder forms q = a >> T and
+
+.. code-block:: text
+
+   rq = 0                                   if q = 0
+   rq = (q << T) + (T > 0 ? 1 << (T-1) : 0) otherwise
+   er = s ? -rq : rq
+
+The reconstruction is rc = sat(r' + er) for an inter band and rc = er for an
+intra band, where r' is the reference that tpred used (0 from the group z[b]
+on). The coder forms rc from the reconstruction stream, which reads the
+reference a second time.
+
+8.3 Frame store layout
+----------------------
+
+Precinct n of a frame takes 32 KiB of the frame store from FS_BASE + 32768 n,
+which holds its 4G reconstructed coefficients in canonical order, two bytes
+each. Beat i of the region (128 bits) holds positions 8i to 8i+7, position 8i in
+bits 15:0. Both read streams and the write-back move whole 16-beat bursts
+(128 positions). Beats beyond position 4G-1 are dropped on reads and written
+with axi_wstrb 0. The region is written in place: the write of a group always
+follows both reads of it, and the next frame reads it a frame later.
+
+9. Configuration and control
+============================
+
+9.1 Register access
+-------------------
+
+The register file is in clk_reg. Configuration registers reach clk_core through
+a request and acknowledge handshake into pending copies, which become active at
+the next frame start. No clk_reg register is read directly in clk_core. Status,
+counters and the tables are read and written through the same handshake. After
+a core reset or a register reset, the register unit sends every configuration
+register to the core again, and the core starts no frame until that has ended.
+
+9.2 Per-precinct copies
+-----------------------
+
+The band gains and priorities of precinct n are copied into flops at t0[n] and
+travel with the precinct to the coder. A table write that has been
+acknowledged before t0[n] applies to precinct n. The budget profile entry is
+read when the precinct's candidate is chosen.
+
+10. Resets
+==========
+
+10.1 Reset structure
+--------------------
+
+Each clock domain has its own active-low reset port. Assertion is asynchronous.
+A reset synchroniser of two flip-flops with asynchronous clear releases it on
+the domain's clock, and two further flip-flops without clear delay it. Every
+other register takes only that last output as a synchronous reset, so all of
+them see reset begin and end on the same clock edge. In test_mode the
+synchroniser output follows the port.
+
+The AXI manager keeps its outstanding-burst state in a domain of its own, reset
+by axi_aresetn, which the bridge asserts with its own reset and at power-up.
+
+10.2 What each reset does
+-------------------------
+
+The following table gives the effect of each reset alone.
+
+.. table:: Effect of each reset
+
+   ============  ===============================================================
+   Reset         Effect
+   ============  ===============================================================
+   rst_core_n    Every clk_core register is cleared, except the AXI drain state.
+                 The AXI manager completes every accepted write burst with
+                 axi_wstrb 0, accepts and drops every outstanding read beat and
+                 write response, and then holds its valid and ready outputs low.
+                 Both FIFO sides are flushed. The reference becomes invalid and
+                 the slack 0. Table contents are kept. The core waits for the
+                 configuration to be sent again and for the next frame start.
+   rst_vin_n     The west port drops words. Both FIFO sides are flushed and stay
+                 flushed until each side has seen the other out of reset. The
+                 frame in progress is cut.
+   rst_reg_n     The register file returns to its reset values, reg_ack stays
+                 low, and the handshake is cleared on both sides. After the
+                 reset, the reset values are sent to the core, and become active
+                 at the next frame start.
+   axi_aresetn   Clears the AXI drain state and holds every AXI valid output and
+                 axi_rready low.
+   ============  ===============================================================
+
+10.3 Minimum reset length
+-------------------------
+
+A reset must be held long enough for every register, pipeline, drain and
+handshake that it clears. The minimum lengths are given in the following table.
+
+.. table:: Minimum reset lengths
+
+   ============  ================================  =================================
+   Reset         Minimum                           Limited by
+   ============  ================================  =================================
+   rst_core_n    1,024 clk_core cycles             AXI drain with 2 write bursts of
+                                                   16 beats and a bridge response
+                                                   within 512 cycles
+   rst_vin_n     16 clk_vin cycles                 flush seen by the other FIFO side
+   rst_reg_n     16 clk_reg cycles                 handshake flush in clk_core
+   axi_aresetn   4 clk_core cycles                 port register and clear
+   ============  ================================  =================================
+
+Every length also covers the four flip-flops of the reset path.
+
+11. Unit interfaces
+===================
+
+The units exchange the following streams. Every signal is in clk_core unless a
+clock is named.
+
+.. table:: Streams between units
+
+   =================  =================  ======================================================
+   From               To                 Content
+   =================  =================  ======================================================
+   vin_capture        vin_fifo           82-bit word (80 data, line start, frame start), clk_vin
+   vin_fifo           dwt_vert           one column a cycle: Y and C samples (10-bit signed),
+                                         line start, frame start; overflow flag
+   dwt_vert           dwt_horz           one column a step: l and h of Y and C (16-bit signed),
+                                         step enable, first and last column, precinct index,
+                                         first and last precinct of the frame; drain steps
+   dwt_vert           cs_out             t0 pulse with the precinct index
+   dwt_horz           tpred              groups: band, band-relative group index, four
+                                         coefficients, first and last group of the precinct;
+                                         at most one group a cycle
+   tpred              rate_cost          groups of residuals (sign-magnitude) in canonical order,
+                                         with the precinct's band modes; z[b] at the last group
+   rate_cost          pbuf               one group a cycle at the next buffer position
+   rate_cost          rate_select        K costs at the last group; gains and priorities copy
+   rate_select        coder              chosen k, ready flag
+   pbuf               coder              words of 16 positions, in order
+   cs_out             coder              start of precinct n
+   coder              cs_out             128-bit words, precinct start, byte count
+   axi_master         tpred              prediction stream beats with response flag
+   axi_master         coder              reconstruction stream beats with response flag
+   coder              axi_master         write-back beats with their strobes
+   regs               every core unit    active configuration; status and counter events back
+   =================  =================  ======================================================

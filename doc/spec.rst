@@ -589,3 +589,197 @@ clock is named.
    coder              axi_master         write-back beats with their strobes
    regs               every core unit    active configuration; status and counter events back
    =================  =================  ======================================================
+
+12. Sizes and budgets
+=====================
+
+12.1 Memories
+-------------
+
+Each memory is sized from the largest line (3,840 pixels, 7,680 samples in two
+lanes) and frame (2,160 lines). The following table derives the fit.
+
+.. table:: Memory sizes
+
+   ==================  ========================  =====================================
+   Memory              Macros                    Fit
+   ==================  ========================  =====================================
+   FIFO                2 x 64x64 register file   64 words of 83 bits (82 and an error
+                                                 flag) in 128; 256 clk_core cycles of
+                                                 columns at the full input rate
+   Line memories       3 x 256x256               7,680 positions x 25 bits = 768 words
+                                                 of 250 bits, exactly full at W = 3,840
+   Precinct buffer     4 x 256x256               16,384 positions of 16 bits; a
+                                                 precinct takes at most 15,360, so the
+                                                 overwrite margin is 1,024 positions
+   Prefetch            1 x 256x128               256 beats (2,048 positions) of the
+                                                 prediction stream
+   Write-back          1 x 256x128               128 beats of the reconstruction stream
+                                                 and 128 of the write-back
+   Bitplane counts     1 x 256x64                4,096 counts of 4 bits; a precinct has
+                                                 at most 3,840 groups
+   Rate and band       1 x 128x64                64 profile entries, 24 band entries,
+   table                                         two rate tables of 16 entries
+   ==================  ========================  =====================================
+
+12.2 Access budget per cycle
+----------------------------
+
+Every single-port macro takes at most one access a cycle. The following table
+gives the peak accesses per clk_core cycle at the full input rate, when the
+transform emits four coefficients a cycle and the coder takes two.
+
+.. table:: Peak macro accesses per cycle
+
+   ==================  ===================================================  =======
+   Memory              Accesses                                             Total
+   ==================  ===================================================  =======
+   Line memory         1 read and 1 write per 5 columns; 0.8 while the      0.8
+                       flush pass overlaps the next frame's line 0
+   Precinct buffer     0.25 word writes, 0.125 word reads, in fixed         0.375
+                       write and read slots
+   Prefetch            0.5 beat writes and 0.5 beat reads in alternating    1.0
+                       slots during even lines
+   Write-back          0.25 each for the reconstruction stream in and out   1.0
+                       and the write-back in and out, in a fixed
+                       four-cycle rotation
+   Bitplane counts     1/16 costing reads, 1/32 coder reads, 1/32 coder     0.125
+                       writes
+   Rate table          5 reads per precinct for the search, 16 writes, 24   < 0.01
+                       reads for the gains copy, register accesses
+   FIFO                one write per clk_vin cycle; one read per four       0.25
+                       clk_core cycles                                      (read)
+   ==================  ===================================================  =======
+
+The prefetch and write-back macros are fully booked, so their slots are fixed
+and a late or early beat waits in a flop skid buffer instead.
+
+12.3 North load
+---------------
+
+At the full input rate the prediction stream reads 0.5 beats a cycle during
+even lines (four positions a cycle) and nothing during odd lines, the
+reconstruction stream reads 0.25 beats a cycle and the write-back writes 0.25.
+The read channel therefore carries at most 0.75 beats a cycle (13.5 GB/s at
+1.125 GHz) and 0.5 on average, and the write channel 0.25 (4.5 GB/s).
+
+12.4 Slack limit
+----------------
+
+The paired decoder starts to decode precinct n a fixed time after its input,
+which LATENCY sets, so its buffer must hold what arrives in that time beyond
+what it consumes. With a constant budget P bytes per precinct, the coded bytes
+up to precinct n never exceed the budget sum by more than SLACK_LIMIT plus one
+word, because the slack is clamped. The decoder buffer must therefore hold
+
+.. code-block:: text
+
+   B >= ceil(LATENCY / (2 LC)) P + SLACK_LIMIT + 16
+
+bytes, and SLACK_LIMIT is set from the decoder's buffer by
+SLACK_LIMIT = B - ceil(LATENCY / (2 LC)) P - 16. The slack register has 18 bits,
+so slack plus a profile entry (at most 2 x 65,535) never overflows it.
+
+13. Floorplan
+=============
+
+13.1 Outline
+------------
+
+The outline is a rectangle of 2.1 to 1, long side west to east, at a starting
+utilisation of 53% (cells, taps and macros over the core). The macros take
+23,891 um2. With the estimate of 8,300 um2 of cells after scan, tree and
+repair, the core is 60,700 um2, or 357 um by 170 um. The first synthesis gives
+the real cell area, and the outline is fixed at RTL freeze. The figures of each
+run are in the run records.
+
+13.2 Macro placement
+--------------------
+
+The macros are placed from the data flow, unrotated (N, FN, S or FS), because
+their pins are on one side edge on M4. No two macros on opposite edges share
+an x range, so the logic corridor between the rows is never less than 84 um
+tall. The positions below are for the 357 um by 170 um estimate.
+
+.. table:: Macro groups
+
+   ====================  ==============================  ==================================================
+   Group                 Macros                          Place
+   ====================  ==============================  ==================================================
+   FIFO                  2 x 64x64                       west edge, beside the vin_* pins, north of the
+                                                         line memories
+   Line memories         3 x 256x256 (33 by 84 um)       south edge, x from 0 to about 125 um, pin edges
+                                                         facing channels
+   Prefetch, write-back  2 x 256x128 (17 by 84 um)       north edge, x from about 143 to 177 um, over the
+                                                         gap between the two south groups
+   Precinct buffer       4 x 256x256                     south edge, from about x = 196 um to the east
+                                                         edge, two pairs whose pin edges face a shared
+                                                         channel of about 14 um
+   Bitplane counts,      256x64, 128x64                  north edge over the precinct buffer's west pair,
+   rate table                                            beside rate_cost and rate_select
+   ====================  ==============================  ==================================================
+
+The logic lies between the macro rows and flows west to east. The 4-to-1 bank
+select is done as a 2-to-1 in each pair channel and a last 2-to-1 into one
+register centred over the two pairs. The reg_*, test and clk_core pins are on
+the south edge in the gap between the line memories and the precinct buffer,
+the vin_* pins on the west edge, the cs_* pins on the east edge and the axi_*
+pins on the north edge.
+
+13.3 Power grid
+---------------
+
+The grid uses M1 and M2 followpins and M5 and M6 straps, with M5 straps over
+the macros to their M4 supply pins. The block's supply pins are M7 straps,
+which the chip grid on M8 and M9 joins. Signals and clocks use M2 to M7. The
+static IR drop is judged with the chip grid's feed points as sources (the pitch
+is given in the integration notes) and must stay within 2.5% on each rail.
+
+14. Clocking
+============
+
+14.1 Trees
+----------
+
+The four clocks are mutually asynchronous. In the shift mode a clock
+multiplexer at the root of each functional tree selects scan_clk. The clk_core
+tree is built from its root near the core centre, with M5 and M6 wire
+settings. Each macro clock pin and each register group of the rate-table loop
+and the bank select gets its own leaf net, so that its offset can be set after
+the tree. Clock gates are used on clk_core only, with their test enable tied
+to scan_en.
+
+14.2 Insertion, skew and offsets
+--------------------------------
+
+The following targets hold at SS with 5% OCV.
+
+.. table:: Clock targets
+
+   ==========================================  =======================================
+   Target                                      Value
+   ==========================================  =======================================
+   insertion delay at every clk_core sink      350 ps or less, scheduled sinks included
+   skew among unscheduled flops                80 ps or less in every domain
+   port registers of each interface            within 25 ps of the clock's mean arrival
+                                               at SS and FF
+   scheduled offsets                           within 120 ps of nominal, clk_core only
+   ==========================================  =======================================
+
+The latest unscheduled arrival (derated) is measured on the first tree and
+should be near 200 ps. A late offset may reach at most 350 ps less that
+arrival. Early offsets are made by taking a sink from higher in the tree,
+because buffering a leaf can only delay it. A later macro clock costs hold at
+FF on each of its input pins, 266 on each wide macro, so early offsets are
+preferred on the macros.
+
+14.3 Hold-buffer budget
+-----------------------
+
+Hold buffers may take at most 10% of the standard-cell area. The 13 macros
+have 2,569 input pins (7 x 266, 2 x 138, 74, 73 and 2 x 142), and each needs
+about 25 ps at FF with no offset (the fakeram views give 50 ps of hold at
+every input and are typical only, so these figures are estimates). In BUFx2
+cells that is about 4.5% of the standard-cell area, which leaves about 5.5%
+for flop-to-flop paths and for the hold cost of scheduled offsets. Hold repair
+may use the kit's HB delay cells.

@@ -1,0 +1,72 @@
+.. ===========================================================================
+.. integration.rst    Ravenna-VENC integration notes
+.. ===========================================================================
+
+===============================
+Ravenna-VENC integration notes
+===============================
+
+1. Placement in the gateway
+===========================
+
+Four encoders sit in the AV-over-IP matrix gateway, one per 4K60 input,
+between the receive mux (west) and the packetizer (east). Each is one flat hard
+block, ``venc``, with its own outline, supply pins and timing views. The port
+sides follow the data flow: video in on the west edge, the coded stream on the
+east edge, the frame-store bridge on the north edge, and registers, clocks,
+resets and test on the south edge.
+
+2. Assumptions at the ports
+===========================
+
+The block's constraints rest on the assumptions in the following table. A
+chip that breaks one of them must re-time the block.
+
+.. table:: Port assumptions
+
+   ======================  ================================================================
+   Item                    Assumption
+   ======================  ================================================================
+   Drivers                 BUFx2_ASAP7_75t_R on every input
+   Loads                   4 fF west and south, 3 fF east (the packetizer abuts), 10 fF
+                           north (across the channel)
+   West budget             input delay 3.0 ns max, 0.3 ns min, from clk_vin
+   East budget             output delay 311.1 ps max (35% of the period), 0 min
+   North budget            490 ps in and out (55% of the period)
+   South budget            4.5 ns in and out, from clk_reg
+   Budget reference        the mean clock arrival at the block's port registers; the
+                           block's timing views give that arrival
+   Bridge                  returns every read beat and write response within 512
+                           clk_core cycles of its request, and asserts axi_aresetn at
+                           power-up and with its own reset, synchronously to clk_core
+   clk_vin                 at most 281.25 MHz, so the FIFO never overflows at the full
+                           input rate of one column a clk_core cycle
+   ======================  ================================================================
+
+3. Resets and start-up
+======================
+
+The resets are independent. At power-up the chip holds rst_core_n for at
+least 1,024 clk_core cycles, rst_vin_n for 16 clk_vin cycles, rst_reg_n for
+16 clk_reg cycles and axi_aresetn for 4 clk_core cycles, with every clock
+running. axi_aresetn must be asserted at power-up, because only it clears the
+AXI manager's record of outstanding bursts. Software then writes the tables
+(PROFILE, BAND), the configuration registers and CTRL.ENABLE. The first frame
+after a core reset is coded intra.
+
+4. Power
+========
+
+The block's supply pins are M7 straps of VDD and VSS. The chip grid on M8 and
+M9 joins them. The chip's M8 straps cross the block's M7 straps at a pitch of
+40 um for each rail, and the crossings are the feed points that the block's
+IR-drop analysis takes as sources. The block's share of the static drop is
+2.5% of each rail.
+
+5. Clocks
+=========
+
+clk_core enters on the south edge and its tree root lies near the core centre.
+Its insertion delay at every sink is at most 350 ps at SS, which matches the
+packetizer and the bridge. The timing views give the arrival at the port
+registers, which lie within 25 ps of the clock's mean arrival at SS and FF.

@@ -1,0 +1,27 @@
+// ===========================================================================
+// fakeram7_128x64.v    Single-port RAM model, 128 words of 64 bits
+// ===========================================================================
+
+module fakeram7_128x64 (
+    input  wire           clk,
+    input  wire           ce_in,
+    input  wire           we_in,
+    input  wire [6:0]     addr_in,
+    input  wire [63:0]    wd_in,
+    output reg  [63:0]    rd_out
+);
+
+    reg [63:0] memory [0:127];
+
+    // A write replaces the word and returns the old one. Read data holds
+    // while the macro is not enabled.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule

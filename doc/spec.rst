@@ -107,7 +107,11 @@ The core counts words and lines against the active W and H. The rules are:
   again at the next frame start.
 * A frame is not encoded (it is skipped, with no output) while ENABLE is 0, or
   while the active LATENCY lies outside its legal range (section 7.2), in which
-  case STATUS.LATENCY_REJECTED is set.
+  case STATUS.LATENCY_REJECTED is set. A frame that starts while the flush pass
+  of the previous frame (section 3.2) is still running and that changes
+  LINE_WIDTH is skipped too, because its line 1 would meet the flush pass in
+  the line memories. Only back-to-back frames that change width lose a frame,
+  and such a change makes the reference invalid anyway.
 
 W must be a multiple of 64 from 64 to 3,840, and H must be even from 8 to
 2,160. Other values give undefined output.
@@ -204,7 +208,7 @@ coefficient is emitted, and its missing coefficients are 0. The canonical order
 of groups is by completion step, and by band index within one step. Position
 p = 4g + q is coefficient q (0 to 3) of the g-th group in that order. G is the
 number of groups of the precinct, and 4G the number of positions (4W where W is
-a multiple of 128).
+a multiple of 256).
 
 4. Coefficient format
 =====================
@@ -251,8 +255,9 @@ FRAME_HEIGHT or FS_BASE, by a frame start with PRED_EN 0, and by the reference
 errors below. At each other frame start they are set to the clean flags of the
 previous frame.
 
-A second set of flags, the clean flags, follows the write-back. They are set
-to 1 at each frame start, after the valid flags have taken their value. A
+A second set of flags, the clean flags, follows the write-back. At each frame
+start, after the valid flags have taken their value, they are set to PRED_EN,
+because a frame without prediction writes nothing back. A
 reference error clears the valid flags and the clean flags of the bands that it
 touches. The reference errors are:
 
@@ -294,9 +299,11 @@ band table. A group keeps m = max(gcli - T, 0) bitplanes.
 -----------------------------
 
 The kept count m is coded as a difference from the prediction
-mp = max(gprev - T, 0), where gprev is the gcli of the group at the same
-canonical index g in the previous precinct of the frame (0 in precinct 0 of
-every frame). The difference delta = m - mp is mapped to z = 2 delta for
+mp = max(gprev - T, 0), where gprev is the bitplane count that the coder
+wrote for the group at the same canonical index g in the previous precinct of
+the frame (0 in precinct 0 of every frame). The coder writes a group's gcli if
+the group kept at least one bitplane (m > 0) and 0 otherwise, because a decoder
+knows gcli only for the groups whose bits it received. The difference delta = m - mp is mapped to z = 2 delta for
 delta >= 0 and z = -2 delta - 1 otherwise, and coded as z one bits followed by
 one zero bit.
 
@@ -395,7 +402,9 @@ The coder of precinct n must stay ahead, position for position, of the costing
 of precinct n+1, which reads the bitplane counts that the coder writes. Costing
 of precinct n+1 starts at t0[n] + 4 LC and reaches position p no earlier than
 p/4 cycles later. The coder reaches it at LATENCY + p/2. For the last position
-of a 4W-coefficient precinct this gives
+of a precinct of 4G positions this gives LATENCY <= 4 LC - G. G equals W when
+W is a multiple of 256, and exceeds it by at most 5 otherwise (the zero-padded
+groups of the short bands), which the margin covers, so the check is
 
 .. code-block:: text
 
@@ -410,7 +419,7 @@ range is not encoded (section 2.2).
 7.3 Least line blanking
 -----------------------
 
-The coder takes W cycles per line pair at two coefficients a cycle, and needs
+The coder takes 2W cycles per line pair at two coefficients a cycle, and needs
 the flush of the packer (2 cycles), the byte count to the slack register and
 the search of the next precinct (the budget loop, at most 8 cycles) before the
 next start. The least line blanking at the full input rate is therefore 16

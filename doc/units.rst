@@ -111,7 +111,7 @@ Outputs:
 3.4 dwt_horz and group_order
 ----------------------------
 
-dwt_horz inputs: the dwt_vert step stream and cfg_line_width (of the frame).
+dwt_horz inputs: the dwt_vert step stream, cfg_line_width (of the frame) and scan_enable (test enable of its clock gates).
 Outputs, at most one group a cycle in canonical order: group_valid,
 group_band[5], group_index[9] (within the band), group_data[64] (two's
 complement), group_first, group_last (of the precinct), group_pair[11],

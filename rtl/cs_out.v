@@ -1,0 +1,119 @@
+// ============================================================================
+// cs_out.v    Precinct start timer and east port
+// ============================================================================
+
+module cs_out (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_enable,
+
+    input  wire [15:0]  cfg_latency,
+    input  wire         line_pair_start,
+    input  wire [10:0]  pair_start_index,
+    input  wire         start_abort,
+    input  wire [10:0]  start_abort_index,
+
+    input  wire         word_valid,
+    input  wire [127:0] word_data,
+    input  wire         word_first,
+
+    output reg  [127:0] cs_data,
+    output reg          cs_valid,
+    output reg          cs_precinct_start,
+
+    output reg          start_pulse,
+    output reg  [10:0]  start_pair
+);
+
+    // ------------------------------------------------------------------------
+    // Start queue
+    // ------------------------------------------------------------------------
+    // Each entry counts down from its t0 and fires when one cycle is left,
+    // so start_pulse comes exactly cfg_latency cycles after line_pair_start.
+    // A legal latency is far above the two cycles that this needs.
+    reg  [1:0]  entry_valid;
+    reg  [10:0] entry_pair  [0:1];
+    reg  [15:0] entry_count [0:1];
+
+    wire [1:0] entry_fire;
+    wire [1:0] entry_drop;
+
+    assign entry_fire[0] = entry_valid[0] && entry_count[0] == 16'd1;
+    assign entry_fire[1] = entry_valid[1] && entry_count[1] == 16'd1;
+    assign entry_drop[0] = start_abort && entry_pair[0] >= start_abort_index;
+    assign entry_drop[1] = start_abort && entry_pair[1] >= start_abort_index;
+
+    wire       arrive    = line_pair_start && !(start_abort && pair_start_index >= start_abort_index);
+    wire [1:0] entry_new;
+
+    assign entry_new[0] = arrive && !entry_valid[0];
+    assign entry_new[1] = arrive && entry_valid[0] && !entry_valid[1];
+
+    integer e;
+
+    always @(posedge clk) begin
+        for (e = 0; e < 2; e = e + 1) begin
+            if (reset) begin
+                entry_valid[e] <= 1'b0;
+            end else if (entry_new[e]) begin
+                entry_valid[e] <= 1'b1;
+            end else if (entry_fire[e] || entry_drop[e]) begin
+                entry_valid[e] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (e = 0; e < 2; e = e + 1) begin
+            if (entry_new[e]) begin
+                entry_pair[e]  <= pair_start_index;
+                entry_count[e] <= cfg_latency - 16'd1;
+            end else if (entry_count[e] != 16'd0) begin
+                entry_count[e] <= entry_count[e] - 16'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            start_pulse <= 1'b0;
+        end else begin
+            start_pulse <= (entry_fire[0] && !entry_drop[0]) || (entry_fire[1] && !entry_drop[1]);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (entry_fire[0] && !entry_drop[0]) begin
+            start_pair <= entry_pair[0];
+        end else if (entry_fire[1] && !entry_drop[1]) begin
+            start_pair <= entry_pair[1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // East port
+    // ------------------------------------------------------------------------
+    wire word_clock;
+
+    clock_gate u_word_gate (
+        .clk_in      (clk),
+        .enable      (word_valid),
+        .test_enable (scan_enable),
+        .clk_out     (word_clock)
+    );
+
+    always @(posedge word_clock) begin
+        cs_data <= word_data;
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            cs_valid          <= 1'b0;
+            cs_precinct_start <= 1'b0;
+        end else begin
+            cs_valid          <= word_valid;
+            cs_precinct_start <= word_valid && word_first;
+        end
+    end
+
+endmodule

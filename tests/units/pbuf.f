@@ -1,0 +1,5 @@
+-y rtl
+-y macros
++libext+.v
+rtl/pbuf.v
+tests/units/pbuf_tb.sv

@@ -1,0 +1,5 @@
+-y rtl
+-y macros
++libext+.v
+rtl/rate_select.v
+tests/units/rate_select_tb.sv

@@ -419,11 +419,12 @@ range is not encoded (section 2.2).
 7.3 Least line blanking
 -----------------------
 
-The coder takes 2W cycles per line pair at two coefficients a cycle, and needs
-the flush of the packer (2 cycles), the byte count to the slack register and
-the search of the next precinct (the budget loop, at most 8 cycles) before the
-next start. The least line blanking at the full input rate is therefore 16
-clk_core cycles per line pair. 4K60 has 1,120 at the full rate.
+The coder takes 2W cycles per line pair at two coefficients a cycle. Before
+the next start it needs about 10 cycles from its last group to the byte count
+(the pipeline and the flush of the packer), and the budget loop then needs at
+most 8 cycles to update the slack and search the next precinct's table. With a
+margin for the start decision, the least line blanking at the full input rate
+is 24 clk_core cycles per line pair. 4K60 has 1,120 at the full rate.
 
 8. Coded stream and frame store
 ===============================

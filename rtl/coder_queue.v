@@ -1,0 +1,176 @@
+// ============================================================================
+// coder_queue.v    Pending precinct descriptors and working copy
+// ============================================================================
+
+module coder_queue (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         scan_enable,
+
+    input  wire         descriptor_valid,
+    input  wire [10:0]  descriptor_pair,
+    input  wire         descriptor_first,
+    input  wire         descriptor_last,
+    input  wire [11:0]  descriptor_base,
+    input  wire [11:0]  descriptor_groups,
+    input  wire [23:0]  descriptor_mode,
+    input  wire [239:0] descriptor_zero_start,
+    input  wire [191:0] band_params_even,
+    input  wire [191:0] band_params_odd,
+    input  wire         cfg_pred_en,
+    input  wire [16:0]  cfg_fs_base,
+
+    input  wire         start_pulse,
+    input  wire [10:0]  start_pair,
+    input  wire         launch,
+
+    output wire         descriptor_taken,
+    output wire         head_valid,
+    output wire         head_started,
+    output wire         head_overdue,
+    output wire [10:0]  head_pair,
+    output wire         head_first,
+    output wire [11:0]  head_base,
+    output wire [11:0]  head_groups,
+
+    output reg  [10:0]  work_pair,
+    output reg          work_first,
+    output reg          work_last,
+    output reg  [11:0]  work_groups,
+    output reg          work_predict,
+    output reg  [16:0]  work_fs_base,
+    output reg  [23:0]  work_mode,
+    output reg  [239:0] work_zero_start,
+    output reg  [191:0] work_params
+);
+
+    // ------------------------------------------------------------------------
+    // Entry layout
+    // ------------------------------------------------------------------------
+    localparam PARAMS     = 0;
+    localparam ZERO_START = 192;
+    localparam MODE       = 432;
+    localparam FS_BASE    = 456;
+    localparam PREDICT    = 473;
+    localparam GROUPS     = 474;
+    localparam BASE       = 486;
+    localparam LAST       = 498;
+    localparam FIRST      = 499;
+    localparam PAIR       = 500;
+    localparam WIDTH      = 511;
+
+    wire [WIDTH-1:0] incoming = {descriptor_pair, descriptor_first, descriptor_last, descriptor_base,
+                                 descriptor_groups, cfg_pred_en, cfg_fs_base, descriptor_mode,
+                                 descriptor_zero_start,
+                                 descriptor_pair[0] ? band_params_odd : band_params_even};
+
+    // ------------------------------------------------------------------------
+    // Queue control
+    // ------------------------------------------------------------------------
+    reg [1:0] entry_valid;
+    reg [1:0] entry_started;
+    reg [1:0] entry_overdue;
+    reg       head;
+    reg       tail;
+
+    wire [WIDTH-1:0] entry [0:1];
+
+    wire       push = descriptor_valid && !(entry_valid[0] && entry_valid[1]);
+    wire [1:0] load_entry;
+    wire [1:0] pop_entry;
+    wire [1:0] start_match;
+    wire       start_incoming = start_pulse && (start_pair == descriptor_pair);
+
+    assign descriptor_taken = push;
+    assign load_entry[0] = push && !tail;
+    assign load_entry[1] = push && tail;
+    assign pop_entry[0]  = launch && !head;
+    assign pop_entry[1]  = launch && head;
+
+    assign start_match[0] = start_pulse && entry_valid[0] && (entry[0][PAIR +: 11] == start_pair);
+    assign start_match[1] = start_pulse && entry_valid[1] && (entry[1][PAIR +: 11] == start_pair);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            entry_valid   <= 2'b00;
+            entry_started <= 2'b00;
+            entry_overdue <= 2'b00;
+            head          <= 1'b0;
+            tail          <= 1'b0;
+        end else begin
+            if (push)
+                tail <= !tail;
+            if (launch)
+                head <= !head;
+            entry_valid   <= (entry_valid & ~pop_entry) | load_entry;
+            entry_started <= load_entry & {2{start_incoming}}
+                           | ~load_entry & ~pop_entry & (entry_started | start_match);
+            entry_overdue <= ~load_entry & ~pop_entry & (entry_overdue | entry_started);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Entry banks
+    // ------------------------------------------------------------------------
+    // Each entry loads only when a descriptor arrives, so its bank is gated.
+    // The band parameters are copied here because rate_select reuses the
+    // parity slot two precincts later, which can fall inside this coding.
+    genvar e;
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : bank
+            wire             entry_clock;
+            reg  [WIDTH-1:0] content;
+
+            clock_gate u_gate (
+                .clk_in      (clk),
+                .enable      (load_entry[e]),
+                .test_enable (scan_enable),
+                .clk_out     (entry_clock)
+            );
+
+            always @(posedge entry_clock) begin
+                content <= incoming;
+            end
+
+            assign entry[e] = content;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Head
+    // ------------------------------------------------------------------------
+    wire [WIDTH-1:0] head_entry = entry[head];
+
+    assign head_valid   = entry_valid[head];
+    assign head_started = entry_started[head];
+    assign head_overdue = entry_overdue[head];
+    assign head_pair    = head_entry[PAIR +: 11];
+    assign head_first   = head_entry[FIRST];
+    assign head_base    = head_entry[BASE +: 12];
+    assign head_groups  = head_entry[GROUPS +: 12];
+
+    // ------------------------------------------------------------------------
+    // Working copy
+    // ------------------------------------------------------------------------
+    wire work_clock;
+
+    clock_gate u_work_gate (
+        .clk_in      (clk),
+        .enable      (launch),
+        .test_enable (scan_enable),
+        .clk_out     (work_clock)
+    );
+
+    always @(posedge work_clock) begin
+        work_pair       <= head_entry[PAIR +: 11];
+        work_first      <= head_entry[FIRST];
+        work_last       <= head_entry[LAST];
+        work_groups     <= head_entry[GROUPS +: 12];
+        work_predict    <= head_entry[PREDICT];
+        work_fs_base    <= head_entry[FS_BASE +: 17];
+        work_mode       <= head_entry[MODE +: 24];
+        work_zero_start <= head_entry[ZERO_START +: 240];
+        work_params     <= head_entry[PARAMS +: 192];
+    end
+
+endmodule

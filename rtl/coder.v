@@ -79,7 +79,7 @@ module coder #(
     output wire [127:0] writeback_data,
     output wire         writeback_keep,
     input  wire         writeback_ready,
-    output wire         frame_written,
+    output wire         frame_coded,
 
     // Events and statistics
     output reg          event_fallback,
@@ -507,6 +507,7 @@ module coder #(
 
     assign coder_done       = packer_done;
     assign coder_done_pair  = work_pair;
+    assign frame_coded      = packer_done & work_last;
     assign statistics_pulse = packer_done;
 
     // ------------------------------------------------------------------------
@@ -539,7 +540,6 @@ module coder #(
         .work_fs_base        (work_fs_base),
         .work_pair           (work_pair),
         .work_groups         (work_groups),
-        .work_last           (work_last),
         .rebuilt_valid       (rebuilt_valid),
         .rebuilt_last        (rebuilt_last),
         .rebuilt_odd         (rebuilt_odd),
@@ -556,7 +556,6 @@ module coder #(
         .memory_write_data   (memory_write_data),
         .memory_read_data    (memory_read_data),
         .producer_idle       (producer_idle),
-        .frame_written       (frame_written),
         .event_late_recon    (event_late_recon),
         .error_band_index    (error_band_index),
         .event_wb_dropped    (event_wb_dropped)

@@ -26,7 +26,6 @@ module coder_writeback (
     input  wire [16:0]  work_fs_base,
     input  wire [10:0]  work_pair,
     input  wire [11:0]  work_groups,
-    input  wire         work_last,
 
     input  wire         rebuilt_valid,
     input  wire         rebuilt_last,
@@ -47,7 +46,6 @@ module coder_writeback (
     input  wire [127:0] memory_read_data,
 
     output wire         producer_idle,
-    output reg          frame_written,
     output reg          event_late_recon,
     output reg  [4:0]   error_band_index,
     output reg          event_wb_dropped
@@ -204,7 +202,6 @@ module coder_writeback (
     reg         record_valid         [0:1];
     reg  [16:0] record_region        [0:1];
     reg  [10:0] record_beats         [0:1];
-    reg         record_frame_end     [0:1];
     reg         record_abandoned     [0:1];
     reg  [6:0]  record_abandon_burst [0:1];
     reg  [3:0]  record_abandon_kept  [0:1];
@@ -303,10 +300,7 @@ module coder_writeback (
     wire        pad            = sending && (issued >= real_beats) && (issued != 5'd16) && !wb_pending && out_free;
     wire        burst_done     = sending && (issued == 5'd16) && !wb_pending;
     wire        record_done    = skip || (burst_done && last_burst);
-    wire        final_beat     = record_frame_end[record_head] && last_burst && (issued == 5'd15);
     wire        wb_landing     = wb_pending && (slot == 2'd0);
-
-    reg out_frame_end;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -322,8 +316,6 @@ module coder_writeback (
             wb_count         <= 8'd0;
             write_burst      <= 1'b0;
             writeback_valid  <= 1'b0;
-            out_frame_end    <= 1'b0;
-            frame_written    <= 1'b0;
         end else begin
             if (record_push) begin
                 record_valid[record_tail] <= 1'b1;
@@ -356,9 +348,6 @@ module coder_writeback (
                 writeback_valid <= 1'b1;
             else if (writeback_ready)
                 writeback_valid <= 1'b0;
-            if (read_plan || pad)
-                out_frame_end <= final_beat;
-            frame_written <= writeback_valid && writeback_ready && out_frame_end;
         end
     end
 
@@ -366,7 +355,6 @@ module coder_writeback (
         if (record_push) begin
             record_region[record_tail]    <= work_fs_base + {6'd0, work_pair};
             record_beats[record_tail]     <= beats_of_precinct;
-            record_frame_end[record_tail] <= work_last;
             record_abandoned[record_tail] <= 1'b0;
         end
         if (discard && has_record) begin

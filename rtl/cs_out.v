@@ -40,14 +40,23 @@ module cs_out (
 
     assign entry_fire[0] = entry_valid[0] && entry_count[0] == 16'd1;
     assign entry_fire[1] = entry_valid[1] && entry_count[1] == 16'd1;
-    assign entry_drop[0] = start_abort && entry_pair[0] >= start_abort_index;
-    assign entry_drop[1] = start_abort && entry_pair[1] >= start_abort_index;
+    // An abort concerns the frame in progress only. The last start of the
+    // previous frame can still be queued when the new frame is cut in its
+    // first lines, so each entry carries the parity of its frame.
+    reg        current_frame;
+    reg  [1:0] entry_frame;
+    wire       arrival_frame = (pair_start_index == 11'd0) ? !current_frame : current_frame;
+
+    assign entry_drop[0] = start_abort && entry_frame[0] == current_frame && entry_pair[0] >= start_abort_index;
+    assign entry_drop[1] = start_abort && entry_frame[1] == current_frame && entry_pair[1] >= start_abort_index;
 
     wire       arrive    = line_pair_start && !(start_abort && pair_start_index >= start_abort_index);
     wire [1:0] entry_new;
 
-    assign entry_new[0] = arrive && !entry_valid[0];
-    assign entry_new[1] = arrive && entry_valid[0] && !entry_valid[1];
+    wire [1:0] entry_free = ~entry_valid | entry_drop;
+
+    assign entry_new[0] = arrive && entry_free[0];
+    assign entry_new[1] = arrive && !entry_free[0] && entry_free[1];
 
     integer e;
 
@@ -64,8 +73,17 @@ module cs_out (
     end
 
     always @(posedge clk) begin
+        if (reset) begin
+            current_frame <= 1'b0;
+        end else if (line_pair_start) begin
+            current_frame <= arrival_frame;
+        end
+    end
+
+    always @(posedge clk) begin
         for (e = 0; e < 2; e = e + 1) begin
             if (entry_new[e]) begin
+                entry_frame[e] <= arrival_frame;
                 entry_pair[e]  <= pair_start_index;
                 entry_count[e] <= cfg_latency - 16'd1;
             end else if (entry_count[e] != 16'd0) begin

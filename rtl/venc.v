@@ -300,6 +300,7 @@ module venc #(
     wire         pred_free;
     wire         pred_flush;
     wire         pred_frame_streamed;
+    wire         pred_frame_begin;
     wire         error_all;
     wire         error_band;
     wire [4:0]   error_band_index;
@@ -348,6 +349,7 @@ module venc #(
         .pred_free               (pred_free),
         .pred_flush              (pred_flush),
         .pred_frame_streamed     (pred_frame_streamed),
+        .pred_frame_begin        (pred_frame_begin),
         .residual_valid          (residual_valid),
         .residual_band           (residual_band),
         .residual_index          (residual_index),
@@ -541,7 +543,7 @@ module venc #(
     wire [127:0] writeback_data;
     wire         writeback_keep;
     wire         writeback_ready;
-    wire         frame_written;
+    wire         frame_coded;
 
     wire         event_fallback;
     wire         event_late_recon;
@@ -608,7 +610,7 @@ module venc #(
         .writeback_data        (writeback_data),
         .writeback_keep        (writeback_keep),
         .writeback_ready       (writeback_ready),
-        .frame_written         (frame_written),
+        .frame_coded           (frame_coded),
         .event_fallback        (event_fallback),
         .event_late_recon      (event_late_recon),
         .error_band_index      (error_band_index),
@@ -682,7 +684,7 @@ module venc #(
         .cfg_frame_height       (cfg_frame_height),
         .frame_apply            (frame_apply),
         .event_cut_frame        (event_cut_frame),
-        .event_latency_rejected (event_latency_rejected),
+        .pred_frame_begin       (pred_frame_begin),
         .pred_valid             (pred_valid),
         .pred_data              (pred_data),
         .pred_error             (pred_error),
@@ -756,7 +758,7 @@ module venc #(
         .precinct_cycles         (precinct_cycles),
         .coder_done              (coder_done),
         .coder_bytes             (coder_bytes),
-        .frame_encoded           (frame_written),
+        .frame_encoded           (frame_coded),
         .slack_value             (slack_value),
         .valid_flags             (valid_flags)
     );

@@ -74,6 +74,14 @@ module cs_out_tb;
     int due_cycle [$];
     int due_pair [$];
 
+    // Frame of each queued start: a t0 of pair 0 opens a frame, and an abort
+    // drops only starts of the frame in progress. The unit keeps only the
+    // frame's parity, which suffices because a start never waits across two
+    // frame starts with frames of eight lines or more; this stimulus has
+    // shorter frames, so the model compares parities too.
+    int due_frame [$];
+    int frame_id = 0;
+
     always @(posedge clk) begin
         if (!reset) begin
             if (start_pulse) begin
@@ -85,6 +93,7 @@ module cs_out_tb;
                     int pair;
                     when = due_cycle.pop_front();
                     pair = due_pair.pop_front();
+                    void'(due_frame.pop_front());
                     if (when != cycle || pair[10:0] != start_pair) begin
                         fail($sformatf("start of pair %0d in cycle %0d, expected pair %0d in cycle %0d",
                                        start_pair, cycle, pair, when));
@@ -95,6 +104,7 @@ module cs_out_tb;
                 fail($sformatf("start of pair %0d missing in cycle %0d", due_pair[0], due_cycle[0]));
                 void'(due_cycle.pop_front());
                 void'(due_pair.pop_front());
+                void'(due_frame.pop_front());
             end
         end
     end
@@ -139,21 +149,24 @@ module cs_out_tb;
     task automatic abort_from(input int index);
         int kept_cycle [$];
         int kept_pair [$];
+        int kept_frame [$];
         start_abort       = 1'b1;
         start_abort_index = index[10:0];
         @(negedge clk);
         start_abort = 1'b0;
         // Entries due after the abort cycle are dropped
         for (int i = 0; i < due_cycle.size(); i = i + 1) begin
-            if (due_pair[i] < index || due_cycle[i] < cycle) begin
+            if (due_pair[i] < index || due_cycle[i] < cycle || (due_frame[i] % 2) != (frame_id % 2)) begin
                 kept_cycle.push_back(due_cycle[i]);
                 kept_pair.push_back(due_pair[i]);
+                kept_frame.push_back(due_frame[i]);
             end else begin
                 dropped = dropped + 1;
             end
         end
         due_cycle = kept_cycle;
         due_pair  = kept_pair;
+        due_frame = kept_frame;
     endtask
 
     initial begin
@@ -190,14 +203,18 @@ module cs_out_tb;
 
             line_pair_start  = 1'b1;
             pair_start_index = pair[10:0];
+            begin
+                int arrival_frame;
+                arrival_frame = (pair == 0) ? frame_id + 1 : frame_id;
             // An abort in the same cycle also drops the new entry
             if ($urandom_range(0, 29) == 0) begin
                 start_abort       = 1'b1;
                 start_abort_index = 11'($urandom_range(0, pair + 1));
                 for (int i = due_cycle.size() - 1; i >= 0; i = i - 1) begin
-                    if (due_pair[i] >= start_abort_index && due_cycle[i] > cycle) begin
+                    if (due_pair[i] >= start_abort_index && due_cycle[i] > cycle && (due_frame[i] % 2) == (frame_id % 2)) begin
                         due_cycle.delete(i);
                         due_pair.delete(i);
+                        due_frame.delete(i);
                         dropped = dropped + 1;
                     end
                 end
@@ -206,10 +223,14 @@ module cs_out_tb;
                 end else begin
                     due_cycle.push_back(cycle + latency);
                     due_pair.push_back(pair);
+                    due_frame.push_back(arrival_frame);
                 end
             end else begin
                 due_cycle.push_back(cycle + latency);
                 due_pair.push_back(pair);
+                due_frame.push_back(arrival_frame);
+            end
+            frame_id = arrival_frame;
             end
             @(negedge clk);
             line_pair_start = 1'b0;

@@ -1,0 +1,89 @@
+.. ===========================================================================
+.. design_review.rst    Ravenna-VENC design review findings
+.. ===========================================================================
+
+=================================
+Ravenna-VENC design review record
+=================================
+
+1. Findings of the plan review
+==============================
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. Each finding is listed below with its failing case,
+its severity, the fix that the specification now carries, and the testbench
+run (``+test=NAME``), assertion or flow run that covers it. Runs named as
+layout runs are not yet made; the flow reaches placement today.
+
+.. table:: Plan review findings
+
+   =====  ========  ===============================================  ====================================================  ==========================================
+   Item   Severity  Failing case                                     Fix                                                   Covered by
+   =====  ========  ===============================================  ====================================================  ==========================================
+   DR-01  serious   flat precincts grow the carried slack without     slack clamped to plus or minus SLACK_LIMIT; budget    slack (flat then detailed precincts,
+                    bound, and a 16-bit budget wraps                  saturated at 0 and 65,535 (specification 6.5)         SLACK register at the limit)
+   DR-02  serious   costs in bits overflow the 16-bit rate table,     costs in bytes rounded up to whole words, saturated,  slack (budget_saturate case), rate_select
+                    which is then unsorted                            table written as a running maximum (6.3, 6.4)         unit testbench
+   DR-03  serious   the single-port prefetch buffer needs more than   prefetch carries the prediction stream only,          full_rate (model-equal output, no
+                    one access a cycle when coding overlaps filling   write-back buffer the rest in fixed slots (12.2)      FALLBACK); layout run for the slot timing
+   DR-04  serious   the last precinct of a frame has no line 2n+2     mirrored line x[H] = x[H-2], rows leave in a flush    full_rate (frames crossing a frame end),
+                                                                      pass after the last line (3.2)                        dwt_vert unit testbench
+   DR-05  serious   a network stall leaves half a band predicted,     zero reference from the late group to the band's     axi_faults (late prediction and
+                    and a late reconstruction corrupts later frames   end, recorded in the header; bounded wait on the      reconstruction beats, ZERO_REF,
+                                                                      reconstruction, then the band invalid (5.2, 5.3)      LATE_RECON, VALID)
+   DR-06  serious   a core reset cuts AXI bursts and the bridge       the AXI manager drains every accepted burst before    reset_core (drain checked beat by beat,
+                    pairs later beats with the old burst              it rests; minimum reset length covers it (10)         AXI protocol checker)
+   DR-07  serious   a clk_vin reset alone corrupts the FIFO's read    either reset flushes both pointers until both sides   reset_vin, resets_min (sweep across a
+                    side                                              are out of reset; the frame is cut (10.2)             FIFO word)
+   DR-08  serious   frame 0 after power-up is predicted from an       one reference-valid flag per band (5.3)               workload (frame 0 intra, later inter),
+                    unwritten frame store                                                                                   reset_core
+   DR-09  serious   a gain written between costing and coding         shadow configuration at frame start; gains copied    registers (writes during encoding)
+                    changes the coded size; configuration read        per precinct (9)
+                    across clock domains
+   DR-10  serious   late clock offsets overrun the 350 ps insertion   offsets capped by the measured latest arrival; early  layout run, not yet made
+                    limit                                             offsets from higher in the tree (14.2)
+   DR-11  serious   the throughput figure could not fail              the coder's coefficients a cycle, and a full-rate     workload (FIGURE coefficients_per_cycle),
+                                                                      run (section 6 of the plan)                           full_rate
+   DR-12  serious   the macro rows collide at the core centre         no two macros on opposite edges share an x range     floorplan check in CI (check_placed)
+                                                                      (13.2)
+   DR-13  serious   hold buffers exceed 10% of the cell area          early macro offsets, HB cells allowed, offset table   layout run, not yet made
+                                                                      with hold-buffer area (14.3)
+   DR-14  serious   a column 0, 1023, 1023 overflows the 13-bit       level shift by -512 (2.1, 3.2)                        geometry (dr14 case), dwt_vert unit
+                    partial sum                                                                                             testbench
+   DR-15  minor     the budget profile cannot hold 1,080 entries      64 entries, index n >> PROFILE_SHIFT (6.5)            tall case in geometry
+   DR-16  minor     one latency timer for two precincts in flight     two-entry queue of start times (7.1)                  cs_out unit testbench, full_rate
+   DR-17  minor     port registers bounded only by the 80 ps skew     port registers within 25 ps of the mean (14.2)        layout run, not yet made
+   DR-18  minor     the cell limit has no source                      none: twice the estimate, because synthesis          synthesis record in runs/
+                                                                      settings alone move the count by half
+   DR-19  minor     the east budget of 311 ps loosens 310 ps          none: 35% of the period is the stricter figure        sign-off sdc check (port budgets)
+   =====  ========  ===============================================  ====================================================  ==========================================
+
+2. Findings of the second review
+================================
+
+A second reading of the plan against the requirements found the cases below.
+Each held for the plan and is fixed in the specification.
+
+.. table:: Second review findings
+
+   =====  ===============================================  ====================================================  ==========================================
+   Item   Failing case                                     Fix                                                   Covered by
+   =====  ===============================================  ====================================================  ==========================================
+   SR-1   at the full rate the last pair left during the   the last pair is kept in the line memories and        full_rate (two frames back to back at the
+          last line and overran the precinct buffer        leaves in a flush pass in the following line slot     full rate)
+                                                           (specification 3.2)
+   SR-2   a change of frame size kept the reference        a frame start that applies a changed width, height    geometry (size change between frames
+          valid, so the new size was predicted from        or frame-store base clears the flags (5.3)            without a reset)
+          unwritten regions
+   SR-3   an asynchronous reset edge reached synchronous   two more flip-flops without clear after each          reset_sync structure; crossings check in
+          reset inputs inside their setup window           reset synchroniser; only their output resets the      sign-off
+                                                           domain (10.1)
+   SR-4   a stalled write channel had no outcome           write-back data discarded when the buffer is full,    axi_faults (write channel held 1,100
+                                                           issued bursts completed, status bit, bands invalid    cycles, WB_DROPPED, VALID)
+                                                           (5.3, interface 3.2)
+   SR-5   the AXI drain state is random at power-up        axi_aresetn clears it; the core reset alone drains    resets_min (random start state with
+                                                           (10.1, 10.2)                                          axi_aresetn)
+   SR-6   precinct padding was not counted in the slack,   costs rounded up to whole 128-bit words, and the      slack (long-run bytes against the budget)
+          so the stream overran the budget by about        slack counts the bytes sent (6.3)
+          8 kB a frame
+   =====  ===============================================  ====================================================  ==========================================

@@ -1,0 +1,3 @@
+rtl/regs.v
+rtl/sync_2ff.v
+tests/units/regs_tb.sv

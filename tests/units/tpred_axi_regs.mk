@@ -1,0 +1,61 @@
+# =============================================================================
+# tpred_axi_regs.mk    Unit tests of tpred, axi_master and regs
+# =============================================================================
+# Run from the repository root: make -f tests/units/tpred_axi_regs.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD := build/units
+HERE  := tests/units
+UNITS := tpred axi_master regs
+SEEDS := 1 2 3
+
+# -----------------------------------------------------------------------------
+# Verilator
+# -----------------------------------------------------------------------------
+# Each unit runs once a seed, and once more from random register values,
+# where the other simulator runs in four states.
+$(BUILD)/%/tb: $(HERE)/%.f $(HERE)/%_tb.sv rtl/tpred.v rtl/axi_master.v rtl/regs.v
+	@mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $*_tb -f $(HERE)/$*.f -Mdir $(@D) -o tb > $(@D).build.log 2>&1
+
+.PHONY: all verilator simulator clean
+
+all: verilator simulator
+
+verilator: $(foreach unit,$(UNITS),$(BUILD)/$(unit)/tb)
+	@passed=0; failed=0; \
+	for unit in $(UNITS); do \
+	  for run in $(SEEDS) random; do \
+	    log=$(BUILD)/$$unit.verilator_$$run.log; \
+	    if [ $$run = random ]; then args="+verilator+seed+7 +verilator+rand+reset+2"; \
+	    else args="+verilator+seed+$$run"; fi; \
+	    $(BUILD)/$$unit/tb $$args > $$log 2>&1 || true; \
+	    if grep -q '^BENCH PASS' $$log; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "failed: $$unit $$run ($$log)"; fi; \
+	  done; \
+	done; \
+	echo "verilator: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Simulator
+# -----------------------------------------------------------------------------
+simulator:
+	@mkdir -p $(BUILD); passed=0; failed=0; \
+	for unit in $(UNITS); do \
+	  for seed in $(SEEDS); do \
+	    log=$(BUILD)/$$unit.simulator_$$seed.log; \
+	    $(SIM_RUN) -f $(HERE)/$$unit.f --top $${unit}_tb --seed $$seed > $$log 2>&1 || true; \
+	    if grep -q '^BENCH PASS' $$log; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "failed: $$unit seed $$seed ($$log)"; fi; \
+	  done; \
+	done; \
+	echo "simulator: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+clean:
+	rm -rf $(foreach unit,$(UNITS),$(BUILD)/$(unit) $(BUILD)/$(unit).*)

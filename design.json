@@ -78,14 +78,32 @@
   ],
   "bench": {
     "top": "venc_tb",
-    "files": [],
-    "inc": [],
+    "files": [
+      "tb/venc_tb_pkg.sv",
+      "tb/venc_tb_axi.sv",
+      "tb/venc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=full_rate",
+      "+test=reset_core",
+      "+test=reset_vin",
+      "+test=reset_reg",
+      "+test=resets_min",
+      "+test=registers",
+      "+test=axi_faults",
+      "+test=geometry",
+      "+test=overflow",
+      "+test=slack"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/venc_model.py",

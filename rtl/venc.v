@@ -3,7 +3,7 @@
 // ============================================================================
 
 module venc #(
-    parameter CANDIDATES = 12
+    parameter CANDIDATES = 8
 ) (
     // Clocks, resets and test
     input  wire         clk_core,

@@ -1,0 +1,882 @@
+// ============================================================================
+// venc_tb_runs.svh    Run sequences of the testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+  function automatic void check_pattern_words();
+    pattern_t full_rate_pattern;
+    pattern_t tall_pattern;
+    pattern_t workload_pattern;
+    workload_pattern  = '{seed: 1, gx: 3, gy: 5, gf: 1, noise_bits: 4};
+    full_rate_pattern = '{seed: 2, gx: 1, gy: 2, gf: 3, noise_bits: 5};
+    tall_pattern      = '{seed: 4, gx: 2, gy: 1, gf: 0, noise_bits: 5};
+    if (west_word(workload_pattern, 0, 0, 0) != 80'h0481201807034080000A
+        || west_word(workload_pattern, 1, 5, 17) != 80'h3C0D43B4AF3DCC6398AD
+        || west_word(workload_pattern, 2, 15, 127) != 80'h92D5192C589294D90C49
+        || west_word(full_rate_pattern, 1, 7, 959) != 80'hC728EC7F27CA2A4C7717
+        || west_word(tall_pattern, 0, 2159, 31) != 80'h5BD785DD3C5E58561136)
+      fail("the testbench video pattern differs from the check words of the test cases");
+  endfunction
+
+  task automatic start_run(input venc_case c, input real watchdog, input bit minimum = 0);
+    setup_clocks(c);
+    watchdog_ns = watchdog;
+    axi_fast();
+    power_up(minimum);
+  endtask
+
+  task automatic clear_status();
+    reg_write(STATUS, 32'h3FF);
+  endtask
+
+  // The register request is present in the first clk_reg cycle after the
+  // reset ends.
+  task automatic release_reg_with_access(input bit write, input logic [15:0] address,
+                                         input logic [31:0] data, output logic [31:0] value,
+                                         output bit done);
+    while (reg_busy)
+      @(posedge clk_reg);
+    reg_busy   = 1;
+    rst_reg_n <= #(SKEW) 1;
+    reg_req   <= #(SKEW) 1;
+    reg_we    <= #(SKEW) write;
+    reg_addr  <= #(SKEW) address;
+    reg_wdata <= #(SKEW) write ? data : 32'h0;
+    reg_wait_ack(value, done);
+  endtask
+
+  // The core reset ends on a clk_reg edge with a table read on the south
+  // port, and a frame start follows on the west port in the first clk_vin
+  // cycle. That frame is lost to the FIFO flush and must give no output.
+  task automatic release_core_with_access(input venc_case c, input int entry);
+    logic [31:0] value;
+    bit done;
+    video_stop = 0;
+    @(posedge clk_reg);
+    while (reg_busy)
+      @(posedge clk_reg);
+    reg_busy    = 1;
+    rst_core_n <= #(SKEW) 1;
+    reg_req    <= #(SKEW) 1;
+    reg_we     <= #(SKEW) 0;
+    reg_addr   <= #(SKEW) PROFILE + 16'(4 * entry);
+    video_busy  = 1;
+    fork
+      begin
+        @(posedge clk_vin);
+        send_frame(c, 0, -1, -1, 0, 1);
+        video_busy = 0;
+      end
+    join_none
+    reg_wait_ack(value, done);
+    if (!done)
+      fail("the table read at the end of the core reset did not complete");
+    else if (value[15:0] != 16'(c.profile[entry])) begin
+      if (value != 0)
+        fail($sformatf("PROFILE[%0d] reads %h at the end of the core reset, expected %h or 0", entry,
+                       value, c.profile[entry]));
+      else
+        status_expect(10'(1 << CORE_IN_RESET), 10'h000, "read of a table while the core leaves reset");
+    end
+  endtask
+
+  task automatic throughput_figure(input venc_case c);
+    logic [31:0] coefficients;
+    logic [31:0] cycles;
+    logic [31:0] bytes;
+    reg_read(COEFFICIENTS, coefficients);
+    reg_read(CODER_CYCLES, cycles);
+    reg_read(BYTES, bytes);
+    if (cycles == 0)
+      fail("CODER_CYCLES reads 0");
+    else begin
+      $display("coder: %0d coefficients in %0d cycles; east port: %0d positions in %0d cycles over %0d precincts, at most %0d cycles over positions/2",
+               coefficients, cycles, positions_coded, east_cycles, timed_precincts, worst_excess);
+      $display("FIGURE coefficients_per_cycle %.3f", real'(coefficients) / real'(cycles));
+      if (longint'(coefficients) != positions_coded)
+        fail($sformatf("COEFFICIENTS reads %0d, the east port carried %0d positions", coefficients, positions_coded));
+      if (timed_precincts > 0 && (longint'(cycles) > east_cycles + 16 * timed_precincts
+                                  || longint'(cycles) + 16 * timed_precincts < east_cycles))
+        fail($sformatf("CODER_CYCLES reads %0d, the east port spread the precincts over %0d cycles", cycles,
+                       east_cycles));
+    end
+    if (longint'(bytes) != bytes_seen)
+      fail($sformatf("BYTES reads %0d, the east port carried %0d bytes", bytes, bytes_seen));
+  endtask
+
+  task automatic wait_region_written(input int region, input int count, input int timeout_cycles = 100000);
+    longint deadline;
+    deadline = core_cycle + timeout_cycles;
+    while (region_writes[region] < count && core_cycle < deadline)
+      @(posedge clk_core);
+    if (region_writes[region] < count)
+      fail($sformatf("region %0d was not written back %0d times", region, count));
+  endtask
+
+  task automatic core_reset_between_segments();
+    pulse_core_reset();
+    wait_config();
+    clear_status();
+  endtask
+
+  // ==========================================================================
+  // workload: three frames at 4K60 line timing, model-equal, throughput
+  // ==========================================================================
+  task automatic run_workload();
+    venc_case c;
+    c = load_case("workload");
+    start_run(c, 150000.0);
+    check_pattern_words();
+    axi.interleave            = 1;
+    axi.read_latency_min      = 8;
+    axi.read_latency_max      = 24;
+    axi.address_ready_percent = 90;
+    axi.write_ready_percent   = 90;
+    program_case(c);
+    wait_config(20);
+
+    begin_segment(c);
+    $display("FIGURE traffic_start_ns %0.0f", $realtime);
+    run_frames(c, 0, c.frames, 1);
+    end_segment();
+    $display("FIGURE traffic_end_ns %0.0f", $realtime);
+
+    status_expect(10'h000, 10'h3FF, "after the workload");
+    check_counters(c.frames, c.frames * c.precincts(), c);
+    throughput_figure(c);
+  endtask
+
+  // ==========================================================================
+  // full_rate: 3,840-pixel lines at two samples a clk_core cycle (DR-02,
+  // DR-04, DR-11, DR-16)
+  // ==========================================================================
+  task automatic run_full_rate();
+    venc_case c;
+    c = load_case("full_rate");
+    start_run(c, 150000.0);
+    program_case(c);
+    wait_config(20);
+
+    begin_segment(c);
+    run_frames(c, 0, c.frames, 1);
+    end_segment();
+
+    status_expect(10'h000, 10'h3FF, "after the full-rate frames");
+    check_counters(c.frames, c.frames * c.precincts(), c);
+    throughput_figure(c);
+  endtask
+
+  // ==========================================================================
+  // reset_core: core reset with bursts outstanding (DR-06), then intra
+  // (DR-08)
+  // ==========================================================================
+  task automatic run_reset_core();
+    venc_case c;
+    longint deadline;
+    c = load_case("small");
+    start_run(c, 100000.0);
+    axi_busy();
+    axi.write_ready_percent = 40;
+    program_case(c);
+    wait_config(20);
+
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1, 1, 1);
+    start_frames(c, 0, 2);
+    wait_line(1, 2);
+
+    deadline = core_cycle + 20000;
+    while (!(axi.beats_sent >= 5 && axi.reads_outstanding[0] + axi.reads_outstanding[1] > 0)
+           && core_cycle < deadline)
+      @(posedge clk_core);
+    if (core_cycle >= deadline)
+      fail("no write burst was part sent with a read outstanding");
+    $display("core reset with %0d beats of a write burst sent, %0d write and %0d read bursts outstanding",
+             axi.beats_sent, axi.writes_outstanding, axi.reads_outstanding[0] + axi.reads_outstanding[1]);
+    video_stop = 1;
+    recon_tracking = 0;
+    rst_core_n <= #(SKEW) 0;
+    repeat (core_reset_cycles) @(posedge clk_core);
+    end_segment(1);
+    wait_video();
+    release_core_with_access(c, 5);
+    wait_video();
+    wait_config();
+    clear_status();
+
+    begin_segment(c);
+    run_frames(c, 0, 3);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the frames that follow the core reset");
+    check_counters(3, 3 * c.precincts(), c);
+  endtask
+
+  // ==========================================================================
+  // reset_vin: video reset with the FIFO pointers apart (DR-07)
+  // ==========================================================================
+  task automatic run_reset_vin();
+    venc_case c;
+    c = load_case("small");
+    start_run(c, 100000.0);
+    program_case(c);
+    wait_config(20);
+
+    // Precinct 0 of frame 1 has left the transform when the reset cuts the frame.
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1, 1, 0, 0, 0);
+    start_frames(c, 0, 2);
+    wait_line(1, 3);
+
+    // Words arrive faster than the read side takes them, so the write
+    // pointer runs ahead of the read pointer.
+    set_vin_period(1.5);
+    wait_line(1, 3, 14);
+    @(posedge clk_vin);
+    rst_vin_n <= #(SKEW) 0;
+    video_stop = 1;
+    set_vin_period(real'(c.vin_period_ps) / 1000.0);
+    repeat (vin_reset_cycles) @(posedge clk_vin);
+    wait_video();
+    rst_vin_n  <= #(SKEW) 1;
+    video_stop  = 0;
+    video_busy  = 1;
+    send_frame(c, 0, -1, -1, 0, 1);
+    video_busy  = 0;
+    end_segment(0, 0, 4 * c.line_cycles);
+    status_expect(10'(1 << CUT_FRAME), 10'(1 << FIFO_OVERFLOW), "after the video reset");
+    clear_status();
+
+    begin_segment(c);
+    run_frames(c, 0, 3);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the frames that follow the video reset");
+  endtask
+
+  // ==========================================================================
+  // reset_reg: register reset during encoding and across a handshake
+  // ==========================================================================
+  task automatic run_reset_reg();
+    venc_case c;
+    logic [31:0] value;
+    logic [31:0] entry_value;
+    bit done;
+    int span;
+    c = load_case("small");
+    start_run(c, 150000.0);
+    program_case(c);
+    wait_config(20);
+
+    // The register file restarts, is programmed again before the next frame
+    // start, and the encoding goes on as the model's.
+    begin_segment(c);
+    /* verilator unroll_disable */
+    for (int f = 0; f < c.frames; f++)
+      expect_frame(c, f);
+    start_frames(c, 0, c.frames);
+    wait_line(0, 1);
+    video_gate = 0;
+    fork
+      reg_access(0, FRAMES, 32'h0, value, done);
+    join_none
+    @(posedge clk_reg);
+    repeat (2) @(posedge clk_reg);
+    rst_reg_n <= #(SKEW) 0;
+    repeat (reg_reset_cycles) @(posedge clk_reg);
+    release_reg_with_access(0, LINE_WIDTH, 32'h0, value, done);
+    if (!done || value != 32'd3840)
+      fail($sformatf("LINE_WIDTH reads %h in the first access after the register reset, expected its reset value",
+                     value));
+    reg_expect(CTRL, 32'h0, 32'hFFFFFFFF, "reset value");
+    reg_expect(BAND_MODE, 32'h0, 32'hFFFFFFFF, "reset value");
+    program_config(c);
+    wait_config(20);
+    video_gate = 1;
+    wait_video();
+    end_segment();
+
+    // Register reset swept over the clk_reg cycles of a table access
+    reg_read(PROFILE + 16'd28, entry_value);
+    span = reg_cycles;
+    $display("a table read takes %0d clk_reg cycles", span);
+    /* verilator unroll_disable */
+    for (int d = 0; d <= span + 1; d++) begin
+      bit write;
+      logic [15:0] data;
+      write = (d % 2) == 0;
+      data  = 16'h1000 + 16'(d);
+      @(posedge clk_reg);
+      while (reg_busy)
+        @(posedge clk_reg);
+      reg_req   <= #(SKEW) 1;
+      reg_we    <= #(SKEW) write;
+      reg_addr  <= #(SKEW) write ? PROFILE + 16'd28 : STATUS;
+      reg_wdata <= #(SKEW) write ? {16'h0, data} : 32'h0;
+      /* verilator unroll_disable */
+      for (int i = 0; i < d; i++) begin
+        @(posedge clk_reg);
+        if (reg_ack === 1'b1)
+          reg_req <= #(SKEW) 0;
+      end
+      @(posedge clk_reg);
+      rst_reg_n <= #(SKEW) 0;
+      reg_req   <= #(SKEW) 0;
+      repeat (reg_reset_cycles) @(posedge clk_reg);
+      release_reg_with_access(0, PROFILE + 16'd28, 32'h0, value, done);
+      if (!done)
+        fail($sformatf("sweep %0d: the first access after the register reset did not complete", d));
+      else if (value[15:0] != entry_value[15:0] && !(write && value[15:0] == data))
+        fail($sformatf("sweep %0d: PROFILE[7] reads %h, expected %h%s", d, value, entry_value,
+                       write ? $sformatf(" or %h", data) : ""));
+      entry_value = value;
+      reg_expect(LINE_WIDTH, 32'd3840, 32'hFFFFFFFF, "reset value");
+    end
+    reg_write(PROFILE + 16'd28, c.profile[7]);
+    program_config(c);
+    core_reset_between_segments();
+
+    begin_segment(c);
+    run_frames(c, 0, 2);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the register reset sweep");
+  endtask
+
+  // ==========================================================================
+  // resets_min: every reset at its minimum length, from a random start,
+  // together and swept over the transfers between clocks
+  // ==========================================================================
+  task automatic run_resets_min();
+    venc_case c;
+    logic [31:0] value;
+    logic [31:0] entry_value;
+    bit done;
+    int span;
+    int step;
+    c = load_case("small");
+    start_run(c, 400000.0, 1);
+
+    // axi_aresetn alone while the port is idle
+    @(posedge clk_core);
+    axi_aresetn <= #(SKEW) 0;
+    repeat (axi_reset_cycles) @(posedge clk_core);
+    axi_aresetn <= #(SKEW) 1;
+
+    program_case(c);
+    wait_config(20);
+    begin_segment(c);
+    run_frames(c, 0, 2);
+    end_segment();
+
+    // Core reset swept over the clk_core cycles of a table access
+    reg_read(PROFILE + 16'd36, entry_value);
+    span = int'(real'(reg_cycles) * reg_period / core_period) + 12;
+    step = (span > 48) ? 2 : 1;
+    $display("a table read takes %0d clk_reg cycles, the core reset is swept over %0d clk_core cycles in steps of %0d",
+             reg_cycles, span, step);
+    /* verilator unroll_disable */
+    for (int d = 0; d <= span; d += step) begin
+      bit write;
+      logic [15:0] data;
+      write = (d % (2 * step)) == 0;
+      data  = 16'h2000 + 16'(d);
+      @(posedge clk_reg);
+      while (reg_busy)
+        @(posedge clk_reg);
+      reg_busy   = 1;
+      reg_req   <= #(SKEW) 1;
+      reg_we    <= #(SKEW) write;
+      reg_addr  <= #(SKEW) PROFILE + 16'd36;
+      reg_wdata <= #(SKEW) write ? {16'h0, data} : 32'h0;
+      fork
+        begin
+          repeat (d) @(posedge clk_core);
+          pulse_core_reset();
+        end
+      join_none
+      reg_wait_ack(value, done);
+      if (!done)
+        fail($sformatf("sweep %0d: the table access met by the core reset did not complete", d));
+      else if (!write && value[15:0] != entry_value[15:0] && value != 0)
+        fail($sformatf("sweep %0d: PROFILE[9] reads %h, expected %h or 0", d, value, entry_value));
+      wait (rst_core_n === 1'b1);
+      repeat (8) @(posedge clk_core);
+      reg_read(PROFILE + 16'd36, value);
+      if (value[15:0] != entry_value[15:0] && !(write && value[15:0] == data))
+        fail($sformatf("sweep %0d: PROFILE[9] reads %h after the core reset, expected %h%s", d, value,
+                       entry_value, write ? $sformatf(" or %h", data) : ""));
+      entry_value = value;
+      clear_status();
+    end
+    reg_write(PROFILE + 16'd36, c.profile[9]);
+    wait_config();
+
+    // Video reset swept over the clk_core cycles of a FIFO word. Precinct 0
+    // has left the transform before the cut, so it must still come.
+    for (int d = 0; d < 10; d++) begin
+      begin_segment(c);
+      expect_frame(c, 0, 1, 0, 0, 0);
+      start_frames(c, 0, 1);
+      wait_line(0, 3, 4);
+      @(posedge clk_vin);
+      repeat (d) @(posedge clk_core);
+      rst_vin_n <= #(SKEW) 0;
+      video_stop = 1;
+      repeat (vin_reset_cycles) @(posedge clk_vin);
+      rst_vin_n <= #(SKEW) 1;
+      wait_video();
+      end_segment(0, 0, c.latency + 2 * c.line_cycles);
+    end
+
+    // Core reset swept over the same cycles
+    for (int d = 0; d < 10; d++) begin
+      begin_segment(c);
+      expect_frame(c, 0, 1, 1);
+      start_frames(c, 0, 1);
+      wait_line(0, 3, 4);
+      @(posedge clk_vin);
+      repeat (d) @(posedge clk_core);
+      video_stop = 1;
+      pulse_core_reset();
+      end_segment(1);
+      wait_video();
+      wait_config(60);
+    end
+    clear_status();
+    begin_segment(c);
+    run_frames(c, 0, 2);
+    end_segment();
+
+    // All four together in mid-frame, each released at its own minimum
+    begin_segment(c);
+    expect_frame(c, 0, 1, 1);
+    start_frames(c, 0, 1);
+    wait_line(0, 5, 3);
+    video_stop = 1;
+    recon_tracking = 0;
+    @(posedge clk_core);
+    rst_core_n  <= #(SKEW) 0;
+    rst_vin_n   <= #(SKEW) 0;
+    rst_reg_n   <= #(SKEW) 0;
+    axi_aresetn <= #(SKEW) 0;
+    fork
+      begin
+        repeat (axi_reset_cycles) @(posedge clk_core);
+        axi_aresetn <= #(SKEW) 1;
+      end
+      begin
+        repeat (core_reset_cycles) @(posedge clk_core);
+        rst_core_n <= #(SKEW) 1;
+      end
+      begin
+        repeat (vin_reset_cycles) @(posedge clk_vin);
+        rst_vin_n <= #(SKEW) 1;
+      end
+      begin
+        repeat (reg_reset_cycles) @(posedge clk_reg);
+        rst_reg_n <= #(SKEW) 1;
+      end
+    join
+    end_segment(1);
+    wait_video();
+    axi.clear_memory();
+    reg_expect(CTRL, 32'h0, 32'hFFFFFFFF, "reset value");
+    program_config(c);
+    wait_config();
+    begin_segment(c);
+    run_frames(c, 0, 2);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the resets together");
+  endtask
+
+  // ==========================================================================
+  // registers: fields, tables, accesses in core reset and during encoding
+  // (DR-09)
+  // ==========================================================================
+  task automatic run_registers();
+    venc_case a;
+    venc_case b;
+    logic [31:0] value;
+    int longest;
+    a = load_case("gains_a");
+    b = load_case("gains_b");
+    start_run(a, 200000.0);
+
+    // Reset values
+    reg_expect(CTRL,          32'h0,      32'hFFFFFFFF, "reset value");
+    reg_expect(STATUS,        32'h0,      32'hFFFFFFFF, "reset value");
+    reg_expect(LINE_WIDTH,    32'd3840,   32'hFFFFFFFF, "reset value");
+    reg_expect(FRAME_HEIGHT,  32'd2160,   32'hFFFFFFFF, "reset value");
+    reg_expect(LINE_CYCLES,   32'd8333,   32'hFFFFFFFF, "reset value");
+    reg_expect(LATENCY,       32'd26000,  32'hFFFFFFFF, "reset value");
+    reg_expect(FS_BASE,       32'h0,      32'hFFFFFFFF, "reset value");
+    reg_expect(RECON_WAIT,    32'd256,    32'hFFFFFFFF, "reset value");
+    reg_expect(SLACK_LIMIT,   32'd4096,   32'hFFFFFFFF, "reset value");
+    reg_expect(PROFILE_SHIFT, 32'd5,      32'hFFFFFFFF, "reset value");
+    reg_expect(BAND_MODE,     32'h0,      32'hFFFFFFFF, "reset value");
+    reg_expect(VALID,         32'h0,      32'hFFFFFFFF, "reset value");
+    reg_expect(FRAMES,        32'h0,      32'hFFFFFFFF, "reset value");
+    reg_expect(COEFFICIENTS,  32'h0,      32'hFFFFFFFF, "reset value");
+    reg_expect(CODER_CYCLES,  32'h0,      32'hFFFFFFFF, "reset value");
+    reg_expect(SLACK,         32'h0,      32'hFFFFFFFF, "reset value");
+    reg_expect(BYTES,         32'h0,      32'hFFFFFFFF, "reset value");
+
+    // Fields of the configuration registers, read back at once
+    begin
+      logic [15:0] address [10];
+      logic [31:0] field   [10];
+      address = '{CTRL, LINE_WIDTH, FRAME_HEIGHT, LINE_CYCLES, LATENCY, FS_BASE, RECON_WAIT,
+                  SLACK_LIMIT, PROFILE_SHIFT, BAND_MODE};
+      field   = '{32'h3, 32'hFFF, 32'hFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF8000, 32'hFFF,
+                  32'hFFFF, 32'hF, 32'hFFFFFF};
+      /* verilator unroll_disable */
+      for (int i = 0; i < 10; i++) begin
+        reg_write(address[i], 32'hFFFFFFFF);
+        reg_expect(address[i], field[i], 32'hFFFFFFFF, "all ones written");
+        reg_write(address[i], 32'h5A5A5A5A);
+        reg_expect(address[i], 32'h5A5A5A5A & field[i], 32'hFFFFFFFF, "5A5A5A5A written");
+      end
+    end
+    reg_write(LINE_WIDTH | 16'h3, 32'd1234);
+    reg_expect(LINE_WIDTH, 32'd1234, 32'hFFFFFFFF, "written with address bits 1:0 set");
+
+    // Unmapped addresses and read-only registers
+    begin
+      logic [15:0] unmapped [6];
+      logic [15:0] read_only [6];
+      unmapped  = '{16'h0044, 16'h00FC, 16'h0260, 16'h02FC, 16'h0FFC, 16'hFFFC};
+      read_only = '{VALID, FRAMES, COEFFICIENTS, CODER_CYCLES, SLACK, BYTES};
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++) begin
+        reg_write(unmapped[i], 32'hFFFFFFFF);
+        reg_expect(unmapped[i], 32'h0, 32'hFFFFFFFF, "unmapped");
+        reg_write(read_only[i], 32'hFFFFFFFF);
+        reg_expect(read_only[i], 32'h0, 32'hFFFFFFFF, "read only");
+      end
+    end
+    reg_expect(STATUS, 32'h0, 32'hFFFFFFFF, "after writes of ones to unmapped addresses");
+
+    // Tables, with the bits above each field ignored
+    for (int i = 0; i < 64; i++)
+      reg_write(PROFILE + 16'(4 * i), 32'hDEAD0000 | ((32'(i) * 32'h1357) ^ 32'hA5A5));
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++)
+      reg_write(BAND + 16'(4 * i), 32'hFFFFFF00 | (32'(i) * 37));
+    /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++)
+      reg_expect(PROFILE + 16'(4 * i), ((32'(i) * 32'h1357) ^ 32'hA5A5) & 32'hFFFF, 32'hFFFFFFFF, "profile entry");
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++)
+      reg_expect(BAND + 16'(4 * i), (32'(i) * 37) & 32'hFF, 32'hFFFFFFFF, "band entry");
+
+    // Accesses while the core is in reset
+    rst_core_n <= #(SKEW) 0;
+    recon_tracking = 0;
+    repeat (40) @(posedge clk_core);
+    reg_expect(VALID, 32'h0, 32'hFFFFFFFF, "read in core reset");
+    reg_expect(PROFILE + 16'd8, 32'h0, 32'hFFFFFFFF, "read in core reset");
+    reg_write(PROFILE + 16'd8, 32'h1234);
+    reg_expect(LINE_WIDTH, 32'd1234, 32'hFFFFFFFF, "configuration read in core reset");
+    repeat (core_reset_cycles) @(posedge clk_core);
+    rst_core_n <= #(SKEW) 1;
+    wait_config();
+    status_expect(10'(1 << CORE_IN_RESET), 10'h1FF, "accesses in core reset");
+    reg_expect(PROFILE + 16'd8, ((32'd2 * 32'h1357) ^ 32'hA5A5) & 32'hFFFF, 32'hFFFFFFFF,
+               "written in core reset");
+    reg_write(STATUS, 32'(1 << CORE_IN_RESET));
+    reg_expect(STATUS, 32'h0, 32'hFFFFFFFF, "CORE_IN_RESET written with 1");
+
+    // Encoding with register writes that meet it. The band entries that
+    // differ are rewritten between t0 of precincts 1 and 2 of frame 0, so
+    // precincts 0 and 1 keep the table of gains_a and the rest take gains_b.
+    // SLACK_LIMIT 0 and PRED_EN 0 make every precinct independent of the
+    // ones before, so frame 4 still matches after two frames without output.
+    program_case(a);
+    wait_config(20);
+    begin_segment(a);
+    expect_frame(a, 0, 1, 0, 0, 1);
+    expect_frame(b, 0, 1, 0, 2, 3);
+    expect_frame(b, 1);
+    expect_frame(b, 4);
+    start_frames(a, 0, 5);
+
+    wait_line(0, 0, 8);
+    reg_write(CTRL, 32'h0);
+    reg_expect(CTRL, 32'h0, 32'hFFFFFFFF, "read at once after a write");
+    reg_write(CTRL, 32'h1);
+    reg_expect(CTRL, 32'h1, 32'hFFFFFFFF, "second write");
+    reg_write(LATENCY, 32'd100);
+    reg_write(LATENCY, 32'(a.latency));
+    reg_write(LINE_CYCLES, 32'd9999);
+    reg_expect(LINE_CYCLES, 32'd9999, 32'hFFFFFFFF, "read at once after a write");
+    reg_write(LINE_CYCLES, 32'(a.line_cycles));
+
+    wait_line(0, 2, 8);
+    longest = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++)
+      if (b.gain[i] != a.gain[i] || b.band_priority[i] != a.band_priority[i]) begin
+        reg_write(BAND + 16'(4 * i), 32'((b.band_priority[i] << 4) | b.gain[i]));
+        if (reg_cycles > longest)
+          longest = reg_cycles;
+      end
+    if (video_frame != 0 || video_line >= 4)
+      fail("the band writes of frame 0 ended after line 4 had started");
+    $display("table writes during encoding took at most %0d clk_reg cycles", longest);
+    if (longest > 16)
+      fail($sformatf("a table write during encoding took %0d clk_reg cycles", longest));
+
+    wait_line(1, 1);
+    reg_write(CTRL, 32'h0);
+    wait_line(2, 1);
+    reg_write(LATENCY, 32'd4000);
+    reg_write(CTRL, 32'h1);
+    wait_line(3, 1);
+    reg_write(LATENCY, 32'(a.latency));
+    wait_video();
+    end_segment();
+    status_expect(10'(1 << LATENCY_REJECTED), 10'h3FF & ~10'(1 << LATENCY_REJECTED), "after the rejected frame");
+    reg_write(STATUS, 32'(1 << LATENCY_REJECTED));
+    reg_expect(STATUS, 32'h0, 32'hFFFFFFFF, "LATENCY_REJECTED written with 1");
+    reg_expect(FRAMES, 32'd3, 32'hFFFFFFFF, "frames coded");
+  endtask
+
+  // ==========================================================================
+  // axi_faults: late and erroring frame-store responses (DR-05)
+  // ==========================================================================
+  task automatic run_axi_faults();
+    venc_case c;
+    logic [31:0] value;
+    c = load_case("small");
+    start_run(c, 200000.0);
+    axi.interleave = 1;
+    program_case(c);
+    wait_config(20);
+
+    // Late prediction beats. The second burst of region 0 in frame 1 comes
+    // 1,500 cycles late, so its groups and the rest of their bands take a
+    // zero reference. Frames 1 and 2 are judged by rule from here on.
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1);
+    frame_rules(1, 1, 1, 24'(c.band_mode));
+    expect_frame(c, 2, 0);
+    frame_rules(2, 0, 1, 24'(c.band_mode));
+    zero_ref_precincts = 0;
+    start_frames(c, 0, 3);
+    wait_region_written(0, 1);
+    axi.trap_id     = 0;
+    axi.trap_region = 32'(c.fs_base);
+    axi.trap_skip   = 1;
+    axi.trap_count  = 1;
+    axi.trap_delay  = 1500;
+    axi.trap_armed  = 1;
+    wait_video();
+    end_segment();
+    axi.trap_armed = 0;
+    if (zero_ref_precincts == 0)
+      fail("no precinct carries a zero-reference start after the late prediction beats");
+    status_expect(10'(1 << ZERO_REF), 10'((1 << AXI_ERROR) | (1 << WB_DROPPED) | (1 << FIFO_OVERFLOW)
+                                          | (1 << CUT_FRAME)), "after late prediction beats");
+    core_reset_between_segments();
+
+    // Late reconstruction beats. The band of the waiting group loses its
+    // reference, so frame 2 codes it intra. The write-back of frames 1 and 2
+    // is not compared.
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1, 0);
+    frame_rules(1, 0, 0, 24'(c.band_mode));
+    expect_frame(c, 2, 0);
+    frame_rules(2, 0, 0, 24'(c.band_mode));
+    start_frames(c, 0, 3);
+    wait_region_written(0, 1);
+    axi.trap_id     = 1;
+    axi.trap_region = 32'(c.fs_base);
+    axi.trap_skip   = 1;
+    axi.trap_count  = 1;
+    axi.trap_delay  = c.recon_wait + 400;
+    axi.trap_armed  = 1;
+    wait_line(2, 4);
+    reg_read(VALID, value);
+    if (value[23:0] == 24'hFFFFFF)
+      fail("VALID still has every band set after a late reconstruction beat");
+    frame_rules(2, 0, 1, 24'(c.band_mode) & value[23:0]);
+    wait_video();
+    end_segment();
+    axi.trap_armed = 0;
+    status_expect(10'(1 << LATE_RECON), 10'((1 << AXI_ERROR) | (1 << WB_DROPPED) | (1 << ZERO_REF)),
+                  "after a late reconstruction beat");
+    core_reset_between_segments();
+
+    // Error responses on both read IDs and the write channel. Every band
+    // loses its reference, so frame 2 is intra.
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1, 0);
+    frame_rules(1, 1, 0, 24'(c.band_mode));
+    expect_frame(c, 2, 0);
+    frame_rules(2, 0, 1, 24'h0);
+    start_frames(c, 0, 3);
+    wait_region_written(0, 1);
+    wait_line(1, 2);
+    axi.read_errors_pending[0] = 1;
+    axi.read_errors_pending[1] = 1;
+    axi.write_errors_pending   = 1;
+    wait_line(2, 4);
+    reg_expect(VALID, 32'h0, 32'hFFFFFFFF, "after error responses");
+    wait_video();
+    end_segment();
+    if (axi.read_errors_pending[0] != 0 || axi.read_errors_pending[1] != 0 || axi.write_errors_pending != 0)
+      fail("the error responses were not all sent");
+    status_expect(10'((1 << AXI_ERROR) | (1 << ZERO_REF)), 10'((1 << WB_DROPPED) | (1 << CUT_FRAME)),
+                  "after error responses");
+    core_reset_between_segments();
+
+    // Write channel stalled for 1,100 cycles during frame 1
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1, 0);
+    frame_rules(1, 0, 0, 24'(c.band_mode));
+    expect_frame(c, 2, 0);
+    frame_rules(2, 0, 1, 24'h0);
+    start_frames(c, 0, 3);
+    wait_line(1, 2);
+    axi.write_stall_from = axi.cycle;
+    axi.write_stall_to   = axi.cycle + 1100;
+    wait_video();
+    end_segment();
+    status_expect(10'(1 << WB_DROPPED), 10'((1 << AXI_ERROR) | (1 << CUT_FRAME)), "after the write stall");
+  endtask
+
+  // ==========================================================================
+  // geometry: 2,160 lines, and the extreme columns of DR-14
+  // ==========================================================================
+  task automatic run_geometry();
+    venc_case tall;
+    venc_case extreme;
+    tall    = load_case("tall");
+    extreme = load_case("dr14");
+    start_run(tall, 600000.0);
+    program_case(tall);
+    wait_config(20);
+    begin_segment(tall);
+    run_frames(tall, 0, tall.frames);
+    end_segment();
+    check_counters(tall.frames, tall.frames * tall.precincts(), tall);
+    status_expect(10'h000, 10'h3FF, "after the 2,160-line frame");
+
+    // Column 15 of luma carries 0, 1023, 1023 on lines 0 to 2 and column 10
+    // carries 1023, 0, 0, the extremes of both partial sums.
+    program_case(extreme);
+    core_reset_between_segments();
+    setup_clocks(extreme);
+    begin_segment(extreme);
+    run_frames(extreme, 0, extreme.frames);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the extreme columns");
+  endtask
+
+  // ==========================================================================
+  // overflow: FIFO overflow and cut frames, each followed by recovery
+  // ==========================================================================
+  task automatic run_overflow();
+    venc_case c;
+    int blanking;
+    c = load_case("small");
+    start_run(c, 200000.0);
+    program_case(c);
+    wait_config(20);
+
+    // Frame 2 arrives at 1 GHz with no line blanking and overflows the
+    // FIFO. Its precincts before the cut may come, and are judged by rule.
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1);
+    expect_frame(c, 2, 0, 1);
+    frame_rules(2, 1, 0, 24'(c.band_mode));
+    start_frames(c, 0, 2);
+    wait_video();
+    blanking = c.blanking_words;
+    c.blanking_words = 0;
+    set_vin_period(1.0);
+    video_busy = 1;
+    send_frame(c, 2);
+    video_busy = 0;
+    c.blanking_words = blanking;
+    set_vin_period(real'(c.vin_period_ps) / 1000.0);
+    end_segment(0, 0, c.latency + 6 * c.line_cycles);
+    status_expect(10'((1 << FIFO_OVERFLOW) | (1 << CUT_FRAME)), 10'h000, "after the overflow");
+    clear_status();
+
+    // A line start arrives early in line 5 of frame 1, after precinct 1 has
+    // left the transform.
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1, 1, 0, 0, 1);
+    video_busy = 1;
+    send_frame(c, 0);
+    send_frame(c, 1, -1, 5, 8);
+    video_busy = 0;
+    end_segment(0, 0, c.latency + 4 * c.line_cycles);
+    status_expect(10'(1 << CUT_FRAME), 10'(1 << FIFO_OVERFLOW), "after the short line");
+    clear_status();
+
+    // A frame of three lines is cut by the next frame start. That frame is
+    // cut again in its line 1, so the frame after it starts clean whichever
+    // frame start the core took.
+    begin_segment(c);
+    expect_frame(c, 0, 1, 0, 0, 0);
+    video_busy = 1;
+    send_frame(c, 0, 3);
+    send_frame(c, 0, -1, 1, 4);
+    video_busy = 0;
+    end_segment(0, 0, c.latency + 4 * c.line_cycles);
+    status_expect(10'(1 << CUT_FRAME), 10'(1 << FIFO_OVERFLOW), "after the short frame");
+    clear_status();
+
+    begin_segment(c);
+    run_frames(c, 0, 2);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after recovery");
+  endtask
+
+  // ==========================================================================
+  // slack: carried slack at its limit (DR-01), saturated budget, and a
+  // budget below the coarsest candidate
+  // ==========================================================================
+  task automatic run_slack();
+    venc_case flat;
+    venc_case saturate;
+    venc_case tight;
+    flat     = load_case("flat_detail");
+    saturate = load_case("budget_saturate");
+    tight    = load_case("tight_budget");
+    start_run(flat, 200000.0);
+
+    // Flat precincts push the slack to +SLACK_LIMIT, and each fourth one
+    // holds a wrap of the vertical ramp that needs it.
+    program_case(flat);
+    wait_config(20);
+    begin_segment(flat);
+    run_frames(flat, 0, flat.frames);
+    end_segment();
+
+    // Profile entries of 65,535 saturate the budget and the slack.
+    program_case(saturate);
+    core_reset_between_segments();
+    begin_segment(saturate);
+    run_frames(saturate, 0, saturate.frames);
+    end_segment();
+
+    // Every cost exceeds the budget, so K-1 is chosen with no FALLBACK, and
+    // the slack ends at -SLACK_LIMIT.
+    program_case(tight);
+    core_reset_between_segments();
+    begin_segment(tight);
+    run_frames(tight, 0, tight.frames);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the budget runs");
+  endtask

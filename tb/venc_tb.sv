@@ -277,13 +277,24 @@ module venc_tb;
     end
   end
 
+  // The register logic enters reset on the second clk_reg edge after
+  // rst_reg_n falls, so a transfer may still end in the first two edges.
+  int reg_reset_edges = 0;
+
+  always @(posedge clk_reg) begin
+    if (rst_reg_n)
+      reg_reset_edges <= 0;
+    else
+      reg_reset_edges <= reg_reset_edges + 1;
+  end
+
   always @(posedge clk_reg) begin
     if (reg_watch) begin
-      assert (rst_reg_n || reg_ack == 1'b0)
+      assert (rst_reg_n || reg_ack == 1'b0 || reg_reset_edges < 2)
         else fail("reg_ack while rst_reg_n is low");
       assert (!rst_reg_n || !$isunknown(reg_ack))
         else fail("reg_ack unknown after reset");
-      assert (!reg_ack || reg_req)
+      assert (!reg_ack || reg_req || (!rst_reg_n && reg_reset_edges < 2))
         else fail("reg_ack without a request");
       assert (!reg_ack || !$isunknown(reg_rdata))
         else fail("reg_rdata unknown with reg_ack");
@@ -900,7 +911,8 @@ module venc_tb;
     end
     index = stream_bits(0, 12);
     k     = stream_bits(12, 4);
-    modes = 24'(stream_bits(16, 24));
+    // Band 0 is the first mode bit of the header; BAND_MODE has it in bit 0
+    modes = {<<{24'(stream_bits(16, 24))}};
     $display("precinct %0d.%0d: %0d words, k %0d, modes %h, crc %h", e.frame, index, words, k, modes, crc);
 
     if (index != e.index)

@@ -130,10 +130,10 @@ and reg_wdata are sampled in that cycle and are then ignored until the
 acknowledge. The block sets reg_ack to 1 for exactly one cycle when the
 transfer ends, with reg_rdata valid in that cycle (0 for a write). The
 requester must hold reg_req low in the cycle after reg_ack. The register
-logic enters reset on the second clk_reg edge after rst_reg_n falls (the reset
+logic is cleared on the third clk_reg edge after rst_reg_n falls (the reset
 path of the specification, section 10.1), and from then until the reset has
 been released reg_ack stays 0. A transfer that is still in progress when
-rst_reg_n falls may therefore complete within those two cycles.
+rst_reg_n falls may therefore complete on one of the first two edges.
 
 .. table:: South ports
 

@@ -510,9 +510,10 @@ Each clock domain has its own active-low reset port. Assertion is asynchronous.
 A reset synchroniser of two flip-flops with asynchronous clear releases it on
 the domain's clock, and two further flip-flops without clear delay it. Every
 other register takes only that last output as a synchronous reset, so all of
-them see reset begin and end on the same clock edge. A domain therefore enters
-reset on the second edge of its clock after the port falls and leaves it on
-the fourth edge after the port rises. In test_mode the synchroniser output
+them see reset begin and end on the same clock edge. The synchronous reset
+rises on the second edge of the domain's clock after the port falls, so the
+registers are cleared on the third edge, and it falls on the fourth edge after
+the port rises. In test_mode the synchroniser output
 follows the port.
 
 The AXI manager keeps its outstanding-burst state in a domain of its own, reset

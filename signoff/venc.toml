@@ -57,3 +57,37 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by placement after global placement; the RTL has the ports with the outputs tied low"
+
+# ============================================================================
+# Ports outside the interface budgets
+# ============================================================================
+
+# Clocks, resets and test pins in the functional mode: drivers and loads of
+# the integration notes, no budget (clocks and asynchronous resets).
+[[timing.port]]
+name     = "*"
+modes    = ["func"]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 3
+
+# Scan shift: the chains run on scan_clk from the tester, a third of the
+# period each way.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name     = "*"
+modes    = ["shift"]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 3

@@ -277,8 +277,8 @@ module venc_tb;
     end
   end
 
-  // The register logic enters reset on the second clk_reg edge after
-  // rst_reg_n falls, so a transfer may still end in the first two edges.
+  // The register logic is cleared on the third clk_reg edge after rst_reg_n
+  // falls, so a transfer may still end in the first two edges.
   int reg_reset_edges = 0;
 
   always @(posedge clk_reg) begin
@@ -290,11 +290,11 @@ module venc_tb;
 
   always @(posedge clk_reg) begin
     if (reg_watch) begin
-      assert (rst_reg_n || reg_ack == 1'b0 || reg_reset_edges < 2)
+      assert (rst_reg_n || reg_ack == 1'b0 || reg_reset_edges < 3)
         else fail("reg_ack while rst_reg_n is low");
       assert (!rst_reg_n || !$isunknown(reg_ack))
         else fail("reg_ack unknown after reset");
-      assert (!reg_ack || reg_req || (!rst_reg_n && reg_reset_edges < 2))
+      assert (!reg_ack || reg_req || (!rst_reg_n && reg_reset_edges < 3))
         else fail("reg_ack without a request");
       assert (!reg_ack || !$isunknown(reg_rdata))
         else fail("reg_rdata unknown with reg_ack");

@@ -6,9 +6,9 @@ include = "signoff/venc.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/flow/synth/venc.v"
-def   = "build/flow/final/venc.def"
-gds   = "build/flow/final/venc.gds"
+synth = "build/flow/1_synth.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -62,32 +62,38 @@ reason = "the chains are stitched by placement after global placement; the RTL h
 # Ports outside the interface budgets
 # ============================================================================
 
-# Clocks, resets and test pins in the functional mode: drivers and loads of
-# the integration notes, no budget (clocks and asynchronous resets).
+# Scan shift: the chains run on scan_clk from the tester, with a third of the
+# period on each side.
 [[timing.port]]
-name     = "*"
-modes    = ["func"]
-driver   = "BUFx2_ASAP7_75t_R"
-load_ff  = 3
-
-# Scan shift: the chains run on scan_clk from the tester, a third of the
-# period each way.
-[[timing.port]]
-name      = "scan_in*"
+name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 3.0]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 4
-
-[[timing.port]]
-name      = "scan_out*"
-modes     = ["shift"]
 output_ns = [0.0, 3.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
+# Functional ports in the shift mode: drivers and loads of the integration
+# notes, no budget, because only scan_clk runs.
 [[timing.port]]
-name     = "*"
-modes    = ["shift"]
-driver   = "BUFx2_ASAP7_75t_R"
-load_ff  = 3
+name    = "vin_*"
+modes   = ["shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name    = "cs_*"
+modes   = ["shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name    = "axi_*"
+modes   = ["shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks, resets, test pins and the register port in shift
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,168 @@
+# =============================================================================
+# Makefile    Synthesis and layout flow for venc
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+
+FLOW_DIR    ?= build/flow
+DESIGN_JSON ?= design.json
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1))
+
+DESIGN_TOP   := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+RTL_FILES    := $(call json_list,files)
+RTL_INCLUDES := $(call json_list,inc)
+RTL_DEFINES  := $(call json_list,defines)
+
+SDC_FUNC  := constraints/venc_func.sdc
+SDC_SHIFT := constraints/venc_shift.sdc
+
+# -----------------------------------------------------------------------------
+# Settings by stage
+# -----------------------------------------------------------------------------
+# Synthesis
+SYNTH_SDC               := $(SDC_FUNC)
+
+# Floorplan: core height over width is 1 to 2.1. CELL_GROWTH allows for the
+# clock tree and repair on top of the scan netlist.
+CORE_UTILIZATION        := 53
+CORE_ASPECT_RATIO       := 0.47619
+CELL_GROWTH             := 1.10
+MACRO_HALO              := 2.0
+MACRO_CHANNEL           := 14.0
+CORRIDOR_MIN            := 84
+TAP_CELL                := TAPCELL_ASAP7_75t_R
+TAP_DISTANCE            := 25
+MIN_ROUTING_LAYER       := M2
+MIN_CLOCK_ROUTING_LAYER := M4
+MAX_ROUTING_LAYER       := M7
+
+# Placement and scan
+PLACE_DENSITY           := 0.60
+SCAN_CHAINS             := 16
+SCAN_BALANCE_PCT        := 10
+
+# Checks
+UTILIZATION_TOLERANCE   := 2.0
+LIMITS_FILE             := signoff/venc.limits.toml
+
+SYNTH_VARS     := DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SYNTH_SDC SYNTH_VERSION
+FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CELL_GROWTH MACRO_HALO MACRO_CHANNEL CORRIDOR_MIN \
+                  TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
+                  PNR_VERSION
+PLACE_VARS     := $(FLOORPLAN_VARS) PLACE_DENSITY SCAN_CHAINS
+CHECK_VARS     := $(PLACE_VARS) SCAN_BALANCE_PCT UTILIZATION_TOLERANCE LIMITS_FILE
+
+export THREADS FLOW_DIR DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SDC_FUNC SDC_SHIFT SYNTH_SDC
+export $(sort $(CHECK_VARS))
+
+FLOW_SCRIPTS := flow/platform.tcl flow/setup.tcl
+
+# -----------------------------------------------------------------------------
+# Stamps
+# -----------------------------------------------------------------------------
+# A stage reruns when the hash of its inputs and settings changes, whatever
+# the file dates say. The stamp is rewritten only when the hash moves.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(foreach var,$(2),echo '$(var)=$($(var))';) sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Runs a stage with its log and wall time.
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(FLOW_DIR)/logs/$(1).log && \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/logs/$(1).log
+endef
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/1_synth.stamp: $(RTL_FILES) FORCE
+	$(if $(RTL_FILES),,$(error $(DESIGN_JSON) lists no RTL files))
+	$(call stamp,$(SYNTH_SCRIPT) flow/platform.tcl $(SYNTH_SDC) $(RTL_FILES),$(SYNTH_VARS))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
+	$(call run_stage,1_synth,env SYNTH_DIR=$(FLOW_DIR)/1_synth SYNTH_NETLIST=$@ $(SYNTH_RUN))
+
+synth: $(FLOW_DIR)/1_synth.v
+
+# -----------------------------------------------------------------------------
+# Floorplan, macros, pins, taps, power grid and scan swap
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SDC_FUNC) $<,$(FLOORPLAN_VARS))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
+	$(call run_stage,2_floorplan,env SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v $(PNR_RUN) flow/floorplan.tcl)
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+# -----------------------------------------------------------------------------
+# Placement, scan chains and repair
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/place.tcl flow/scan.tcl $(SDC_FUNC) $<,$(PLACE_VARS))
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
+	$(call run_stage,3_place,$(PNR_RUN) flow/place.tcl)
+
+place: $(FLOW_DIR)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+# The placed design against the floorplan and scan targets.
+check-placed: $(FLOW_DIR)/3_place.odb
+	$(call run_stage,check_placed,env PLACED_DEF=$(FLOW_DIR)/3_place.def $(PNR_RUN) flow/check_placed.tcl)
+
+# The same check on a copy with a turned macro and a routing layer above the
+# limit, which it must fail.
+BAD_DIR := $(FLOW_DIR)/bad
+check-placed-bad: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(BAD_DIR)
+	sed -e '/u_pbuf.u_bank0.u_macro fakeram7_256x256/s/ ) [NSFEW]* ;/ ) W ;/' \
+	  $(FLOW_DIR)/3_place.def > $(BAD_DIR)/3_place.def
+	@if env PLACED_DEF=$(BAD_DIR)/3_place.def MAX_ROUTING_LAYER=M8 $(PNR_RUN) flow/check_placed.tcl \
+	    2>&1 | tee $(BAD_DIR)/check_placed.log; then \
+	  echo "check-placed-bad: the check passed a bad placement"; exit 1; \
+	else \
+	  echo "check-placed-bad: the check failed, as it must"; \
+	fi
+
+# The placed netlist against the RTL, through the synthesis netlist. The
+# checker runs in the real folder behind build/, with its inputs in in/.
+EQUIV_DIR := $(shell realpath -m $(FLOW_DIR))/equiv
+equiv: $(FLOW_DIR)/3_place.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call EQUIV_REF,$(EQUIV_DIR)/in/ref.v)
+	env EQUIV_SOURCE=$(FLOW_DIR)/1_synth.v EQUIV_NETLIST=$(EQUIV_DIR)/in/synth.v \
+	  $(PNR_RUN) flow/functional_netlist.tcl
+	env EQUIV_SOURCE=$(FLOW_DIR)/3_place.odb EQUIV_NETLIST=$(EQUIV_DIR)/in/placed.v \
+	  $(PNR_RUN) flow/functional_netlist.tcl
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
+	$(call EQUIV_JOB,$(EQUIV_DIR)/placed.yaml,placed)
+	$(call EQUIV_JOB,$(EQUIV_DIR)/rtl.yaml,rtl)
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) placed.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) rtl.yaml
+
+# -----------------------------------------------------------------------------
+# Housekeeping
+# -----------------------------------------------------------------------------
+clean-flow:
+	rm -rf $(FLOW_DIR)/1_* $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/logs $(BAD_DIR) $(EQUIV_DIR)
+
+.PHONY: synth floorplan place check-placed check-placed-bad equiv clean-flow FORCE

@@ -111,6 +111,7 @@ module coder #(
     wire         work_last;
     wire [11:0]  work_groups;
     wire         work_predict;
+    wire         work_reference;
     wire [16:0]  work_fs_base;
     wire [23:0]  work_mode;
     wire [239:0] work_zero_start;
@@ -148,18 +149,21 @@ module coder #(
         .work_last             (work_last),
         .work_groups           (work_groups),
         .work_predict          (work_predict),
+        .work_reference        (work_reference),
         .work_fs_base          (work_fs_base),
         .work_mode             (work_mode),
         .work_zero_start       (work_zero_start),
         .work_params           (work_params)
     );
 
-    // axi_master streams each predicted precinct's region in descriptor order
+    // axi_master streams the region of each precinct with an inter band, in
+    // descriptor order. An all-intra precinct needs no reference, and leaving
+    // its stream out keeps the read channel free for the prediction stream.
     always @(posedge clk) begin
         if (reset)
             recon_fetch <= 1'b0;
         else
-            recon_fetch <= descriptor_taken && cfg_pred_en;
+            recon_fetch <= descriptor_taken && cfg_pred_en && (descriptor_mode != 24'd0);
     end
 
     always @(posedge clk) begin
@@ -528,6 +532,7 @@ module coder #(
         .recon_free          (recon_free),
         .cfg_recon_wait      (cfg_recon_wait),
         .predict             (work_predict),
+        .reference           (work_reference),
         .other_ready         (other_ready),
         .take                (take),
         .take_half           (take_odd),

@@ -38,6 +38,7 @@ module coder_queue (
     output reg          work_last,
     output reg  [11:0]  work_groups,
     output reg          work_predict,
+    output reg          work_reference,
     output reg  [16:0]  work_fs_base,
     output reg  [23:0]  work_mode,
     output reg  [239:0] work_zero_start,
@@ -52,17 +53,19 @@ module coder_queue (
     localparam MODE       = 432;
     localparam FS_BASE    = 456;
     localparam PREDICT    = 473;
-    localparam GROUPS     = 474;
-    localparam BASE       = 486;
-    localparam LAST       = 498;
-    localparam FIRST      = 499;
-    localparam PAIR       = 500;
-    localparam WIDTH      = 511;
+    localparam REFERENCE  = 474;
+    localparam GROUPS     = 475;
+    localparam BASE       = 487;
+    localparam LAST       = 499;
+    localparam FIRST      = 500;
+    localparam PAIR       = 501;
+    localparam WIDTH      = 512;
 
-    wire [WIDTH-1:0] incoming = {descriptor_pair, descriptor_first, descriptor_last, descriptor_base,
-                                 descriptor_groups, cfg_pred_en, cfg_fs_base, descriptor_mode,
-                                 descriptor_zero_start,
-                                 descriptor_pair[0] ? band_params_odd : band_params_even};
+    wire             reference = cfg_pred_en && (descriptor_mode != 24'd0);
+    wire [WIDTH-1:0] incoming  = {descriptor_pair, descriptor_first, descriptor_last, descriptor_base,
+                                  descriptor_groups, reference, cfg_pred_en, cfg_fs_base, descriptor_mode,
+                                  descriptor_zero_start,
+                                  descriptor_pair[0] ? band_params_odd : band_params_even};
 
     // ------------------------------------------------------------------------
     // Queue control
@@ -167,6 +170,7 @@ module coder_queue (
         work_last       <= head_entry[LAST];
         work_groups     <= head_entry[GROUPS +: 12];
         work_predict    <= head_entry[PREDICT];
+        work_reference  <= head_entry[REFERENCE];
         work_fs_base    <= head_entry[FS_BASE +: 17];
         work_mode       <= head_entry[MODE +: 24];
         work_zero_start <= head_entry[ZERO_START +: 240];

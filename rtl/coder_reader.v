@@ -34,7 +34,10 @@ module coder_reader (
     wire fetching;
     wire pop;
     wire request_free = !read_request || read_ready;
-    wire room = (reserved != 2'd2);
+    // A word is issued in the cycle that pops the one before it. The read can
+    // wait three cycles for its bank slot and takes four more, and the word
+    // still held covers exactly eight cycles of takes.
+    wire room = (reserved != 2'd2) || pop;
     wire issue = fetching && (words_left != 11'd0) && request_free && room;
     wire finish = fetching && (words_left == 11'd0);
 

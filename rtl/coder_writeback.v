@@ -13,6 +13,7 @@ module coder_writeback (
 
     input  wire [11:0]  cfg_recon_wait,
     input  wire         predict,
+    input  wire         reference,
     input  wire         other_ready,
     input  wire         take,
     input  wire         take_half,
@@ -93,7 +94,7 @@ module coder_writeback (
 
     wire accept        = recon_valid && !inbound_full;
     wire inbound_busy  = inbound_full || accept;
-    wire frees         = take && predict && take_frees;
+    wire frees         = take && reference && take_frees;
     wire buffer_room   = !(entry_valid[0] && entry_valid[1]) || frees;
     wire recon_present = (recon_count != 8'd0) || inbound_store;
     wire outbound      = plan_outbound && recon_present && buffer_room;
@@ -104,17 +105,17 @@ module coder_writeback (
     wire quiet   = (recon_count == 8'd0) && !inbound_full && !recon_valid && !recon_pending;
     // The wait limit is compared a cycle early, which keeps it out of the take
     reg  expired;
-    wire waiting      = predict && other_ready && !entry_valid[use_pointer] && (wait_count != 12'hFFF);
+    wire waiting      = reference && other_ready && !entry_valid[use_pointer] && (wait_count != 12'hFFF);
     wire wait_reached = (wait_count + 12'd1 >= cfg_recon_wait);
     wire wait_held    = (wait_count >= cfg_recon_wait);
-    wire give_up      = predict && !entry_valid[use_pointer] && other_ready && expired && quiet;
+    wire give_up      = reference && !entry_valid[use_pointer] && other_ready && expired && quiet;
 
     wire [1:0] fill_entry = {fill_pointer, !fill_pointer} & {2{landing || give_up}};
     wire [1:0] free_entry = {use_pointer, !use_pointer} & {2{frees}};
 
     assign recon_ready         = !inbound_full;
-    assign reference_available = !predict || entry_valid[use_pointer] || give_up;
-    assign reference_zero      = !predict || give_up || entry_zero[use_pointer];
+    assign reference_available = !reference || entry_valid[use_pointer] || give_up;
+    assign reference_zero      = !reference || give_up || entry_zero[use_pointer];
     assign reference_data      = entry_data[use_pointer][64*take_half +: 64];
 
     always @(posedge clk) begin

@@ -77,7 +77,7 @@ module coder_tb;
     integer late_starts = 0;
     integer late_recons = 0;
     integer dropped = 0;
-    integer frames_written = 0;
+    integer frames_coded = 0;
     integer expected;
 
     task automatic fail (input string text);
@@ -141,7 +141,7 @@ module coder_tb;
     wire [127:0] writeback_data;
     wire         writeback_keep;
     reg          writeback_ready = 1'b0;
-    wire         frame_written;
+    wire         frame_coded;
 
     wire         event_fallback;
     wire         event_late_recon;
@@ -206,7 +206,7 @@ module coder_tb;
         .writeback_data        (writeback_data),
         .writeback_keep        (writeback_keep),
         .writeback_ready       (writeback_ready),
-        .frame_written         (frame_written),
+        .frame_coded           (frame_coded),
         .event_fallback        (event_fallback),
         .event_late_recon      (event_late_recon),
         .error_band_index      (error_band_index),
@@ -425,25 +425,37 @@ module coder_tb;
     // ------------------------------------------------------------------------
     // Reconstruction stream
     // ------------------------------------------------------------------------
+    // Only precincts with an inter band are fetched. Each fetch adds its
+    // range of the beat list, and the beats are sent range by range.
     integer credit = CREDIT;
-    integer beat_sent = 0;
-    integer beats_fetched = 0;
+    integer range_first [0:RECORDS_MAX-1];
+    integer range_beats [0:RECORDS_MAX-1];
+    integer ranges = 0;
+    integer range_at = 0;
+    integer range_offset = 0;
+    integer beat_next;
     integer fetch_index = 0;
     integer late_index = -1;
     reg     late_released = 1'b0;
     integer q;
+
+    function automatic referenced (input integer p);
+        referenced = r_predict(p) && (r_mode(p) != 24'd0);
+    endfunction
 
     always @(posedge clk) begin
         if (reset) begin
             recon_valid <= 1'b0;
         end else begin
             if (recon_fetch) begin
-                while (fetch_index < precincts && !r_predict(fetch_index))
+                while (fetch_index < precincts && !referenced(fetch_index))
                     fetch_index = fetch_index + 1;
                 if (fetch_index >= precincts || recon_fetch_pair != r_pair(fetch_index))
                     fail("reconstruction fetch out of order");
                 else begin
-                    beats_fetched = beats_fetched + beats_of(fetch_index);
+                    range_first[ranges] = r_beat_first(fetch_index);
+                    range_beats[ranges] = beats_of(fetch_index);
+                    ranges = ranges + 1;
                     if (r_late_flag(fetch_index))
                         late_index = r_beat_first(fetch_index) + r_late_beat(fetch_index);
                 end
@@ -456,14 +468,19 @@ module coder_tb;
             if (event_late_recon)
                 late_released <= 1'b1;
             if (recon_valid && recon_ready) begin
-                beat_sent = beat_sent + 1;
                 credit = credit - 1;
+                range_offset = range_offset + 1;
+                if (range_offset == range_beats[range_at]) begin
+                    range_at = range_at + 1;
+                    range_offset = 0;
+                end
             end
-            if (beat_sent < beats_fetched && credit > 0
-                && !(beat_sent == late_index && !late_released)
+            beat_next = (range_at < ranges) ? range_first[range_at] + range_offset : -1;
+            if (range_at < ranges && credit > 0
+                && !(beat_next == late_index && !late_released)
                 && !(stalls && $urandom % 8 == 0)) begin
                 recon_valid <= 1'b1;
-                recon_data  <= recon_beat[beat_sent];
+                recon_data  <= recon_beat[beat_next];
             end else begin
                 recon_valid <= 1'b0;
             end
@@ -578,8 +595,8 @@ module coder_tb;
             late_recons = late_recons + 1;
         if (event_wb_dropped)
             dropped = dropped + 1;
-        if (frame_written)
-            frames_written = frames_written + 1;
+        if (frame_coded)
+            frames_coded = frames_coded + 1;
     end
 
     // ------------------------------------------------------------------------
@@ -627,9 +644,9 @@ module coder_tb;
             fail("no write-back beat was dropped");
         expected = 0;
         for (e = 0; e < precincts; e = e + 1)
-            expected = expected + (r_predict(e) && r_last(e));
-        if (dropped == 0 && frames_written != expected)
-            fail($sformatf("%0d frames written, expected %0d", frames_written, expected));
+            expected = expected + r_last(e);
+        if (frames_coded != expected)
+            fail($sformatf("%0d frames coded, expected %0d", frames_coded, expected));
 
         // Counts of the last precinct stay in the port's memory
         // Positions past the last group of a partial word are never read

@@ -166,3 +166,38 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/1_* $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/logs $(BAD_DIR) $(EQUIV_DIR)
 
 .PHONY: synth floorplan place check-placed check-placed-bad equiv clean-flow FORCE
+
+# -----------------------------------------------------------------------------
+# Testbench and continuous integration
+# -----------------------------------------------------------------------------
+# The testbench in the simulator, every run of design.json; the sign-off
+# command builds and judges the same runs itself in CI.
+BENCH_DIR  := build/bench
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
+	  --Mdir $(BENCH_DIR)/obj -o bench $(RTL_FILES) macros/*.v $(CELL_MODELS) \
+	  $(call json_bench,files) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
+	@passed=0; failed=0; for run in $(BENCH_RUNS); do \
+	  if $(BENCH_DIR)/obj/bench +test=$$run +period_ns=0.8888 > $(BENCH_DIR)/$$run.log 2>&1 && \
+	     tail -1 $(BENCH_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
+	    echo "PASS  $$run"; passed=$$((passed + 1)); \
+	  else echo "FAIL  $$run  (see $(BENCH_DIR)/$$run.log)"; failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"
+
+json_bench = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(DESIGN_JSON) $(1))
+
+# The checks of every landing: the sign-off command on the sources, the flow
+# through placement with its checks, equivalence back to the RTL, and the
+# sign-off command's early check on the placed DEF.
+ci:
+	signoff run signoff/venc.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-bench
+	$(MAKE) place check-placed check-placed-bad equiv
+	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
+
+.PHONY: bench ci

@@ -87,3 +87,33 @@ Each held for the plan and is fixed in the specification.
           so the stream overran the budget by about        slack counts the bytes sent (6.3)
           8 kB a frame
    =====  ===============================================  ====================================================  ==========================================
+
+3. Findings of the first simulations and layout
+===============================================
+
+The following faults of the plan were found by running the design, and are
+open. Each is listed in the sign-off pending list with its figure.
+
+.. table:: Open findings
+
+   =====  ===============================================  ====================================================  ==========================================
+   Item   Failing case                                     Fix or reason for none                                Covered by
+   =====  ===============================================  ====================================================  ==========================================
+   RF-1   the flush pass of the last pair starts when      open: the flush pass must start one line period       full_rate, with a check that costing
+          line H-1 ends, about t0[n] + 3 LC + W, but the   after line H-1 starts (or at the next frame start),   never reads a count word before the
+          bound of specification 7.2 assumes that the      which changes specification 3.2                       coder writes it (not yet in the
+          costing of precinct n+1 starts at t0[n] + 4 LC,                                                        testbench)
+          so at the full rate the costing of the last
+          precinct reads count words that the coder has
+          not written yet, for every legal LATENCY
+   RF-2   a bridge that returns bursts in the order it     open: a reconstruction skid of about 16 beats with    full_rate (frame 1 stalls 448 cycles)
+          took them holds the read channel 4 cycles per    paced requests (about 2,000 flops), or an
+          reconstruction beat, so an inter frame at the    interleaving bridge as an integration assumption
+          full rate needs about 6,400 channel cycles in a
+          4,400-cycle line
+   RF-3   the plan puts the bitplane-count and rate        the two macros are stacked on the north edge just     placed-design check (corridor 94.2 um)
+          tables over the precinct buffer's west pair,     west of the pair, keeping the corridor rule; the
+          which leaves a 44 um corridor there, against     prefetch pair moves to x = 148 to 182 um
+          the rule that no two macros on opposite edges
+          share an x range
+   =====  ===============================================  ====================================================  ==========================================

@@ -395,6 +395,20 @@ if {[llength $core_lengths]} {
 }
 
 # -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict supply:connected [expr {![llength $unconnected]}] "unconnected supply pins: [listing $unconnected]"
+
+# -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
 puts "$passed passed, $failed failed"

@@ -220,7 +220,7 @@ module venc_tb;
 
   task automatic finish_run();
     if (error_total() == 0) begin
-      $display("run %s ended at %0t ns after %0d clk_core cycles", test_name, $time, core_cycle);
+      $display("run %s ended at %0.1f us after %0d clk_core cycles", test_name, $realtime / 1000.0, core_cycle);
       $display("BENCH PASS");
     end else
       $display("BENCH FAIL: %0d errors in run %s", error_total(), test_name);
@@ -229,8 +229,10 @@ module venc_tb;
 
   // A failed check ends the run shortly after, so that related messages
   // still print.
+  bit keep_going = 0;
+
   always @(posedge clk_core) begin
-    if (error_total() > 0 && !stopping) begin
+    if (error_total() > 0 && !stopping && !keep_going) begin
       stopping = 1;
       fork
         begin
@@ -591,6 +593,11 @@ module venc_tb;
   endtask
 
   task automatic start_frames(input venc_case c, input int first, input int count);
+    // Forget the position of a stopped stream, so that wait_line waits for
+    // the new one even when it repeats the old frame number
+    video_frame = -1;
+    video_line  = -1;
+    video_word  = -1;
     video_stop = 0;
     video_busy = 1;
     fork
@@ -661,6 +668,8 @@ module venc_tb;
   int           worst_excess      = -1000000;
   int           span_margin       = 64;
   int           zero_ref_precincts = 0;
+  int           recon_checked     = 0;
+  longint       last_east_cycle   = 0;
   longint       bytes_seen        = 0;
 
   // Canonical order of groups: by the emission step of their last
@@ -1022,14 +1031,13 @@ module venc_tb;
         precinct_words.push_back(cs_data);
         precinct_crc = crc32_word(precinct_crc, cs_data);
         precinct_last_cycle = core_cycle;
+        last_east_cycle = core_cycle;
         if (precinct_expect.exact) begin
           int entry;
           entry = precinct_expect.source.record(precinct_expect.frame, precinct_expect.index);
-          if (entry >= 0 && precinct_words.size() > precinct_expect.source.record_words[entry]) begin
+          if (entry >= 0 && precinct_words.size() == precinct_expect.source.record_words[entry] + 1)
             fail($sformatf("precinct %0d of frame %0d: more than the model's %0d words", precinct_expect.index,
                            precinct_expect.frame, precinct_expect.source.record_words[entry]));
-            precinct_open = 0;
-          end
         end
       end
     end
@@ -1068,6 +1076,7 @@ module venc_tb;
         logic [31:0] crc;
         entry = e.source.record(e.frame, e.index);
         crc = region_crc(region, e.source.groups(), e.source.fs_base);
+        recon_checked++;
         if (entry >= 0 && e.source.record_recon[entry] != 0 && crc != e.source.record_recon[entry])
           fail($sformatf("reconstruction of precinct %0d of frame %0d: crc %h, the model writes %h",
                          e.index, e.frame, crc, e.source.record_recon[entry]));
@@ -1141,10 +1150,14 @@ module venc_tb;
   // been seen.
   task automatic end_segment(input bit partial = 0, input bit check_slack = 1, input int settle = 0);
     if (!partial)
-      wait_expected(8 * segment_case.latency + 200000);
+      wait_expected(4 * segment_case.latency + 20 * segment_case.line_cycles + 20000);
     if (settle > 0)
       wait_cycles(settle);
     if (!partial) begin
+      // A precinct may send its words far apart, so the east port must be
+      // silent for longer than a whole precinct takes.
+      while (core_cycle - last_east_cycle < 2 * segment_case.groups() + 200)
+        @(posedge clk_core);
       wait_axi_quiet();
       close_precinct();
     end else if (precinct_open) begin
@@ -1167,6 +1180,8 @@ module venc_tb;
       if (value[17:0] != 18'(slack_tracked))
         fail($sformatf("SLACK reads %0d, the precincts sent leave %0d", $signed(value[17:0]), slack_tracked));
     end
+    $display("segment of case %s closed: %0d precincts and %0d reconstructions checked so far", segment_case.name,
+             precincts_checked, recon_checked);
     segment_open = 0;
     recon_tracking = 0;
   endtask
@@ -1303,6 +1318,8 @@ module venc_tb;
     real period;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
+    keep_going = $test$plusargs("keep_going");
+    axi.trace = $test$plusargs("trace_axi");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));

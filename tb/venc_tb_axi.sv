@@ -44,6 +44,7 @@ module venc_tb_axi (
     int          beat;
     longint      ready_at;
     longint      order;
+    bit          error;
   } read_burst_t;
 
   typedef struct {
@@ -71,11 +72,19 @@ module venc_tb_axi (
   longint  write_stall_from      = -1;
   longint  write_stall_to        = -1;
   bit      checking              = 0;
+  bit      trace                 = 0;
+  int      interleave_override   = -1;
+
+  initial
+    if (!$value$plusargs("axi_interleave=%d", interleave_override))
+      interleave_override = -1;
 
   // Delay of selected read bursts: the first `trap_skip` bursts of ID
   // trap_id to the 32 KiB region trap_region pass, the next trap_count get
-  // trap_delay extra cycles.
+  // trap_delay extra cycles, and with trap_error their fifth beat answers
+  // SLVERR.
   bit          trap_armed  = 0;
+  bit          trap_error  = 0;
   int          trap_id     = 0;
   logic [31:0] trap_region = 0;
   int          trap_skip   = 0;
@@ -256,18 +265,21 @@ module venc_tb_axi (
       if (arvalid && arready) begin
         int id;
         int latency;
+        bit error;
         id = (arid == 1) ? 1 : 0;
+        error = 0;
         latency = draw(read_latency_min, read_latency_max);
         if (trap_armed && id == trap_id && araddr[31:15] == trap_region[31:15]) begin
           if (trap_skip > 0)
             trap_skip--;
           else if (trap_count > 0) begin
             latency += trap_delay;
+            error = trap_error;
             trap_count--;
           end
         end
         read_queue[id].push_back('{address: araddr, beat: 0, ready_at: cycle + latency,
-                                   order: read_order});
+                                   order: read_order, error: error});
         read_order++;
         read_bursts++;
       end
@@ -287,7 +299,7 @@ module venc_tb_axi (
           bit ready1;
           ready0 = read_queue[0].size() > 0 && read_queue[0][0].ready_at <= cycle;
           ready1 = read_queue[1].size() > 0 && read_queue[1][0].ready_at <= cycle;
-          if (interleave) begin
+          if (interleave_override >= 0 ? interleave_override != 0 : interleave) begin
             if (ready0 && ready1)
               chosen = chance(50) ? 0 : 1;
             else if (ready0)
@@ -317,6 +329,8 @@ module venc_tb_axi (
           rdata  <= read_beat(head.address + 32'(16 * head.beat));
           rlast  <= head.beat == 15;
           rresp  <= OKAY;
+          if (head.error && head.beat == 4)
+            rresp <= SLVERR;
           if (read_errors_pending[chosen] > 0) begin
             rresp <= SLVERR;
             read_errors_pending[chosen]--;
@@ -326,6 +340,20 @@ module venc_tb_axi (
           rlast  <= 0;
         end
       end
+    end
+  end
+
+  // Handshakes, printed with +trace_axi
+  always @(posedge clk) begin
+    if (trace && aresetn) begin
+      if (awvalid && awready)
+        $display("axi %0d: write burst %h", cycle, awaddr);
+      if (bvalid && bready)
+        $display("axi %0d: write response %0d", cycle, bresp);
+      if (arvalid && arready)
+        $display("axi %0d: read burst %h, ID %0d", cycle, araddr, arid);
+      if (rvalid && rready && (rlast || rresp != OKAY))
+        $display("axi %0d: read beat, ID %0d, last %b, response %0d", cycle, rid, rlast, rresp);
     end
   end
 

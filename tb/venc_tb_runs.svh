@@ -139,7 +139,14 @@
 
     begin_segment(c);
     $display("FIGURE traffic_start_ns %0.0f", $realtime);
-    run_frames(c, 0, c.frames, 1);
+    for (int f = 0; f < c.frames; f++) begin
+      expect_frame(c, f);
+      frame_timing(f);
+    end
+    start_frames(c, 0, c.frames);
+    wait_line(1, 4);
+    reg_expect(VALID, 32'hFFFFFF, 32'hFFFFFFFF, "in the second frame of the workload");
+    wait_video();
     end_segment();
     $display("FIGURE traffic_end_ns %0.0f", $realtime);
 
@@ -208,7 +215,12 @@
     clear_status();
 
     begin_segment(c);
-    run_frames(c, 0, 3);
+    for (int f = 0; f < 3; f++)
+      expect_frame(c, f);
+    start_frames(c, 0, 3);
+    wait_line(1, 4);
+    reg_expect(VALID, 32'hFFFFFF, 32'hFFFFFFFF, "in the second frame after the core reset");
+    wait_video();
     end_segment();
     status_expect(10'h000, 10'h3FF, "after the frames that follow the core reset");
     check_counters(3, 3 * c.precincts(), c);
@@ -355,6 +367,7 @@
     bit done;
     int span;
     int step;
+    bit reset_over;
     c = load_case("small");
     start_run(c, 400000.0, 1);
 
@@ -390,10 +403,12 @@
       reg_we    <= #(SKEW) write;
       reg_addr  <= #(SKEW) PROFILE + 16'd36;
       reg_wdata <= #(SKEW) write ? {16'h0, data} : 32'h0;
+      reset_over = 0;
       fork
         begin
           repeat (d) @(posedge clk_core);
           pulse_core_reset();
+          reset_over = 1;
         end
       join_none
       reg_wait_ack(value, done);
@@ -401,7 +416,7 @@
         fail($sformatf("sweep %0d: the table access met by the core reset did not complete", d));
       else if (!write && value[15:0] != entry_value[15:0] && value != 0)
         fail($sformatf("sweep %0d: PROFILE[9] reads %h, expected %h or 0", d, value, entry_value));
-      wait (rst_core_n === 1'b1);
+      wait (reset_over);
       repeat (8) @(posedge clk_core);
       reg_read(PROFILE + 16'd36, value);
       if (value[15:0] != entry_value[15:0] && !(write && value[15:0] == data))
@@ -422,12 +437,16 @@
       wait_line(0, 3, 4);
       @(posedge clk_vin);
       repeat (d) @(posedge clk_core);
+      $display("video reset %0d clk_core cycles after a word", d);
       rst_vin_n <= #(SKEW) 0;
       video_stop = 1;
       repeat (vin_reset_cycles) @(posedge clk_vin);
       rst_vin_n <= #(SKEW) 1;
       wait_video();
       end_segment(0, 0, c.latency + 2 * c.line_cycles);
+      status_expect(10'(1 << CUT_FRAME), 10'(1 << FIFO_OVERFLOW),
+                    $sformatf("video reset %0d clk_core cycles after a word", d));
+      clear_status();
     end
 
     // Core reset swept over the same cycles
@@ -438,6 +457,7 @@
       wait_line(0, 3, 4);
       @(posedge clk_vin);
       repeat (d) @(posedge clk_core);
+      $display("core reset %0d clk_core cycles after a word", d);
       video_stop = 1;
       pulse_core_reset();
       end_segment(1);
@@ -447,13 +467,11 @@
     clear_status();
     begin_segment(c);
     run_frames(c, 0, 2);
-    end_segment();
 
     // All four together in mid-frame, each released at its own minimum
-    begin_segment(c);
-    expect_frame(c, 0, 1, 1);
-    start_frames(c, 0, 1);
-    wait_line(0, 5, 3);
+    expect_frame(c, 2, 1, 1);
+    start_frames(c, 2, 1);
+    wait_line(2, 5, 3);
     video_stop = 1;
     recon_tracking = 0;
     @(posedge clk_core);
@@ -673,6 +691,8 @@
     axi.trap_count  = 1;
     axi.trap_delay  = 1500;
     axi.trap_armed  = 1;
+    wait_line(2, 4);
+    reg_expect(VALID, 32'hFFFFFF, 32'hFFFFFFFF, "after late prediction beats, which are no reference error");
     wait_video();
     end_segment();
     axi.trap_armed = 0;
@@ -711,8 +731,10 @@
                   "after a late reconstruction beat");
     core_reset_between_segments();
 
-    // Error responses on both read IDs and the write channel. Every band
-    // loses its reference, so frame 2 is intra.
+    // Error responses. A prediction beat of precinct 1 in frame 1 answers
+    // SLVERR, so its group takes a zero reference. Later a reconstruction
+    // beat and a write response fail too. Every band loses its reference,
+    // so frame 2 is intra.
     begin_segment(c);
     expect_frame(c, 0);
     expect_frame(c, 1, 0);
@@ -720,32 +742,46 @@
     expect_frame(c, 2, 0);
     frame_rules(2, 0, 1, 24'h0);
     start_frames(c, 0, 3);
-    wait_region_written(0, 1);
-    wait_line(1, 2);
-    axi.read_errors_pending[0] = 1;
+    wait_region_written(1, 1);
+    axi.trap_id     = 0;
+    axi.trap_region = 32'(c.fs_base + REGION_BYTES);
+    axi.trap_skip   = 0;
+    axi.trap_count  = 1;
+    axi.trap_delay  = 0;
+    axi.trap_error  = 1;
+    axi.trap_armed  = 1;
+    wait_line(1, 6);
     axi.read_errors_pending[1] = 1;
     axi.write_errors_pending   = 1;
     wait_line(2, 4);
     reg_expect(VALID, 32'h0, 32'hFFFFFFFF, "after error responses");
     wait_video();
     end_segment();
-    if (axi.read_errors_pending[0] != 0 || axi.read_errors_pending[1] != 0 || axi.write_errors_pending != 0)
+    if (axi.trap_count != 0 || axi.read_errors_pending[1] != 0 || axi.write_errors_pending != 0)
       fail("the error responses were not all sent");
+    axi.trap_armed = 0;
+    axi.trap_error = 0;
     status_expect(10'((1 << AXI_ERROR) | (1 << ZERO_REF)), 10'((1 << WB_DROPPED) | (1 << CUT_FRAME)),
                   "after error responses");
     core_reset_between_segments();
 
-    // Write channel stalled for 1,100 cycles during frame 1
+    // Write channel stalled from the start of frame 0. At this width the
+    // write-back buffer takes about 2,700 cycles of write-back before it
+    // fills, so the stall lasts 4,500 cycles and beats are dropped during
+    // frame 1. The coded stream of frame 0 does not wait for the write-back.
     begin_segment(c);
     expect_frame(c, 0);
+    frame_recon(0, 0);
     expect_frame(c, 1, 0);
     frame_rules(1, 0, 0, 24'(c.band_mode));
     expect_frame(c, 2, 0);
     frame_rules(2, 0, 1, 24'h0);
     start_frames(c, 0, 3);
-    wait_line(1, 2);
+    wait_line(0, 0);
     axi.write_stall_from = axi.cycle;
-    axi.write_stall_to   = axi.cycle + 1100;
+    axi.write_stall_to   = axi.cycle + 4500;
+    wait_line(2, 4);
+    reg_expect(VALID, 32'h0, 32'hFFFFFFFF, "after write-back beats were dropped");
     wait_video();
     end_segment();
     status_expect(10'(1 << WB_DROPPED), 10'((1 << AXI_ERROR) | (1 << CUT_FRAME)), "after the write stall");

@@ -58,7 +58,7 @@ set_load 4.0  $south_ports
 # Port budgets
 # -----------------------------------------------------------------------------
 # Budgets count from the mean clock arrival at the port registers: before the
-# clock tree the helper gives the bare clock, after it a reference pin.
+# clock tree at_mean_arrival gives the bare clock, after it a reference pin.
 source /opt/signoff/sdc.tcl
 
 # West: video input, clk_vin

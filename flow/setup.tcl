@@ -40,7 +40,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 
 # -----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # -----------------------------------------------------------------------------
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]

@@ -26,7 +26,7 @@ working folder:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not applicable outside the project's working folder)
    PASS  design       14 of 14 items passed, 6 s
    FAIL  bench        14 of 17 items passed, 217 s
            fail run/test=resets_min: BENCH FAIL: 1 errors in run resets_min, after: case small: 64 x 8, 3 frames, 12 precincts expected; see build/signoff/ci-bench

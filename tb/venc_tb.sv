@@ -829,6 +829,8 @@ module venc_tb;
       region_bursts[r] = 0;
     decoded_index = -1;
     first_frame = -1;
+    for (int r = 0; r < 2048; r++)
+      region_writes[r] = 0;
     build_order(c.width);
   endfunction
 
@@ -873,6 +875,14 @@ module venc_tb;
         expected[i].modes_exact = modes_exact;
         expected[i].modes       = modes;
         expected[i].check_recon = check_recon;
+      end
+  endfunction
+
+  function automatic void precinct_modes(input int frame, input int index, input logic [23:0] modes);
+    foreach (expected[i])
+      if (expected[i].frame == frame && expected[i].index == index) begin
+        expected[i].modes_exact = 1;
+        expected[i].modes       = modes;
       end
   endfunction
 
@@ -1257,7 +1267,7 @@ module venc_tb;
   endtask
 
   // ==========================================================================
-  // Run helpers
+  // Run tasks
   // ==========================================================================
   function automatic void setup_clocks(input venc_case c);
     vin_period = real'(c.vin_period_ps) / 1000.0;

@@ -428,8 +428,10 @@
     reg_write(PROFILE + 16'd36, c.profile[9]);
     wait_config();
 
-    // Video reset swept over the clk_core cycles of a FIFO word. Precinct 0
-    // has left the transform before the cut, so it must still come.
+    // Video reset swept over the clk_core cycles of a FIFO word, with the
+    // video going on through and after the reset. Precinct 0 has left the
+    // transform before the cut, so it must still come, and nothing of the
+    // rest of the frame may.
     for (int d = 0; d < 10; d++) begin
       begin_segment(c);
       expect_frame(c, 0, 1, 0, 0, 0);
@@ -439,7 +441,6 @@
       repeat (d) @(posedge clk_core);
       $display("video reset %0d clk_core cycles after a word", d);
       rst_vin_n <= #(SKEW) 0;
-      video_stop = 1;
       repeat (vin_reset_cycles) @(posedge clk_vin);
       rst_vin_n <= #(SKEW) 1;
       wait_video();
@@ -458,7 +459,6 @@
       @(posedge clk_vin);
       repeat (d) @(posedge clk_core);
       $display("core reset %0d clk_core cycles after a word", d);
-      video_stop = 1;
       pulse_core_reset();
       end_segment(1);
       wait_video();
@@ -731,16 +731,16 @@
                   "after a late reconstruction beat");
     core_reset_between_segments();
 
-    // Error responses. A prediction beat of precinct 1 in frame 1 answers
-    // SLVERR, so its group takes a zero reference. Later a reconstruction
-    // beat and a write response fail too. Every band loses its reference,
-    // so frame 2 is intra.
+    // A prediction beat of region 1 read for frame 1 answers SLVERR. Every
+    // band loses its reference from then on, so VALID is 0 in frame 1 and
+    // its last precinct is intra.
     begin_segment(c);
     expect_frame(c, 0);
     expect_frame(c, 1, 0);
     frame_rules(1, 1, 0, 24'(c.band_mode));
+    precinct_modes(1, 3, 24'h0);
     expect_frame(c, 2, 0);
-    frame_rules(2, 0, 1, 24'h0);
+    frame_rules(2, 1, 0, 24'(c.band_mode));
     start_frames(c, 0, 3);
     wait_region_written(1, 1);
     axi.trap_id     = 0;
@@ -751,18 +751,37 @@
     axi.trap_error  = 1;
     axi.trap_armed  = 1;
     wait_line(1, 6);
+    reg_expect(VALID, 32'h0, 32'hFFFFFFFF, "after an error response on a prediction beat");
+    wait_video();
+    end_segment();
+    if (axi.trap_count != 0)
+      fail("the prediction error response was not sent");
+    axi.trap_armed = 0;
+    axi.trap_error = 0;
+    status_expect(10'(1 << AXI_ERROR), 10'((1 << WB_DROPPED) | (1 << CUT_FRAME)),
+                  "after an error response on a prediction beat");
+    core_reset_between_segments();
+
+    // A reconstruction beat and a write response of frame 1 answer SLVERR,
+    // so frame 2 is intra.
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1, 0);
+    frame_rules(1, 0, 0, 24'(c.band_mode));
+    expect_frame(c, 2, 0);
+    frame_rules(2, 0, 1, 24'h0);
+    start_frames(c, 0, 3);
+    wait_line(1, 2);
     axi.read_errors_pending[1] = 1;
     axi.write_errors_pending   = 1;
     wait_line(2, 4);
-    reg_expect(VALID, 32'h0, 32'hFFFFFFFF, "after error responses");
+    reg_expect(VALID, 32'h0, 32'hFFFFFFFF, "after error responses on the reconstruction and a write");
     wait_video();
     end_segment();
-    if (axi.trap_count != 0 || axi.read_errors_pending[1] != 0 || axi.write_errors_pending != 0)
+    if (axi.read_errors_pending[1] != 0 || axi.write_errors_pending != 0)
       fail("the error responses were not all sent");
-    axi.trap_armed = 0;
-    axi.trap_error = 0;
-    status_expect(10'((1 << AXI_ERROR) | (1 << ZERO_REF)), 10'((1 << WB_DROPPED) | (1 << CUT_FRAME)),
-                  "after error responses");
+    status_expect(10'(1 << AXI_ERROR), 10'((1 << WB_DROPPED) | (1 << CUT_FRAME)),
+                  "after error responses on the reconstruction and a write");
     core_reset_between_segments();
 
     // Write channel stalled from the start of frame 0. At this width the

@@ -11,7 +11,7 @@ The testbench's eleven runs were built and judged by the sign-off command
 4aa92d1 with the testbench of the same day. The first build of the testbench
 produced a 46 MB C++ file and did not compile in 30 minutes; its decoder was
 moved into a class and its loops were kept rolled, after which the build takes
-about 4 minutes and all runs take 23 s together.
+about 4 minutes and all runs take about 11 s of processor time together.
 
 .. table:: Runs before and after the coder fix
 
@@ -23,9 +23,9 @@ about 4 minutes and all runs take 23 s together.
    reset_core    pass                    pass
    reset_vin     pass                    pass
    reset_reg     fail                    pass
-   resets_min    fail                    fail (testbench fault, see below)
+   resets_min    fail                    pass (after the testbench fixes)
    registers     pass                    pass
-   axi_faults    fail                    fail
+   axi_faults    fail                    pass (after the testbench fixes)
    geometry      pass                    pass
    overflow      fail                    pass
    slack         pass                    pass
@@ -43,11 +43,12 @@ Causes found:
 * resets_min kept the video position of a stopped stream, so a sweep waited
   for a line that had already passed and reset the FIFO on the new frame's
   first word, where the specification drops the precinct. The testbench now
-  forgets the position when a stream starts; not yet rerun at this record.
-* axi_faults expected frame 2 to be intra after error responses injected
-  before frame 1's reference flags were taken, which the specification does
-  not ask for; the errors now come after line 4 of frame 1. Not yet rerun at
-  this record.
+  forgets the position when a stream starts, and the run passes.
+* axi_faults armed its fault traps a frame early (a counter ran on across
+  segments), and expected ZERO_REF from a prediction error on a small frame
+  whose prediction data is fetched a whole frame ahead, so the error clears
+  the flags before any group uses the beat. The prediction-error and the
+  reconstruction-and-write cases now run apart, and the run passes.
 * The band modes in the header were read in the reverse order by the
   testbench, and reg_ack was flagged in the two clk_reg edges before the
   register reset takes effect. Both were testbench faults.

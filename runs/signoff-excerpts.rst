@@ -20,17 +20,14 @@ from a clean checkout of commit 85107df (signoff run --early):
    figures: timed_endpoints=79289 exceptions=24 excepted_endpoints=14816 max_delays_ns=17.623
    SIGNOFF PARTIAL venc (not signed off): 4 passed; not applicable: lock; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
 
-Source checks and the testbench (signoff run --only lock,design,bench), from a
-clean checkout of the same day; lock is not applicable outside the project's
-working folder:
+Source checks and the testbench (signoff run --only lock,design,bench) in the
+project's working folder, on the testbench of commit 02055d0:
 
 .. code-block:: text
 
-   N/A   lock         (not applicable outside the project's working folder)
-   PASS  design       14 of 14 items passed, 6 s
-   FAIL  bench        14 of 17 items passed, 217 s
-           fail run/test=resets_min: BENCH FAIL: 1 errors in run resets_min, after: case small: 64 x 8, 3 frames, 12 precincts expected; see build/signoff/ci-bench
-           fail run/test=full_rate: BENCH FAIL: 1 errors in run full_rate, after: case full_rate: 3840 x 8, 2 frames, 8 precincts expected; see build/signoff/ci-be
-           fail run/test=axi_faults: BENCH FAIL: 1 errors in run axi_faults, after: case small: 64 x 8, 3 frames, 12 precincts expected; see build/signoff/ci-bench
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 13 s
+   OPEN  bench        16 of 17 items passed, 254 s
+           fail run/test=full_rate: BENCH FAIL: 1 errors in run full_rate, after: case full_rate: 3840 x 8, 2 frames, 8 precincts expected; see /var/cach
    figures: bench_traffic_start_ns=8848 bench_traffic_end_ns=63888 bench_coefficients_per_cycle=2.002
-   SIGNOFF FAIL venc (not signed off): 1 passed; failed: bench; not applicable: lock; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, 
+   SIGNOFF PARTIAL venc (not signed off): 2 passed; open: bench; not run: coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, pla

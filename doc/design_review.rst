@@ -72,8 +72,8 @@ Each held for the plan and is fixed in the specification.
    SR-1   at the full rate the last pair left during the   the last pair is kept in the line memories and        full_rate (two frames back to back at the
           last line and overran the precinct buffer        leaves in a flush pass in the following line slot     full rate)
                                                            (specification 3.2)
-   SR-2   a change of frame size kept the reference        a frame start that applies a changed width, height    geometry (size change between frames
-          valid, so the new size was predicted from        or frame-store base clears the flags (5.3)            without a reset)
+   SR-2   a change of frame size kept the reference        a frame start that applies a changed width, height    not yet simulated (listed as open)
+          valid, so the new size was predicted from        or frame-store base clears the flags (5.3)
           unwritten regions
    SR-3   an asynchronous reset edge reached synchronous   two more flip-flops without clear after each          reset_sync structure; crossings check in
           reset inputs inside their setup window           reset synchroniser; only their output resets the      sign-off

@@ -25,6 +25,11 @@ PNR_VERSION   := $(shell $(PNR) --version 2>&1 | head -1)
 SIM           := poppy
 SIM_RUN        = $(SIM) sim
 
+# Netlist runs in four states from X, at zero delay, since no SDF is read.
+# $(1) is the testbench top. --cache is left out, because its images filled
+# 900 MB in a few runs and a run takes seconds without them.
+SIM_NETLIST    = $(SIM_RUN) --top $(1) --timescale 1ns/1ps -nospecify --threads $(THREADS)
+
 # -----------------------------------------------------------------------------
 # Equivalence (eqcheck)
 # -----------------------------------------------------------------------------

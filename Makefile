@@ -50,6 +50,30 @@ PLACE_DENSITY           := 0.60
 SCAN_CHAINS             := 16
 SCAN_BALANCE_PCT        := 10
 
+# Clock trees. SLVT buffers keep the insertion short. Offsets stay inside
+# the specification's 120 ps and 350 ps by a margin for routing.
+CTS_FLAVOUR             := SL
+CTS_BUFFER_SIZES        := x4f x6f x8 x12f x16f
+CTS_MAX_SKEW            := 40
+CTS_MAX_SLEW            := 60
+CTS_LEAF_SIZE           := x4f
+CTS_TAP_DEPTH           := 3
+CORE_CLOCK_ROOT         := u_core_clock_mux.u_cell/Y
+OFFSET_MAX              := 100
+INSERTION_MAX           := 340
+
+# Repair after the tree and on global routes. HB delay cells serve hold
+# repair alone.
+SETUP_MARGIN            := 10
+HOLD_MARGIN             := 10
+HOLD_CELLS              := HB*_ASAP7_75t_*
+HOLD_BUFFER_PERCENT     := 10
+
+# Routing and fill
+ROUTING_ADJUSTMENT      := 0.25
+FILL_CELLS              := $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+GDS_ALLOW_EMPTY         := fake.*
+
 # Checks
 UTILIZATION_TOLERANCE   := 2.0
 LIMITS_FILE             := signoff/venc.limits.toml
@@ -59,10 +83,15 @@ FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CELL_GROWTH MACRO_HALO MACR
                   TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
                   PNR_VERSION
 PLACE_VARS     := $(FLOORPLAN_VARS) PLACE_DENSITY SCAN_CHAINS
+CTS_VARS       := $(PLACE_VARS) CTS_FLAVOUR CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_MAX_SLEW CTS_LEAF_SIZE \
+                  CTS_TAP_DEPTH CORE_CLOCK_ROOT OFFSET_MAX INSERTION_MAX SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+                  HOLD_BUFFER_PERCENT
+ROUTE_VARS     := $(CTS_VARS) ROUTING_ADJUSTMENT
+FINAL_VARS     := $(ROUTE_VARS) FILL_CELLS GDS_ALLOW_EMPTY
 CHECK_VARS     := $(PLACE_VARS) SCAN_BALANCE_PCT UTILIZATION_TOLERANCE LIMITS_FILE
 
 export THREADS FLOW_DIR DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SDC_FUNC SDC_SHIFT SYNTH_SDC
-export $(sort $(CHECK_VARS))
+export $(sort $(CHECK_VARS) $(FINAL_VARS))
 
 FLOW_SCRIPTS := flow/platform.tcl flow/setup.tcl
 
@@ -122,6 +151,49 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
 place: $(FLOW_DIR)/3_place.odb
 
 # -----------------------------------------------------------------------------
+# Clock trees, scheduled offsets and repair
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/cts.tcl flow/schedule.tcl flow/scan.tcl $(SDC_FUNC) $<,$(CTS_VARS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
+	$(call run_stage,4_cts,$(PNR_RUN) flow/cts.tcl)
+
+cts: $(FLOW_DIR)/4_cts.odb
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/route.tcl $(SDC_FUNC) $<,$(ROUTE_VARS))
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
+	$(call run_stage,5_route,$(PNR_RUN) flow/route.tcl)
+
+route: $(FLOW_DIR)/5_route.odb
+
+# -----------------------------------------------------------------------------
+# Fill, final views and GDS
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/final.tcl flow/merge_gds.py $(SDC_FUNC) $<,$(FINAL_VARS))
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
+	$(call run_stage,6_final,$(PNR_RUN) flow/final.tcl)
+
+PYTHON_EXE   ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(shell echo 'source flow/platform.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+GDS_CELLS    := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --def $(FLOW_DIR)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@)
+
+final: $(FLOW_DIR)/6_final.gds
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 # The placed design against the floorplan and scan targets.
@@ -163,9 +235,9 @@ equiv: $(FLOW_DIR)/3_place.odb
 # Housekeeping
 # -----------------------------------------------------------------------------
 clean-flow:
-	rm -rf $(FLOW_DIR)/1_* $(FLOW_DIR)/2_* $(FLOW_DIR)/3_* $(FLOW_DIR)/logs $(BAD_DIR) $(EQUIV_DIR)
+	rm -rf $(FLOW_DIR)/[1-6]_* $(FLOW_DIR)/logs $(BAD_DIR) $(EQUIV_DIR)
 
-.PHONY: synth floorplan place check-placed check-placed-bad equiv clean-flow FORCE
+.PHONY: synth floorplan place cts route final check-placed check-placed-bad equiv clean-flow FORCE
 
 # -----------------------------------------------------------------------------
 # Testbench and continuous integration
@@ -201,3 +273,9 @@ ci:
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
 .PHONY: bench ci
+
+# -----------------------------------------------------------------------------
+# Netlist simulations
+# -----------------------------------------------------------------------------
+# Scan flush and reset check on a netlist (NETLIST, CHAINS).
+include tests/netlist/netlist.mk

@@ -36,7 +36,7 @@ and frame given below.
    =============  =========  =======  ==============================================
    Name           Range      Value    Meaning
    =============  =========  =======  ==============================================
-   CANDIDATES     8 to 16    12       candidate truncations costed for each precinct
+   CANDIDATES     8 to 16    8        candidate truncations costed for each precinct
    =============  =========  =======  ==============================================
 
 1.2 Terms

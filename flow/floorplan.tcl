@@ -158,11 +158,6 @@ if {$corridor < $::env(CORRIDOR_MIN)} {
 }
 
 # -----------------------------------------------------------------------------
-# Pins
-# -----------------------------------------------------------------------------
-source [file join [file dirname [info script]] pins.tcl]
-
-# -----------------------------------------------------------------------------
 # Keep-outs and taps
 # -----------------------------------------------------------------------------
 tapcell -distance $::env(TAP_DISTANCE) \
@@ -236,6 +231,12 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Pins come after the grid, so that none lands beside an M5 strap at the edge.
+source [file join [file dirname [info script]] pins.tcl]
 
 # -----------------------------------------------------------------------------
 # Scan flops

@@ -1,0 +1,165 @@
+# =============================================================================
+# cts.tcl    Clock trees, scheduled offsets and repair
+# =============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] schedule.tcl]
+
+read_db $::env(FLOW_DIR)/3_place.odb
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_layers
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Scheduled groups leave the tree
+# -----------------------------------------------------------------------------
+# The tree builder would put the macros on a tree of their own, clocked far
+# ahead of the registers, so they are hung by hand after the tree. The other
+# groups stay, so that the tree is built to them and behind the gates.
+set groups [schedule_groups]
+dict for {name pins} $groups {
+  foreach iterm $pins {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $iterm disconnect
+    }
+  }
+}
+
+# The root multiplexers take the fastest flavour.
+foreach cell [get_cells {u_core_clock_mux.u_cell u_core_clock_mux.u_select_inv}] {
+  set inst [$block findInst [get_full_name $cell]]
+  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_$::env(CTS_FLAVOUR) fast
+  $inst swapMaster [[ord::get_db] findMaster $fast]
+}
+
+# -----------------------------------------------------------------------------
+# Trees
+# -----------------------------------------------------------------------------
+set cts_buffers [lmap size $::env(CTS_BUFFER_SIZES) { string cat BUF$size _ASAP7_75t_$::env(CTS_FLAVOUR) }]
+set_cts_config -buf_list $cts_buffers -root_buf [lindex $cts_buffers end]
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Own leaf nets
+# -----------------------------------------------------------------------------
+set leaf_master BUF$::env(CTS_LEAF_SIZE)_ASAP7_75t_$::env(CTS_FLAVOUR)
+set taps        [tree_taps $::env(CORE_CLOCK_ROOT)]
+set scheduled   {}
+dict for {name pins} $groups {
+  foreach sink [group_sinks $pins] {
+    dict set scheduled [pin_key $sink] $name
+  }
+}
+set nominal [mean [unscheduled_arrivals clk_core $scheduled]]
+
+# Offsets are measured at the registers and macros behind a group's pins.
+set leaves {}
+dict for {name pins} $groups {
+  dict set leaves $name [make_leaf $name $pins $leaf_master]
+}
+
+proc group_offset {pins nominal} {
+  set arrivals [lmap sink [group_sinks $pins] { pin_arrival $sink }]
+  return [expr {[mean $arrivals] - $nominal}]
+}
+
+# Each group tries the taps that the estimate ranks best and keeps the one
+# whose timed offset comes nearest the aim.
+proc hang_all {groups leaves offsets nominal taps} {
+  dict for {name leaf} $leaves {
+    lassign $leaf buffer input x y home
+    set pins   [dict get $groups $name]
+    set wanted [dict get $offsets $name]
+    set best   ""
+    set miss   1e9
+    foreach net [tap_candidates $taps $x $y $home] {
+      hang_leaf $input $net
+      estimate_parasitics -placement
+      set error [expr {abs([group_offset $pins $nominal] - $wanted)}]
+      if {$error < $miss} {
+        set miss $error
+        set best $net
+      }
+    }
+    hang_leaf $input $best
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# First every group hangs at the nominal arrival, which gives the slacks
+# that decide its offset.
+set zero [dict map {name pins} $groups { expr 0.0 }]
+hang_all $groups $leaves $zero $nominal $taps
+set nominal  [mean [unscheduled_arrivals clk_core $scheduled]]
+set latest   [tcl::mathfunc::max {*}[unscheduled_arrivals clk_core $scheduled]]
+set late_cap [expr {min($::env(OFFSET_MAX), $::env(INSERTION_MAX) - $latest)}]
+puts [format "schedule: nominal %.1f ps, latest unscheduled %.1f ps, late offsets up to %.1f ps" \
+        $nominal $latest $late_cap]
+
+set offsets {}
+dict for {name pins} $groups {
+  lassign [group_slacks [group_sinks $pins]] capture launch
+  set offset [expr {($launch - $capture) / 2.0}]
+  set offset [expr {max(-$::env(OFFSET_MAX), min($late_cap, $offset))}]
+  dict set offsets $name $offset
+  puts [format "schedule: %-34s at %6.1f capture %7.1f launch %7.1f offset %6.1f" \
+          $name [group_offset $pins $nominal] $capture $launch $offset]
+}
+
+# -----------------------------------------------------------------------------
+# Scheduled offsets
+# -----------------------------------------------------------------------------
+hang_all $groups $leaves $offsets $nominal $taps
+set nominal [mean [unscheduled_arrivals clk_core $scheduled]]
+set schedule [open $::env(FLOW_DIR)/4_cts.schedule w]
+puts $schedule "# Scheduled clk_core groups: name, planned offset (ps) and pins. Written by flow/cts.tcl."
+puts $schedule "# The offset of a clock gate's pin is that of the registers behind the gate."
+dict for {name pins} $groups {
+  puts [format "schedule: %-34s wanted %6.1f reached %6.1f" $name [dict get $offsets $name] [group_offset $pins $nominal]]
+  puts $schedule [join [concat $name [format %.1f [dict get $offsets $name]] [lmap iterm $pins { pin_key [pin_name $iterm] }]]]
+}
+close $schedule
+
+# -----------------------------------------------------------------------------
+# Port budgets follow the tree
+# -----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+
+unset_dont_use $::env(HOLD_CELLS)
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+set_dont_use $::env(HOLD_CELLS)
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_design_area
+
+save_stage 4_cts

@@ -57,7 +57,11 @@ CTS_BUFFER_SIZES        := x4f x6f x8 x12f x16f
 CTS_MAX_SKEW            := 40
 CTS_MAX_SLEW            := 60
 CTS_LEAF_SIZE           := x4f
-CTS_TAP_DEPTH           := 3
+CTS_TAP_DEPTH           := 2
+MACRO_SETUP_KEEP        := 150
+SCAN_CLOCK_MUXES        := u_core_clock_mux.u_cell u_vin_clock_mux.u_cell u_reg_clock_mux.u_cell
+SCAN_DELAY_CELLS        := HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+SCAN_CLOCK_TOLERANCE    := 8
 CORE_CLOCK_ROOT         := u_core_clock_mux.u_cell/Y
 OFFSET_MAX              := 100
 INSERTION_MAX           := 340
@@ -65,14 +69,17 @@ INSERTION_MAX           := 340
 # Repair after the tree and on global routes. HB delay cells serve hold
 # repair alone.
 SETUP_MARGIN            := 10
-HOLD_MARGIN             := 10
+HOLD_MARGIN             := 5
 HOLD_CELLS              := HB*_ASAP7_75t_*
 HOLD_BUFFER_PERCENT     := 10
 
-# Routing and fill
+# Routing, repair on extracted wires and fill
 ROUTING_ADJUSTMENT      := 0.25
-FILL_CELLS              := $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+ECO_SETUP_MARGIN        := 5
+ECO_HOLD_MARGIN         := 8
+FILL_CELLS              := $(foreach flavour,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(flavour)))
 GDS_ALLOW_EMPTY         := fake.*
+FEED_PITCH              := 40
 
 # Checks
 UTILIZATION_TOLERANCE   := 2.0
@@ -84,10 +91,11 @@ FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CELL_GROWTH MACRO_HALO MACR
                   PNR_VERSION
 PLACE_VARS     := $(FLOORPLAN_VARS) PLACE_DENSITY SCAN_CHAINS
 CTS_VARS       := $(PLACE_VARS) CTS_FLAVOUR CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_MAX_SLEW CTS_LEAF_SIZE \
-                  CTS_TAP_DEPTH CORE_CLOCK_ROOT OFFSET_MAX INSERTION_MAX SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+                  CTS_TAP_DEPTH MACRO_SETUP_KEEP SCAN_CLOCK_MUXES SCAN_DELAY_CELLS SCAN_CLOCK_TOLERANCE CORE_CLOCK_ROOT OFFSET_MAX INSERTION_MAX SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
                   HOLD_BUFFER_PERCENT
 ROUTE_VARS     := $(CTS_VARS) ROUTING_ADJUSTMENT
-FINAL_VARS     := $(ROUTE_VARS) FILL_CELLS GDS_ALLOW_EMPTY
+ECO_VARS       := $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+FINAL_VARS     := $(ECO_VARS) FILL_CELLS GDS_ALLOW_EMPTY
 CHECK_VARS     := $(PLACE_VARS) SCAN_BALANCE_PCT UTILIZATION_TOLERANCE LIMITS_FILE
 
 export THREADS FLOW_DIR DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SDC_FUNC SDC_SHIFT SYNTH_SDC
@@ -173,9 +181,20 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
 route: $(FLOW_DIR)/5_route.odb
 
 # -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/5_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/eco.tcl $(SDC_FUNC) $<,$(ECO_VARS))
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.stamp
+	$(call run_stage,5_eco,$(PNR_RUN) flow/eco.tcl)
+
+eco: $(FLOW_DIR)/5_eco.odb
+
+# -----------------------------------------------------------------------------
 # Fill, final views and GDS
 # -----------------------------------------------------------------------------
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_eco.odb FORCE
 	$(call stamp,$(FLOW_SCRIPTS) flow/final.tcl flow/merge_gds.py $(SDC_FUNC) $<,$(FINAL_VARS))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
@@ -191,7 +210,20 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	  --def $(FLOW_DIR)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN_TOP) --out $@)
 
-final: $(FLOW_DIR)/6_final.gds
+final: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/feed_points.toml
+
+# Feed points of the chip grid for the IR-drop analysis, held by the sign-off
+# command to the committed copy in signoff/.
+$(FLOW_DIR)/feed_points.toml: $(FLOW_DIR)/6_final.odb flow/feed_points.py
+	python3 flow/feed_points.py --def $(FLOW_DIR)/6_final.def --pitch $(FEED_PITCH) --out $@
+
+# The layout picture, in the open layout tool's viewer off screen
+PICTURE_RESOLUTION ?= 0.4
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	env PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+picture: $(FLOW_DIR)/6_final.png
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -237,7 +269,10 @@ equiv: $(FLOW_DIR)/3_place.odb
 clean-flow:
 	rm -rf $(FLOW_DIR)/[1-6]_* $(FLOW_DIR)/logs $(BAD_DIR) $(EQUIV_DIR)
 
-.PHONY: synth floorplan place cts route final check-placed check-placed-bad equiv clean-flow FORCE
+# Clock, cell and offset checks of the layout
+include flow/checks.mk
+
+.PHONY: synth floorplan place cts route eco final picture check-placed check-placed-bad equiv clean-flow FORCE
 
 # -----------------------------------------------------------------------------
 # Testbench and continuous integration
@@ -272,7 +307,21 @@ ci:
 	$(MAKE) place check-placed check-placed-bad equiv
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-.PHONY: bench ci
+# The whole sign-off: the flow from a clean checkout to GDS, the project's
+# own layout checks and netlist simulations with their spoiled inputs, the
+# offset table, and the sign-off command. Every part runs, and the target
+# fails if any of them fails.
+SIGNOFF_JOBS ?= 6
+signoff:
+	@status=0; \
+	$(MAKE) final picture || exit 1; \
+	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) signoff-checks-bad offset-table || status=1; \
+	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \
+	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) --out build/signoff/venc || status=1; \
+	exit $$status
+
+.PHONY: bench ci signoff
 
 # -----------------------------------------------------------------------------
 # Netlist simulations

@@ -704,7 +704,8 @@ utilisation of 53% (cells, taps and macros over the core). The macros take
 23,891 um2. With the estimate of 8,300 um2 of cells after scan, tree and
 repair, the core is 60,700 um2, or 357 um by 170 um. The first synthesis gives
 the real cell area, and the outline is fixed at RTL freeze. The figures of each
-run are in the run records.
+run are in the run records. The cells come in the LVT, RVT and SLVT flavours,
+and SLVT cells are at most 25% of the instances.
 
 13.2 Macro placement
 --------------------

@@ -28,12 +28,14 @@ dict for {name pins} $groups {
   }
 }
 
-# The root multiplexers take the fastest flavour.
+# The root multiplexers take the fastest flavour. They stay as drawn, one
+# for each tree, so that the scan clock can be balanced ahead of them.
 foreach cell [get_cells {u_core_clock_mux.u_cell u_core_clock_mux.u_select_inv}] {
   set inst [$block findInst [get_full_name $cell]]
   regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_$::env(CTS_FLAVOUR) fast
   $inst swapMaster [[ord::get_db] findMaster $fast]
 }
+set_dont_touch [get_cells {u_*_clock_mux.u_cell u_*_clock_mux.u_select_inv}]
 
 # -----------------------------------------------------------------------------
 # Trees
@@ -102,10 +104,17 @@ set late_cap [expr {min($::env(OFFSET_MAX), $::env(INSERTION_MAX) - $latest)}]
 puts [format "schedule: nominal %.1f ps, latest unscheduled %.1f ps, late offsets up to %.1f ps" \
         $nominal $latest $late_cap]
 
+# A macro is clocked as early as its inputs' setup slack allows, keeping
+# MACRO_SETUP_KEEP, because an early macro clock saves the hold buffers on
+# its many inputs and gives its read data more time.
 set offsets {}
 dict for {name pins} $groups {
   lassign [group_slacks [group_sinks $pins]] capture launch
-  set offset [expr {($launch - $capture) / 2.0}]
+  if {[[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    set offset [expr {$::env(MACRO_SETUP_KEEP) - $capture}]
+  } else {
+    set offset [expr {($launch - $capture) / 2.0}]
+  }
   set offset [expr {max(-$::env(OFFSET_MAX), min($late_cap, $offset))}]
   dict set offsets $name $offset
   puts [format "schedule: %-34s at %6.1f capture %7.1f launch %7.1f offset %6.1f" \
@@ -125,6 +134,46 @@ dict for {name pins} $groups {
   puts $schedule [join [concat $name [format %.1f [dict get $offsets $name]] [lmap iterm $pins { pin_key [pin_name $iterm] }]]]
 }
 close $schedule
+
+# -----------------------------------------------------------------------------
+# Scan clock balance
+# -----------------------------------------------------------------------------
+# In the shift mode scan_clk drives all three trees, which the tree builder
+# balanced one by one. Delay cells ahead of the earlier trees' muxes bring
+# them to the latest tree, so that the chains' port registers meet the port
+# budgets against one mean arrival.
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_balance -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_balance]
+estimate_parasitics -placement
+set means {}
+foreach mux $::env(SCAN_CLOCK_MUXES) {
+  dict set means $mux [tree_mean $mux/Y]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+unset_dont_touch [get_cells {u_*_clock_mux.u_cell}]
+foreach mux $::env(SCAN_CLOCK_MUXES) {
+  set count 0
+  foreach master $::env(SCAN_DELAY_CELLS) {
+    while {[tree_mean $mux/Y] < $latest - $::env(SCAN_CLOCK_TOLERANCE)} {
+      set delay [delay_scan_pin $mux/B1 $master [incr count]]
+      estimate_parasitics -placement
+      if {[tree_mean $mux/Y] > $latest + $::env(SCAN_CLOCK_TOLERANCE)} {
+        undo_delay [[ord::get_db_block] findITerm $mux/B1] $delay
+        estimate_parasitics -placement
+        incr count -1
+        break
+      }
+    }
+  }
+  puts [format "scan clock: %-26s from %6.1f to %6.1f ps with %d cells" \
+          $mux [dict get $means $mux] [tree_mean $mux/Y] $count]
+}
+set_dont_touch [get_cells {scan_delay_* u_*_clock_mux.u_cell}]
+set_dont_touch [get_nets -of_objects [get_pins {scan_delay_*/Y u_*_clock_mux.u_cell/B1}]]
+delete_clock [get_clocks scan_balance]
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Port budgets follow the tree

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(FLOW_DIR)/5_route.odb
+read_db $::env(FLOW_DIR)/5_eco.odb
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -24,6 +24,9 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/6_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(FLOW_DIR)/6_final.spef
+}
 
 report_worst_slack -max
 report_worst_slack -min

@@ -21,10 +21,18 @@ proc schedule_groups {} {
       dict set groups $name [list $iterm]
     }
   }
+  # A register behind a clock gate brings the gate's clock pin instead, so
+  # that it keeps its gate.
   set loop {}
   foreach inst [$block getInsts] {
-    if {[regexp {^u_rate_select\.(table_address_held|take_above|search_budget|loop_)} [$inst getName]]} {
-      lappend loop [$inst findITerm CLK]
+    if {![regexp {^u_rate_select\.(table_address_held|take_above|search_budget|loop_)} [$inst getName]]} continue
+    set pin    [$inst findITerm CLK]
+    set driver [net_driver [$pin getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set pin [[$driver getInst] findITerm CLK]
+    }
+    if {$pin ni $loop} {
+      lappend loop $pin
     }
   }
   dict set groups rate_table_loop $loop
@@ -278,4 +286,69 @@ proc group_slacks {sinks} {
     }
   }
   return [list $capture $launch]
+}
+
+# -----------------------------------------------------------------------------
+# Scan clock balance
+# -----------------------------------------------------------------------------
+# Register and macro clock pins of one tree, from its root pin through
+# buffers and clock gates.
+proc tree_sinks {root_pin} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets  [list [[$block findITerm $root_pin] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      set master [[$cell getMaster] getName]
+      if {[is_repeater $master] || [string match ICG* $master]} {
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[[$load getMTerm] getSigType] eq "CLOCK" || [[$cell getMaster] isBlock]} {
+        lappend sinks [pin_name $load]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc tree_mean {root_pin} {
+  return [mean [lmap sink [tree_sinks $root_pin] { pin_arrival $sink }]]
+}
+
+# One delay cell more between a mux's scan clock pin and its net.
+proc delay_scan_pin {mux_pin master count} {
+  set block  [ord::get_db_block]
+  set iterm  [$block findITerm $mux_pin]
+  set net    [$iterm getNet]
+  lassign [pin_location $iterm] x y
+  set name   scan_delay_[string map {. _ / _} $mux_pin]_$count
+  set cell   [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  foreach pin [$cell getITerms] {
+    if {[$pin isOutputSignal]} {
+      $pin connect $output
+    } elseif {[$pin isInputSignal]} {
+      $pin connect $net
+    }
+  }
+  return [list $cell $net $output]
+}
+
+proc undo_delay {iterm delay} {
+  lassign $delay cell net output
+  $iterm disconnect
+  $iterm connect $net
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
 }

@@ -2,7 +2,7 @@
 # venc.toml    Sign-off configuration of the encoder block
 # ============================================================================
 
-include = "signoff/venc.limits.toml"
+include = ["signoff/venc.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 
 [files]
@@ -47,6 +47,33 @@ model = ["macros/fakeram7_128x64.v"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+
+# ============================================================================
+# Rebuilt views
+# ============================================================================
+
+# The chip grid's feed points follow the M7 straps of the final layout.
+[[rebuilt]]
+committed = "signoff/feed_points.toml"
+built     = "build/flow/feed_points.toml"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# Every AXI4 burst is INCR, 16 beats of 16 bytes, and reads use IDs 0 and 1
+# (interface description, section 2.4), so these fields are constant.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arburst", "axi_arlen", "axi_arsize", "axi_awburst", "axi_awlen", "axi_awsize", "axi_arid[1]"]
+reason = "fixed AXI4 burst type, length and size, and the unused upper bit of the two read IDs"
+
+# Registers lie on 32-bit words (interface description, section 3.1), so the
+# two low address bits select nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "word addresses: the two byte-select bits of reg_addr are not decoded"
 
 # ============================================================================
 # Scan

@@ -246,16 +246,17 @@ check-placed-bad: $(FLOW_DIR)/3_place.odb
 	  echo "check-placed-bad: the check failed, as it must"; \
 	fi
 
-# The placed netlist against the RTL, through the synthesis netlist. The
-# checker runs in the real folder behind build/, with its inputs in in/.
-EQUIV_DIR := $(shell realpath -m $(FLOW_DIR))/equiv
-equiv: $(FLOW_DIR)/3_place.odb
+# The final layout's netlist against the RTL, through the synthesis netlist.
+# The checker runs in the real folder behind build/, with its inputs in in/.
+EQUIV_DIR    := $(shell realpath -m $(FLOW_DIR))/equiv
+EQUIV_LAYOUT ?= $(FLOW_DIR)/6_final.odb
+equiv: $(EQUIV_LAYOUT)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call EQUIV_REF,$(EQUIV_DIR)/in/ref.v)
 	env EQUIV_SOURCE=$(FLOW_DIR)/1_synth.v EQUIV_NETLIST=$(EQUIV_DIR)/in/synth.v \
 	  $(PNR_RUN) flow/functional_netlist.tcl
-	env EQUIV_SOURCE=$(FLOW_DIR)/3_place.odb EQUIV_NETLIST=$(EQUIV_DIR)/in/placed.v \
+	env EQUIV_SOURCE=$(EQUIV_LAYOUT) EQUIV_NETLIST=$(EQUIV_DIR)/in/placed.v \
 	  $(PNR_RUN) flow/functional_netlist.tcl
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
 	$(call EQUIV_JOB,$(EQUIV_DIR)/placed.yaml,placed)
@@ -300,11 +301,13 @@ bench:
 json_bench = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(DESIGN_JSON) $(1))
 
 # The checks of every landing: the sign-off command on the sources, the flow
-# through placement with its checks, equivalence back to the RTL, and the
-# sign-off command's early check on the placed DEF.
+# to GDS with the placement check, equivalence of the final netlist back to
+# the RTL, the own layout checks and netlist simulations with their spoiled
+# inputs, and the sign-off command's early check on the placed DEF.
 ci:
 	signoff run signoff/venc.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-bench
-	$(MAKE) place check-placed check-placed-bad equiv
+	$(MAKE) final check-placed check-placed-bad equiv
+	$(MAKE) signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
 # The whole sign-off: the flow from a clean checkout to GDS, the project's

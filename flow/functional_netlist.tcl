@@ -21,4 +21,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-write_verilog -remove_cells $::env(TAP_CELL) $::env(EQUIV_NETLIST)
+write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $::env(EQUIV_NETLIST)

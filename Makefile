@@ -279,7 +279,8 @@ include flow/checks.mk
 # Testbench and continuous integration
 # -----------------------------------------------------------------------------
 # The testbench in the simulator, every run of design.json; the sign-off
-# command builds and judges the same runs itself in CI.
+# command builds and judges the same runs itself in CI. A run is judged by
+# its last BENCH line, since Verilator prints its own report after it.
 BENCH_DIR  := build/bench
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -293,7 +294,7 @@ bench:
 	  $(call json_bench,files) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
 	@passed=0; failed=0; for run in $(BENCH_RUNS); do \
 	  if $(BENCH_DIR)/obj/bench +test=$$run +period_ns=0.8888 > $(BENCH_DIR)/$$run.log 2>&1 && \
-	     tail -1 $(BENCH_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
+	     grep '^BENCH ' $(BENCH_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 	    echo "PASS  $$run"; passed=$$((passed + 1)); \
 	  else echo "FAIL  $$run  (see $(BENCH_DIR)/$$run.log)"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"

@@ -91,26 +91,27 @@ Each held for the plan and is fixed in the specification.
 3. Findings of the first simulations and layout
 ===============================================
 
-The following faults of the plan were found by running the design, and are
-open. Each is listed in the sign-off pending list with its figure.
+The following faults of the plan were found by running the design. Each is
+listed with its fix and the run or check that covers it.
 
-.. table:: Open findings
+.. table:: Findings of simulation and layout
 
    =====  ===============================================  ====================================================  ==========================================
-   Item   Failing case                                     Fix or reason for none                                Covered by
+   Item   Failing case                                     Fix                                                   Covered by
    =====  ===============================================  ====================================================  ==========================================
-   RF-1   the flush pass of the last pair starts when      open: the flush pass must start one line period       full_rate, with a check that costing
-          line H-1 ends, about t0[n] + 3 LC + W, but the   after line H-1 starts (or at the next frame start),   never reads a count word before the
-          bound of specification 7.2 assumes that the      which changes specification 3.2                       coder writes it (not yet in the
-          costing of precinct n+1 starts at t0[n] + 4 LC,                                                        testbench)
-          so at the full rate the costing of the last
-          precinct reads count words that the coder has
-          not written yet, for every legal LATENCY
-   RF-2   a bridge that returns bursts in the order it     open: a reconstruction skid of about 16 beats with    full_rate (frame 1 stalls 448 cycles)
-          took them holds the read channel 4 cycles per    paced requests (about 2,000 flops), or an
-          reconstruction beat, so an inter frame at the    interleaving bridge as an integration assumption
-          full rate needs about 6,400 channel cycles in a
-          4,400-cycle line
+   RF-1   the flush pass of the last pair started when     the flush pass starts LC cycles after line H-1        dwt_vert unit testbench (every pair, the
+          line H-1 ended, about t0[n] + 3 LC + W, but the  starts, where line H would start, or at the next      flush pass included, starts a fixed delay
+          bound of specification 7.2 assumes that the      frame start if that comes first (specification 3.2,   after its line or flush start; make -f
+          costing of precinct n+1 starts at t0[n] + 4 LC,  7.2); the frame start is taken a cycle early, so the  tests/units/dwt_vert.mk bad shows it
+          so at the full rate the costing of the last      flush ends before line 1 of the next frame reads      failing on the earlier flush), full_rate;
+          precinct read count words that the coder had                                                           a check that costing never reads a count
+          not written yet, for every legal LATENCY                                                               word before the coder writes it is not
+                                                                                                                 in the testbench
+   RF-2   a bridge that returns bursts in the order it     a read burst is issued only when the skid of its      full_rate (in-order bridge, 2.000
+          took them held the read channel 4 cycles per     stream has room for all 16 beats, so axi_rready       coefficients a cycle, no STATUS bit),
+          reconstruction beat, so an inter frame at the    stays 1; skids of 32 and 24 beats, derived for a      axi_master unit testbench (in-order and
+          full rate needed about 6,400 channel cycles in   read latency of 12 cycles (specification 12.4),       interleaved IDs, axi_rready never low
+          a 4,400-cycle line                               about 10,400 cells at synthesis                       outside a reset or drain)
    RF-3   the plan puts the bitplane-count and rate        the two macros are stacked on the north edge just     placed-design check (corridor 94.2 um)
           tables over the precinct buffer's west pair,     west of the pair, keeping the corridor rule; the
           which leaves a 44 um corridor there, against     prefetch pair moves to x = 148 to 182 um

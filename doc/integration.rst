@@ -39,6 +39,10 @@ chip that breaks one of them must re-time the block.
    Bridge                  returns every read beat and write response within 512
                            clk_core cycles of its request, and asserts axi_aresetn at
                            power-up and with its own reset, synchronously to clk_core
+   Read latency            at the full input rate, the first beat of a read burst within
+                           12 clk_core cycles of its address handshake and the beats of a
+                           burst in consecutive cycles; a longer latency lowers the
+                           throughput, not the function
    clk_vin                 at most 281.25 MHz, so the FIFO never overflows at the full
                            input rate of one column a clk_core cycle
    ======================  ================================================================

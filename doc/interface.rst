@@ -117,9 +117,11 @@ return the two IDs in any order, but each ID in order. Writes use no ID.
    axi_rid         in    2      read ID
    ==============  ====  =====  ==============================================
 
-axi_rready is registered. It is 1 while both read skid buffers have room for
-two more beats, so a beat is never refused by the stream that it belongs to.
-At most two write bursts and four read bursts (two of each ID) are outstanding.
+axi_rready is registered and is 1 except in a reset and its drain. A read
+burst is issued only when the skid buffer of its stream has room for all of its
+beats (specification, section 12.4), so every beat is accepted when it arrives,
+whichever order the bridge returns the two IDs in. At most two write bursts and
+four read bursts (two of each ID) are outstanding.
 
 2.5 South: register port (clk_reg)
 ----------------------------------

@@ -107,8 +107,8 @@ The core counts words and lines against the active W and H. The rules are:
   again at the next frame start.
 * A frame is not encoded (it is skipped, with no output) while ENABLE is 0, or
   while the active LATENCY lies outside its legal range (section 7.2), in which
-  case STATUS.LATENCY_REJECTED is set. A frame that starts while the flush pass
-  of the previous frame (section 3.2) is still running and that changes
+  case STATUS.LATENCY_REJECTED is set. A frame that starts before the flush
+  pass of the previous frame (section 3.2) has ended and that changes
   LINE_WIDTH is skipped too, because its line 1 would meet the flush pass in
   the line memories. Only back-to-back frames that change width lose a frame,
   and such a change makes the reference invalid anyway.
@@ -146,13 +146,22 @@ three line memories.
 
 Rows l[n] and h[n] of every pair but the last leave during input line 2n+2, one
 column a cycle as its samples arrive. The rows of the last pair are computed
-with the mirrored line x[H] = x[H-2] during the last line, kept in the line
-memories, and leave in a flush pass of W columns that starts when the last
-column of the frame has been processed. The flush pass runs at one column a
-cycle and does not wait for input, so it always finishes inside the slot of the
-line that would have followed. Note that the last pair must not leave during the
-last line itself, because at the full input rate precinct H/2-2 is then still
-being coded and the precinct buffer would overflow.
+with the mirrored line x[H] = x[H-2] during the last line and kept in the line
+memories. They leave in a flush pass of W columns, which starts LC cycles after
+the first column of line H-1, where line H would start, or at the next frame
+start if that comes first. The flush pass runs at one column a cycle and does
+not wait for input, so it finishes inside the slot of the line that would have
+followed.
+
+The last pair therefore reaches the costing at the same distance from t0 as
+every other pair, which the LATENCY range of section 7.2 relies on. If it left
+as soon as line H-1 ends, the costing of the last precinct would read bitplane
+counts that the coder has not yet written for precinct H/2-2, and during line
+H-1 itself the precinct buffer would overflow. A next frame start ends the wait
+early because line 0 of the new frame writes the words that hold the stored
+rows. Each of those writes trails the flush read of the same word, and while
+the input keeps its line period the frame start comes no earlier than line H
+would have.
 
 3.3 Horizontal levels
 ---------------------
@@ -391,8 +400,8 @@ STATUS.LATE_START is set.
 The costs of precinct n are complete when its last group has been costed.
 Line 2n+2 starts at t0[n] + 2 LC and its columns leave by t0[n] + 3 LC, after
 which the pipeline, the table write and the search need fewer than 64 cycles.
-The last pair's flush pass ends earlier than that, because it starts after
-line H-1 and lasts W cycles. So
+The last pair's flush pass takes the slot of line 2n+2 (section 3.2) and lasts
+W cycles, so it ends by then too. So
 
 .. code-block:: text
 
@@ -400,11 +409,13 @@ line H-1 and lasts W cycles. So
 
 The coder of precinct n must stay ahead, position for position, of the costing
 of precinct n+1, which reads the bitplane counts that the coder writes. Costing
-of precinct n+1 starts at t0[n] + 4 LC and reaches position p no earlier than
-p/4 cycles later. The coder reaches it at LATENCY + p/2. For the last position
-of a precinct of 4G positions this gives LATENCY <= 4 LC - G. G equals W when
-W is a multiple of 256, and exceeds it by at most 5 otherwise (the zero-padded
-groups of the short bands), which the margin covers, so the check is
+of precinct n+1 starts at t0[n] + 4 LC, for the last precinct of a frame as
+well because its flush pass waits for that time, and reaches position p no
+earlier than p/4 cycles later. The coder reaches it at LATENCY + p/2. For the
+last position of a precinct of 4G positions this gives LATENCY <= 4 LC - G. G
+equals W when W is a multiple of 256, and exceeds it by at most 5 otherwise
+(the zero-padded groups of the short bands), which the margin covers, so the
+check is
 
 .. code-block:: text
 
@@ -676,7 +687,62 @@ reconstruction stream reads 0.25 beats a cycle and the write-back writes 0.25.
 The read channel therefore carries at most 0.75 beats a cycle (13.5 GB/s at
 1.125 GHz) and 0.5 on average, and the write channel 0.25 (4.5 GB/s).
 
-12.4 Slack limit
+The bridge may return the bursts of the two read IDs in the order in which it
+took them. A burst that it has begun then holds the read channel until its
+last beat is accepted, so a stream that could refuse beats would hold up the
+other stream too. A reconstruction burst taken at the 0.25 beats a cycle of
+its slots would occupy the channel for 64 cycles.
+
+12.4 Read skid buffers
+----------------------
+
+Each read stream has a skid buffer of flops between the port registers and its
+consumer. tpred takes a prediction beat every second cycle and the write-back
+buffer a reconstruction beat every fourth cycle, in their fixed slots (section
+12.2). The AXI manager issues a read burst only when the skid of its stream has
+room for all 16 beats, counting the beats of its bursts still in flight. Every
+beat is then accepted in the cycle in which it arrives, axi_rready stays 1
+outside a reset and its drain, and neither stream can hold up the other in
+either return order.
+
+A stream with a skid of S beats issues its next burst once at most S - 16 of
+its beats are held or in flight. In the worst phase all of them are held, and
+they keep the consumer busy for (S - 16) / r cycles, where r is the stream's
+rate in beats a cycle. The first beat of the new burst is ready for the
+consumer L + 4 cycles after the issue, where L is the bridge's read latency
+from the address handshake to the first beat, and the address register, the
+handshake, the port register and the skid's output register take a cycle
+each. On an in-order channel it can also wait 16 cycles behind a burst of the
+other stream that was issued just before it. The stream keeps its rate when
+
+.. code-block:: text
+
+   (S - 16) / r >= L + 20
+
+The full input rate assumes L of at most 12 cycles (integration notes, section
+2), which gives the depths in the following table. A beat takes 129 flops (the
+data and the response flag), and the depths include the skid's output
+register.
+
+.. table:: Read skid depths for L = 12
+
+   ================  ========  ===============  =====  =======
+   Stream            r         S at least       S      Flops
+   ================  ========  ===============  =====  =======
+   Prediction        0.5       16 + 0.5 x 32    32     4,128
+   Reconstruction    0.25      16 + 0.25 x 32   24     3,096
+   ================  ========  ===============  =====  =======
+
+The reconstruction skid has room for one burst in flight only, so a prediction
+burst waits behind at most one reconstruction burst. The prediction stream has
+two bursts in flight only when its skid is empty. A reconstruction burst can
+then wait behind two, which delays it by at most 16 cycles more, and the 128
+beats of the reconstruction stream in the write-back buffer cover that. A
+longer latency only lowers the rate of the read channel, which the prefetch and
+write-back buffers absorb for a while. Late beats are handled as in sections
+5.2 and 5.3.
+
+12.5 Slack limit
 ----------------
 
 The paired decoder starts to decode precinct n a fixed time after its input,

@@ -75,6 +75,10 @@ module axi_master (
   localparam [7:0] RECON_CREDIT = 8'd128;
   localparam [3:0] FULL_BURST   = 4'd15;
 
+  // Skid depths in beats, the output register included
+  localparam [5:0] PRED_SKID    = 6'd32;
+  localparam [4:0] RECON_SKID   = 5'd24;
+
   assign axi_awlen   = 8'd15;
   assign axi_awsize  = 3'd4;
   assign axi_awburst = 2'd1;
@@ -135,7 +139,6 @@ module axi_master (
   wire ar_pred;
   wire aw_load;
   wire w_load;
-  wire read_room;
 
   wire w_last_load  = w_load & (write_beat == FULL_BURST);
 
@@ -162,7 +165,7 @@ module axi_master (
       axi_awvalid <= axi_awvalid ? ~axi_awready : aw_load;
       axi_wvalid  <= axi_wvalid ? ~axi_wready : w_load;
 
-      axi_rready     <= drain_mode ? reads_busy : read_room;
+      axi_rready     <= drain_mode ? reads_busy : 1'b1;
       axi_bready     <= drain_mode ? writes_busy : 1'b1;
       rready_delayed <= axi_rready;
       bready_delayed <= axi_bready;
@@ -312,10 +315,12 @@ module axi_master (
   reg  [3:0]  pred_keep;
   reg  [10:0] pred_pairs;
   reg  [8:0]  pred_credit;
+  reg  [5:0]  pred_room;
 
   wire pred_load       = ar_load & ar_pred;
   wire pred_last_burst = (pred_burst == pred_bursts);
-  wire pred_request    = pred_active & ~pred_draining & (pred_credit[8:4] != 5'd0) & (reads_pred != 2'd2);
+  wire pred_request    = pred_active & ~pred_draining & (pred_credit[8:4] != 5'd0)
+                       & (pred_room[5:4] != 2'd0) & (reads_pred != 2'd2);
   wire [3:0] pred_burst_keep = pred_last_burst ? pred_keep : FULL_BURST;
 
   always @(posedge clk) begin
@@ -369,6 +374,7 @@ module axi_master (
   reg  [6:0]  next_bursts;
   reg  [3:0]  next_keep;
   reg  [7:0]  recon_credit;
+  reg  [4:0]  recon_room;
 
   wire        fetch_first      = (fetch_pair == 11'd0);
   wire [16:0] fetch_base       = fetch_first ? cfg_fs_base : frame_base;
@@ -378,7 +384,8 @@ module axi_master (
 
   wire        recon_load       = ar_load & ~ar_pred;
   wire        recon_last_burst = (recon_burst == recon_bursts);
-  wire        recon_request    = recon_active & (recon_credit[7:4] != 4'd0) & (reads_recon != 2'd2);
+  wire        recon_request    = recon_active & (recon_credit[7:4] != 4'd0) & recon_room[4]
+                               & (reads_recon != 2'd2);
   wire [3:0]  recon_burst_keep = recon_last_burst ? recon_keep : FULL_BURST;
   wire        active_free      = ~recon_active | (recon_load & recon_last_burst);
   wire        take_fetch       = fetch_request & active_free & ~next_valid;
@@ -514,69 +521,103 @@ module axi_master (
   // --------------------------------------------------------------------------
   // Read skid buffers
   // --------------------------------------------------------------------------
-  reg  [128:0] pred_skid [0:3];
-  reg  [128:0] recon_skid [0:3];
-  reg  [1:0]   pred_skid_head;
-  reg  [1:0]   pred_skid_tail;
-  reg  [2:0]   pred_skid_count;
-  reg  [1:0]   recon_skid_head;
-  reg  [1:0]   recon_skid_tail;
-  reg  [2:0]   recon_skid_count;
+  // A burst is issued only when its skid has room for all 16 beats, so
+  // axi_rready stays high and a slow stream never holds the channel. Each
+  // skid is a store and an output register that a beat bypasses the store
+  // into when both are empty.
+  //
+  // Every beat of a stream is written into the store entry at the tail, and
+  // the tail moves only for a beat that stays. The credit keeps that entry
+  // free whenever a beat can arrive, and the write enable then comes from
+  // registers alone, early enough for a clock gate per entry.
+  reg  [128:0] pred_store [0:30];
+  reg  [4:0]   pred_store_head;
+  reg  [4:0]   pred_store_tail;
+  reg  [4:0]   pred_store_count;
+  reg          pred_out_valid;
+  reg  [128:0] pred_out;
+  reg  [128:0] recon_store [0:22];
+  reg  [4:0]   recon_store_head;
+  reg  [4:0]   recon_store_tail;
+  reg  [4:0]   recon_store_count;
+  reg          recon_out_valid;
+  reg  [128:0] recon_out;
+
+  wire [128:0] beat_word = {rresp_port != 2'b00, rdata_port};
 
   wire pred_push   = pred_in & ~pred_draining & pred_kept;
-  wire pred_pop    = pred_valid & pred_ready;
-  wire recon_push  = recon_in & recon_kept;
-  wire recon_pop   = recon_valid & recon_ready;
   wire pred_drop   = pred_in & ~pred_draining & ~pred_kept;
+  wire pred_pop    = pred_out_valid & pred_ready;
+  wire recon_push  = recon_in & recon_kept;
   wire recon_drop  = recon_in & ~recon_kept;
+  wire recon_pop   = recon_out_valid & recon_ready;
 
-  wire [2:0] pred_skid_next  = flush_now ? 3'd0 : pred_skid_count + {2'd0, pred_push} - {2'd0, pred_pop};
-  wire [2:0] recon_skid_next = recon_skid_count + {2'd0, recon_push} - {2'd0, recon_pop};
+  wire pred_take        = ~pred_out_valid | pred_pop;
+  wire pred_store_empty = (pred_store_count == 5'd0);
+  wire pred_unload      = pred_take & ~pred_store_empty;
+  wire pred_bypass      = pred_take & pred_store_empty & pred_push;
+  wire pred_store_write = pred_push & ~pred_bypass;
 
-  // Room for two more beats: one in the port register and one that can
-  // still cross the pins before the registered ready falls.
-  assign read_room = (pred_skid_next <= 3'd2) & (recon_skid_next <= 3'd2);
+  wire recon_take        = ~recon_out_valid | recon_pop;
+  wire recon_store_empty = (recon_store_count == 5'd0);
+  wire recon_unload      = recon_take & ~recon_store_empty;
+  wire recon_bypass      = recon_take & recon_store_empty & recon_push;
+  wire recon_store_write = recon_push & ~recon_bypass;
 
-  assign pred_valid  = (pred_skid_count != 3'd0);
-  assign pred_data   = pred_skid[pred_skid_head][127:0];
-  assign pred_error  = pred_skid[pred_skid_head][128];
-  assign recon_valid = (recon_skid_count != 3'd0);
-  assign recon_data  = recon_skid[recon_skid_head][127:0];
-  assign recon_error = recon_skid[recon_skid_head][128];
+  assign pred_valid  = pred_out_valid;
+  assign pred_data   = pred_out[127:0];
+  assign pred_error  = pred_out[128];
+  assign recon_valid = recon_out_valid;
+  assign recon_data  = recon_out[127:0];
+  assign recon_error = recon_out[128];
 
   always @(posedge clk) begin
     if (stream_reset | flush_now) begin
-      pred_skid_head  <= 2'd0;
-      pred_skid_tail  <= 2'd0;
-      pred_skid_count <= 3'd0;
+      pred_store_head  <= 5'd0;
+      pred_store_tail  <= 5'd0;
+      pred_store_count <= 5'd0;
+      pred_out_valid   <= 1'b0;
     end else begin
-      pred_skid_count <= pred_skid_next;
-      if (pred_push)
-        pred_skid_tail <= pred_skid_tail + 2'd1;
-      if (pred_pop)
-        pred_skid_head <= pred_skid_head + 2'd1;
+      pred_store_count <= pred_store_count + {4'd0, pred_store_write} - {4'd0, pred_unload};
+      if (pred_store_write)
+        pred_store_tail <= (pred_store_tail == 5'd30) ? 5'd0 : pred_store_tail + 5'd1;
+      if (pred_unload)
+        pred_store_head <= (pred_store_head == 5'd30) ? 5'd0 : pred_store_head + 5'd1;
+      if (pred_take)
+        pred_out_valid <= pred_unload | pred_bypass;
     end
   end
 
   always @(posedge clk) begin
     if (stream_reset) begin
-      recon_skid_head  <= 2'd0;
-      recon_skid_tail  <= 2'd0;
-      recon_skid_count <= 3'd0;
+      recon_store_head  <= 5'd0;
+      recon_store_tail  <= 5'd0;
+      recon_store_count <= 5'd0;
+      recon_out_valid   <= 1'b0;
     end else begin
-      recon_skid_count <= recon_skid_next;
-      if (recon_push)
-        recon_skid_tail <= recon_skid_tail + 2'd1;
-      if (recon_pop)
-        recon_skid_head <= recon_skid_head + 2'd1;
+      recon_store_count <= recon_store_count + {4'd0, recon_store_write} - {4'd0, recon_unload};
+      if (recon_store_write)
+        recon_store_tail <= (recon_store_tail == 5'd22) ? 5'd0 : recon_store_tail + 5'd1;
+      if (recon_unload)
+        recon_store_head <= (recon_store_head == 5'd22) ? 5'd0 : recon_store_head + 5'd1;
+      if (recon_take)
+        recon_out_valid <= recon_unload | recon_bypass;
     end
   end
 
   always @(posedge clk) begin
-    if (pred_push)
-      pred_skid[pred_skid_tail] <= {rresp_port != 2'b00, rdata_port};
-    if (recon_push)
-      recon_skid[recon_skid_tail] <= {rresp_port != 2'b00, rdata_port};
+    if (beat_pred)
+      pred_store[pred_store_tail] <= beat_word;
+    if (pred_unload)
+      pred_out <= pred_store[pred_store_head];
+    else if (pred_bypass)
+      pred_out <= beat_word;
+    if (beat_recon)
+      recon_store[recon_store_tail] <= beat_word;
+    if (recon_unload)
+      recon_out <= recon_store[recon_store_head];
+    else if (recon_bypass)
+      recon_out <= beat_word;
   end
 
   // --------------------------------------------------------------------------
@@ -599,6 +640,22 @@ module axi_master (
       recon_credit <= RECON_CREDIT;
     else
       recon_credit <= recon_credit - (recon_load ? 8'd16 : 8'd0) + recon_returned;
+  end
+
+  // Skid room: a beat holds its place from the issue of its burst until it
+  // leaves the skid or is dropped.
+  always @(posedge clk) begin
+    if (stream_reset | flush_now)
+      pred_room <= PRED_SKID;
+    else
+      pred_room <= pred_room - (pred_load ? 6'd16 : 6'd0) + {5'd0, pred_pop} + {5'd0, pred_drop};
+  end
+
+  always @(posedge clk) begin
+    if (stream_reset)
+      recon_room <= RECON_SKID;
+    else
+      recon_room <= recon_room - (recon_load ? 5'd16 : 5'd0) + {4'd0, recon_pop} + {4'd0, recon_drop};
   end
 
   // --------------------------------------------------------------------------

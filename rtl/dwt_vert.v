@@ -131,10 +131,12 @@ module dwt_vert (
 
     // A frame that starts during the flush pass of the previous one must
     // have its width, because the flush shares the read-data register with
-    // line 1 and the later units still see the new configuration. While the
-    // flush runs, frame_last_column is the flushing frame's, since any frame
-    // encoded meanwhile has the same width. The compare is registered: cfg_*
-    // is new two cycles before the frame start reaches this stage.
+    // line 1 and the later units still see the new configuration. A flush
+    // that waits starts a cycle before such a frame start arrives here, so
+    // flush_active covers that case too. While the flush runs,
+    // frame_last_column is the flushing frame's, since any frame encoded
+    // meanwhile has the same width. The compare is registered: cfg_* is new
+    // two cycles before the frame start reaches this stage.
     always @(posedge clk) begin
         if (reset) begin
             width_same <= 1'b0;
@@ -174,7 +176,8 @@ module dwt_vert (
 
     wire [1:0] kind_now       = start_frame ? KIND_FIRST : (start_line ? kind_next : line_kind);
     wire       first_pair_now = start_line ? (line_next == 12'd2) : line_first_pair;
-    wire       flush_start    = last_column & (line_kind == KIND_LAST);
+    wire       last_line_start = start_line & (kind_next == KIND_LAST);
+    wire       last_line_end   = last_column & (line_kind == KIND_LAST);
 
     // t0 of pair n: the first column of line 2n
     wire       pair_start_now   = start_frame | (start_line & ~line_next[0]);
@@ -235,18 +238,44 @@ module dwt_vert (
     // Flush pass of the last pair
     // =======================================================================
 
-    // The flush pass starts the cycle after the frame's last column and reads
-    // the stored rows at one column a cycle. Line 0 of the next frame only
-    // writes, and each of its writes trails the flush read of the same word
-    // by at least eight cycles.
+    // The flush pass starts one line period after line H-1 started, where
+    // line H would have started, so that the costing of the last precinct
+    // keeps the distance to the coder that LATENCY was checked for. A frame
+    // start that comes first starts it at once, because line 0 of the new
+    // frame writes the words that the flush still has to read. The frame
+    // start is taken from stage 3, a cycle ahead, which keeps the end of the
+    // flush clear of the first read of line 1 even without line blanking.
+    // The flush reads the stored rows at one column a cycle, and each write
+    // of line 0 trails the flush read of the same word by at least eight
+    // cycles.
+    reg        flush_pending;
+    reg [15:0] flush_wait;
     reg [11:0] flush_column;
     reg [2:0]  flush_slot;
     reg [9:0]  flush_word;
     reg [10:0] flush_pair;
 
-    wire flush_read  = flush_active & (flush_slot == 3'd0);
-    wire flush_first = flush_column == 12'd0;
-    wire flush_last  = flush_column == frame_last_column;
+    wire next_frame_start = stage_valid[3] & stage_column[3][21];
+    wire flush_due        = (flush_wait[15:1] == 15'd0);
+    wire flush_ready      = flush_pending | last_line_end;
+    wire flush_start      = flush_ready & (flush_due | next_frame_start);
+    wire flush_read       = flush_active & (flush_slot == 3'd0);
+    wire flush_first      = flush_column == 12'd0;
+    wire flush_last       = flush_column == frame_last_column;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            flush_wait    <= 16'd0;
+            flush_pending <= 1'b0;
+        end else begin
+            if (last_line_start) begin
+                flush_wait <= cfg_line_cycles;
+            end else if (~flush_due) begin
+                flush_wait <= flush_wait - 16'd1;
+            end
+            flush_pending <= flush_ready & ~flush_start;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -270,7 +299,7 @@ module dwt_vert (
     end
 
     always @(posedge clk) begin
-        if (flush_start) begin
+        if (last_line_end) begin
             flush_pair <= frame_last_line[11:1];
         end
     end

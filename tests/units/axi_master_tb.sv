@@ -1,11 +1,11 @@
 // ============================================================================
 // axi_master_tb.sv    Unit testbench for axi_master
 // ============================================================================
-// An AXI slave with random ready and latency, interleaved read IDs and
-// injected errors serves the prediction stream, the reconstruction stream
-// and the write-back. The tpred and coder ends return credit at random.
-// Frames are appended, cut, rejected, and cut short by a core reset in
-// mid-burst and by the bridge reset.
+// An AXI slave with random ready and latency, read IDs returned in order or
+// interleaved, and injected errors serves the prediction stream, the
+// reconstruction stream and the write-back. The tpred and coder ends take
+// beats and return credit at random. Frames are appended, cut, rejected,
+// and cut short by a core reset in mid-burst and by the bridge reset.
 
 `timescale 1ns/1ps
 
@@ -107,6 +107,9 @@ module axi_master_tb;
   // --------------------------------------------------------------------------
   int          ar_address [2][QUEUE];
   int          ar_ready_at [2][QUEUE];
+  int          ar_order [2][QUEUE];
+  int          ar_count = 0;
+  bit          in_order = 1;
   int          ar_head [2] = '{0, 0};
   int          ar_tail [2] = '{0, 0};
   int          r_beat [2] = '{0, 0};
@@ -144,6 +147,7 @@ module axi_master_tb;
           fail("read burst not INCR 16 x 16 bytes, 256-byte aligned");
         ar_address[id][ar_tail[id]] = int'(axi_araddr);
         ar_ready_at[id][ar_tail[id]] = cycle + $urandom_range(3, latency_limit);
+        ar_order[id][ar_tail[id]] = ar_count++;
         ar_tail[id]++;
         if (ar_tail[id] - ar_head[id] > 2)
           fail($sformatf("more than two read bursts outstanding on ID %0d", id));
@@ -164,7 +168,17 @@ module axi_master_tb;
       end
       if (!(axi_rvalid && !axi_rready)) begin
         pick = -1;
-        if ($urandom_range(1, 100) <= 75) begin
+        if (in_order) begin
+          // The oldest burst of either ID, and nothing else until it is done
+          if (ar_head[0] != ar_tail[0]
+              && (ar_head[1] == ar_tail[1] || ar_order[0][ar_head[0]] < ar_order[1][ar_head[1]]))
+            id = 0;
+          else
+            id = 1;
+          if (ar_head[id] != ar_tail[id] && ar_ready_at[id][ar_head[id]] <= cycle
+              && (r_beat[id] != 0 || $urandom_range(1, 100) <= 75))
+            pick = id;
+        end else if ($urandom_range(1, 100) <= 75) begin
           id = $urandom_range(0, 1);
           for (int k = 0; k < 2; k++) begin
             if (pick < 0 && ar_head[id] != ar_tail[id] && ar_ready_at[id][ar_head[id]] <= cycle)
@@ -280,6 +294,7 @@ module axi_master_tb;
   logic        last_arvalid = 0;
   logic        last_awvalid = 0;
   int          error_pulses = 0;
+  int          settled = 0;
 
   always @(posedge clk) begin
     if (axi_aresetn) begin
@@ -294,6 +309,11 @@ module axi_master_tb;
       if (core_reset_seen && axi_awvalid && !last_awvalid)
         fail("new write address during the core reset");
     end
+    // Every burst finds room in its skid, so the manager never refuses a
+    // read beat once it has settled after a reset or a drain.
+    settled = (!axi_aresetn || reset || core_draining) ? 0 : settled + 1;
+    if (settled > 4 && !axi_rready)
+      fail("axi_rready low outside a reset or drain");
     held_ar <= axi_arvalid && !axi_arready;
     held_aw <= axi_awvalid && !axi_awready;
     held_w  <= axi_wvalid && !axi_wready;
@@ -526,8 +546,11 @@ module axi_master_tb;
       burst_address[burst_tail++] = (base + pair) * 32768 + 256 * j;
   endtask
 
+  // A core reset stops the precincts of a frame that still runs beside it
+  bit traffic_stop = 0;
+
   task automatic code_frame(input int base, input int width, input int height, input int spacing);
-    for (int n = 0; n < height / 2; n++) begin
+    for (int n = 0; n < height / 2 && !traffic_stop; n++) begin
       fetch_precinct(n, base, width);
       write_precinct(n, base, width);
       idle(spacing);
@@ -582,6 +605,7 @@ module axi_master_tb;
              cycle, w_count % 16, ar_tail[0] - ar_head[0], ar_tail[1] - ar_head[1]);
     reset = 1'b1;
     core_draining = 1;
+    traffic_stop = 1;
     idle(700);
     if (ar_head[0] != ar_tail[0] || ar_head[1] != ar_tail[1] || aw_count != b_count || (w_count % 16) != 0)
       fail("drain left a burst unfinished");
@@ -589,6 +613,7 @@ module axi_master_tb;
     idle(324);
     reset = 1'b0;
     core_draining = 0;
+    traffic_stop = 0;
     idle(4);
   endtask
 
@@ -633,7 +658,9 @@ module axi_master_tb;
     inject_write_errors = 0;
     pred_free_limit = 30;
 
-    // frame without prediction: no stream
+    // frame without prediction: no stream; from here on the read IDs are
+    // interleaved until the core reset
+    in_order = 0;
     pulse_frame_apply(1, 0, 7, 64, 8, 0);
     idle(20);
     if (pred_frame_streamed)
@@ -707,11 +734,15 @@ module axi_master_tb;
     restart_frame(199, 64, 8);
     wait_streams(20000);
 
-    // core reset in the middle of write and read bursts
+    // core reset in the middle of write and read bursts, while the frame
+    // still runs
+    in_order = 1;
     pred_free_limit = 80;
     expect_prediction(200, 1024, 16);
     pulse_frame_apply(1, 1, 200, 1024, 16, 0);
-    code_frame(200, 1024, 16, 60);
+    fork
+      code_frame(200, 1024, 16, 60);
+    join_none
     core_reset_in_burst();
     pred_free_limit = 30;
     expect_prediction(300, 64, 8);

@@ -151,6 +151,7 @@ module dwt_vert_tb;
     int frame_abort_pair [MAX_FRAMES];     // pair that must abort, or -1
     int frame_next_pair  [MAX_FRAMES];
     bit frame_abort_seen [MAX_FRAMES];
+    int frame_step_cycle [MAX_FRAMES][MAX_PAIRS];  // drive cycle that starts each pair
 
     logic signed [9:0] sample_y [MAX_HEIGHT][MAX_WIDTH + 4];
     logic signed [9:0] sample_c [MAX_HEIGHT][MAX_WIDTH + 4];
@@ -256,12 +257,16 @@ module dwt_vert_tb;
     localparam int CUT_ERROR = 2;          // lost words inside cut_line
     localparam int CUT_FRAME = 3;          // early frame start: caller sends it
 
-    int previous_width = 0;
-    int flush_width    = 0;
-    int flush_cycle    = -100000;
+    int previous_width   = 0;
+    int flush_width      = 0;
+    int flush_begin      = -100000;
+    int flush_frame      = 0;
+    int last_line_cycle  = 0;
 
-    // Sends one frame. It is skipped if it starts within the flush pass of
-    // the last complete frame and has another width.
+    // Sends one frame. It is skipped if it starts before the flush pass of
+    // the last complete frame has ended and has another width. The flush
+    // runs for W cycles from LINE_CYCLES after the first column of line H-1,
+    // or from the cycle before the next frame start if that comes first.
     task automatic send_frame(input int width, input int height, input bit enable,
                               input bit legal, input int cut,
                               input int cut_line, input int cut_words, input int gap_max,
@@ -285,8 +290,12 @@ module dwt_vert_tb;
         end
         build_expected(frame, width, height);
 
+        if (drive_cycle < flush_begin) begin
+            flush_begin = drive_cycle;
+            frame_step_cycle[flush_frame][frame_height[flush_frame] / 2 - 1] = flush_begin;
+        end
         encoded = enable & legal
-                & ~((drive_cycle + 1 - flush_cycle <= flush_width) && (width != flush_width));
+                & ~((drive_cycle + 1 <= flush_begin + flush_width) && (width != flush_width));
         frame_width[frame]      = width;
         frame_height[frame]     = height;
         frame_encoded[frame]    = encoded;
@@ -336,6 +345,10 @@ module dwt_vert_tb;
             if (k != 0 && line_blank_max != 0) begin
                 idle(random_range(0, line_blank_max));
             end
+            last_line_cycle = drive_cycle + 1;
+            if (k >= 2 && k % 2 == 0) begin
+                frame_step_cycle[frame][k / 2 - 1] = last_line_cycle;
+            end
             if (cut != CUT_NONE && k == cut_line) begin
                 if (cut == CUT_ERROR) begin
                     send_line(k, width / 4, gap_max, k == 0, cut_words);
@@ -356,7 +369,9 @@ module dwt_vert_tb;
         end
         if (encoded && cut == CUT_NONE) begin
             flush_width = width;
-            flush_cycle = drive_cycle;
+            flush_begin = last_line_cycle + int'(pending_cycles);
+            flush_frame = frame;
+            frame_step_cycle[frame][height / 2 - 1] = flush_begin;
         end
         // A line beyond the frame is dropped. After a cut in the last line
         // it is the early line start.
@@ -376,6 +391,8 @@ module dwt_vert_tb;
     int  pair_number   = 0;
     int  column_seen   = 0;
     int  drains_seen   = 0;
+    int  check_cycle   = 0;
+    int  step_delay    = -1;
 
     function automatic bit frame_waiting(int frame);
         return frame_encoded[frame]
@@ -391,6 +408,7 @@ module dwt_vert_tb;
     endtask
 
     always @(negedge clk) begin
+        check_cycle++;
         if (!reset) begin
             // Only one write may wait for the line memories
             if (dut.pending_write & dut.read_request & dut.write_request) begin
@@ -477,6 +495,16 @@ module dwt_vert_tb;
                     end
                     if (pair_last != (pair_number == frame_height[current_frame] / 2 - 1)) begin
                         fail("pair_last wrong");
+                    end
+                    // Every pair, the flush pass included, leaves a fixed
+                    // delay after the line start or flush start that it
+                    // follows.
+                    if (step_delay < 0) begin
+                        step_delay = check_cycle - frame_step_cycle[current_frame][pair_number];
+                    end else if (check_cycle - frame_step_cycle[current_frame][pair_number] != step_delay) begin
+                        fail($sformatf("frame %0d pair %0d starts %0d cycles after its line or flush start, not %0d",
+                                       current_frame, pair_number,
+                                       check_cycle - frame_step_cycle[current_frame][pair_number], step_delay));
                     end
                 end else if (!pair_open) begin
                     fail("step outside a pair");

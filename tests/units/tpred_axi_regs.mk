@@ -24,7 +24,7 @@ $(BUILD)/%/tb: $(HERE)/%.f $(HERE)/%_tb.sv rtl/tpred.v rtl/axi_master.v rtl/regs
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $*_tb -f $(HERE)/$*.f -Mdir $(@D) -o tb > $(@D).build.log 2>&1
 
-.PHONY: all verilator simulator clean
+.PHONY: all verilator simulator axi_master-bad clean
 
 all: verilator simulator
 
@@ -41,6 +41,23 @@ verilator: $(foreach unit,$(UNITS),$(BUILD)/$(unit)/tb)
 	  done; \
 	done; \
 	echo "verilator: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The axi_master bench on the manager of BAD_REVISION, whose skids are
+# too small for a whole burst. It must fail on axi_rready.
+BAD_REVISION ?= cecf780
+
+axi_master-bad:
+	@mkdir -p $(BUILD)/axi_master_bad
+	git show $(BAD_REVISION):rtl/axi_master.v > $(BUILD)/axi_master_bad/axi_master.v
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module axi_master_tb $(BUILD)/axi_master_bad/axi_master.v $(HERE)/axi_master_tb.sv \
+	  -Mdir $(BUILD)/axi_master_bad -o tb > $(BUILD)/axi_master_bad.build.log 2>&1
+	@$(BUILD)/axi_master_bad/tb +verilator+seed+1 > $(BUILD)/axi_master_bad.log 2>&1 || true; \
+	if grep -q 'axi_rready low outside a reset or drain' $(BUILD)/axi_master_bad.log; then \
+	  echo "axi_master-bad: the axi_rready check failed on $(BAD_REVISION), as it must"; \
+	else \
+	  echo "axi_master-bad: the axi_rready check passed $(BAD_REVISION)"; exit 1; \
+	fi
 
 # -----------------------------------------------------------------------------
 # Simulator

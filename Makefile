@@ -187,14 +187,20 @@ $(FLOW_DIR)/5_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
 	$(call stamp,$(FLOW_SCRIPTS) flow/eco.tcl $(SDC_FUNC) $<,$(ECO_VARS))
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.stamp
-	$(call run_stage,5_eco,$(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,5_eco,env ECO_MODE=func ECO_INPUT=5_route ECO_OUTPUT=5_eco $(PNR_RUN) flow/eco.tcl)
 
-eco: $(FLOW_DIR)/5_eco.odb
+$(FLOW_DIR)/5_eco_shift.stamp: $(FLOW_DIR)/5_eco.odb FORCE
+	$(call stamp,$(FLOW_SCRIPTS) flow/eco.tcl $(SDC_SHIFT) $<,$(ECO_VARS))
+
+$(FLOW_DIR)/5_eco_shift.odb: $(FLOW_DIR)/5_eco_shift.stamp
+	$(call run_stage,5_eco_shift,env ECO_MODE=shift ECO_INPUT=5_eco ECO_OUTPUT=5_eco_shift $(PNR_RUN) flow/eco.tcl)
+
+eco: $(FLOW_DIR)/5_eco_shift.odb
 
 # -----------------------------------------------------------------------------
 # Fill, final views and GDS
 # -----------------------------------------------------------------------------
-$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_eco.odb FORCE
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_eco_shift.odb FORCE
 	$(call stamp,$(FLOW_SCRIPTS) flow/final.tcl flow/merge_gds.py $(SDC_FUNC) $<,$(FINAL_VARS))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp

@@ -4,10 +4,16 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(FLOW_DIR)/5_route.odb
+# One round for each mode: the shift mode's scan ports and the paths between
+# the trees under scan_clk have hold checks of their own.
+read_db $::env(FLOW_DIR)/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
+if {$::env(ECO_MODE) eq "func"} {
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+} else {
+  read_sdc $::env(SDC_SHIFT)
+}
 set_propagated_clock [all_clocks]
 set_layers
 
@@ -19,9 +25,9 @@ set block [ord::get_db_block]
 # The extracted wires are read back for each corner, so that the repair
 # times both corners on them rather than on estimates.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/5_route.spef
+write_spef $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(FLOW_DIR)/5_route.spef
+  read_spef -corner $corner $::env(FLOW_DIR)/$::env(ECO_INPUT).spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -80,19 +86,19 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $moved] cells placed anew, $changed nets routed again"
 
-global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/5_eco.congestion.rpt
-detailed_route -output_drc $::env(FLOW_DIR)/5_eco.drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/$::env(ECO_OUTPUT).congestion.rpt
+detailed_route -output_drc $::env(FLOW_DIR)/$::env(ECO_OUTPUT).drc.rpt -verbose 1
 check_antennas
 
-save_stage 5_eco
+save_stage $::env(ECO_OUTPUT)
 
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/5_eco.spef
+write_spef $::env(FLOW_DIR)/$::env(ECO_OUTPUT).spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(FLOW_DIR)/5_eco.spef
+  read_spef -corner $corner $::env(FLOW_DIR)/$::env(ECO_OUTPUT).spef
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $::env(FLOW_DIR)/5_eco.odb
+read_db $::env(FLOW_DIR)/5_eco_shift.odb
 
 # -----------------------------------------------------------------------------
 # Fill

@@ -158,6 +158,13 @@ if {$corridor < $::env(CORRIDOR_MIN)} {
 }
 
 # -----------------------------------------------------------------------------
+# Test selects
+# -----------------------------------------------------------------------------
+# The reset selects stay as drawn, so that test_mode = 0 keeps blocking the
+# reset ports after repair.
+set_dont_touch [get_cells {u_*_reset.u_select u_*_reset.u_select_inv}]
+
+# -----------------------------------------------------------------------------
 # Keep-outs and taps
 # -----------------------------------------------------------------------------
 tapcell -distance $::env(TAP_DISTANCE) \

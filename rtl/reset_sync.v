@@ -33,7 +33,23 @@ module reset_sync (
         sync_stage4 <= sync_stage3;
     end
 
-    // In test_mode the port drives the domain directly
-    assign reset_out = test_mode ? ~reset_n_in : ~sync_stage4;
+    // In test_mode the port drives the domain directly. The select is built
+    // from kit cells, so that test_mode = 0 blocks the port in every cell of
+    // the netlist; a mux that synthesis folds into other logic can keep the
+    // port connected through a consensus term.
+    wire test_mode_n;
+
+    INVx1_ASAP7_75t_R u_select_inv (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AOI22x1_ASAP7_75t_R u_select (
+        .A1 (test_mode),
+        .A2 (reset_n_in),
+        .B1 (test_mode_n),
+        .B2 (sync_stage4),
+        .Y  (reset_out)
+    );
 
 endmodule

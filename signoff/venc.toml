@@ -58,6 +58,36 @@ committed = "signoff/feed_points.toml"
 built     = "build/flow/feed_points.toml"
 
 # ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# The specification, section 10.1: each reset port clears its own two
+# synchroniser stages at once and is released on its domain's clock; in the
+# test mode the port bypasses them, so this holds in func alone.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_vin_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous assertion into each domain's reset synchroniser, synchronous release"
+
+# Gray pointers of the two-clock FIFO, the register port's request and
+# acknowledge toggles, and each domain's reset where another domain follows it
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_vin_fifo.write_gray", "u_vin_fifo.read_gray", "u_regs.request_toggle", "u_regs.request_seen",
+          "u_core_reset.sync_stage4", "u_vin_reset.sync_stage4", "u_reg_reset.sync_stage4"]
+reason = "Gray-coded pointers, toggles and reset flags, each into a two-flop synchroniser"
+
+# The register port's request fields are held in clk_reg from the request to
+# its acknowledge, and the response in clk_core until the next request; each
+# side loads them only on the other side's synchronised toggle.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.bus_index", "u_regs.bus_kind", "u_regs.bus_data", "u_regs.bus_write",
+          "u_regs.response_data", "u_regs.response_aborted"]
+reason = "held fields of the request and acknowledge handshake (interface description, section 2.5)"
+
+# ============================================================================
 # Structure
 # ============================================================================
 

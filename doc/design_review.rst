@@ -25,7 +25,7 @@ layout runs are not yet made; the flow reaches placement today.
    DR-02  serious   costs in bits overflow the 16-bit rate table,    costs in bytes rounded up to whole words, saturated,  slack (budget_saturate case), rate_select
                     which is then unsorted                           table written as a running maximum (6.3, 6.4)         unit testbench
    DR-03  serious   the single-port prefetch buffer needs more than  prefetch carries the prediction stream only,          full_rate (model-equal output, no
-                    one access a cycle when coding overlaps filling  write-back buffer the rest in fixed slots (12.2)      FALLBACK); layout run for the slot timing
+                    one access a cycle when coding overlaps filling  write-back buffer the rest in fixed slots (12.2)      FALLBACK); sign-off run (setup at SS)
    DR-04  serious   the last precinct of a frame has no line 2n+2    mirrored line x[H] = x[H-2], rows leave in a flush    full_rate (frames crossing a frame end),
                                                                      pass after the last line (3.2)                        dwt_vert unit testbench
    DR-05  serious   a network stall leaves half a band predicted,    zero reference from the late group to the band's      axi_faults (late prediction and
@@ -40,19 +40,20 @@ layout runs are not yet made; the flow reaches placement today.
    DR-09  serious   a gain written between costing and coding        shadow configuration at frame start; gains copied     registers (writes during encoding)
                     changes the coded size; configuration read       per precinct (9)
                     across clock domains
-   DR-10  serious   late clock offsets overrun the 350 ps insertion  offsets capped by the measured latest arrival; early  layout run, not yet made
-                    limit                                            offsets from higher in the tree (14.2)
+   DR-10  serious   late clock offsets overrun the 350 ps insertion  offsets capped by the measured latest arrival; early  route-1 and the layout checks (insertion,
+                    limit                                            offsets from higher in the tree (14.2)                offsets)
    DR-11  serious   the throughput figure could not fail             the coder's coefficients a cycle, and a full-rate     workload (FIGURE coefficients_per_cycle),
                                                                      run (section 6 of the plan)                           full_rate
    DR-12  serious   the macro rows collide at the core centre        no two macros on opposite edges share an x range      floorplan check in CI (check_placed)
                                                                      (13.2)
-   DR-13  serious   hold buffers exceed 10% of the cell area         early macro offsets, HB cells allowed, offset table   layout run, not yet made
-                                                                     with hold-buffer area (14.3)
+   DR-13  serious   hold buffers exceed 10% of the cell area         early macro offsets, HB cells allowed, offset table   route-1, the layout check hold_area and
+                                                                     with hold-buffer area (14.3)                          the offset table of the run records
    DR-14  serious   a column 0, 1023, 1023 overflows the 13-bit      level shift by -512 (2.1, 3.2)                        geometry (dr14 case), dwt_vert unit
                     partial sum                                                                                            testbench
    DR-15  minor     the budget profile cannot hold 1,080 entries     64 entries, index n >> PROFILE_SHIFT (6.5)            tall case in geometry
    DR-16  minor     one latency timer for two precincts in flight    two-entry queue of start times (7.1)                  cs_out unit testbench, full_rate
-   DR-17  minor     port registers bounded only by the 80 ps skew    port registers within 25 ps of the mean (14.2)        layout run, not yet made
+   DR-17  minor     port registers bounded only by the 80 ps skew    port registers within 25 ps of the mean (14.2)        layout check ports and the sign-off clocks
+                                                                                                                           check (30 ps)
    DR-18  minor     the cell limit has no source                     none: twice the estimate, because synthesis           synthesis record in runs/
                                                                      settings alone move the count by half
    DR-19  minor     the east budget of 311 ps loosens 310 ps         none: 35% of the period is the stricter figure        sign-off sdc check (port budgets)

@@ -307,6 +307,25 @@ bench:
 
 json_bench = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(DESIGN_JSON) $(1))
 
+# The geometry run on a copy of the RTL whose frame start keeps the
+# reference flags when the size or base changes. The run must fail.
+BENCH_BAD_DIR := build/bench-bad
+bench-bad:
+	@mkdir -p $(BENCH_BAD_DIR)
+	sed -e 's/clear_all   = config_geometry_changed | /clear_all   = /' rtl/tpred.v > $(BENCH_BAD_DIR)/tpred.v
+	@if cmp -s rtl/tpred.v $(BENCH_BAD_DIR)/tpred.v; then echo "bench-bad: the flag clearing was not found"; exit 1; fi
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
+	  --Mdir $(BENCH_BAD_DIR)/obj -o bench $(filter-out rtl/tpred.v,$(RTL_FILES)) $(BENCH_BAD_DIR)/tpred.v \
+	  macros/*.v $(CELL_MODELS) $(call json_bench,files) > $(BENCH_BAD_DIR).log 2>&1 || { tail -20 $(BENCH_BAD_DIR).log; exit 1; }
+	@$(BENCH_BAD_DIR)/obj/bench +test=geometry +period_ns=0.8888 > $(BENCH_BAD_DIR)/geometry.log 2>&1; \
+	if grep '^BENCH ' $(BENCH_BAD_DIR)/geometry.log | tail -1 | grep -q '^BENCH PASS'; then \
+	  echo "bench-bad: the geometry run passed a design that keeps its flags"; exit 1; \
+	else \
+	  grep -m 3 '^ERROR' $(BENCH_BAD_DIR)/geometry.log; \
+	  echo "bench-bad: the geometry run failed, as it must"; \
+	fi
+
 # The checks of every landing: the sign-off command on the sources, the flow
 # to GDS with the placement check, equivalence of the final netlist back to
 # the RTL, the own layout checks and netlist simulations with their spoiled
@@ -331,7 +350,7 @@ signoff:
 	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) --out build/signoff/venc || status=1; \
 	exit $$status
 
-.PHONY: bench ci signoff
+.PHONY: bench bench-bad ci signoff
 
 # -----------------------------------------------------------------------------
 # Netlist simulations

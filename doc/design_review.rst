@@ -73,9 +73,9 @@ Each held for the plan and is fixed in the specification.
    SR-1   at the full rate the last pair left during the   the last pair is kept in the line memories and        full_rate (two frames back to back at the
           last line and overran the precinct buffer        leaves in a flush pass in the following line slot     full rate)
                                                            (specification 3.2)
-   SR-2   a change of frame size kept the reference        a frame start that applies a changed width, height    not yet simulated (listed as open)
-          valid, so the new size was predicted from        or frame-store base clears the flags (5.3)
-          unwritten regions
+   SR-2   a change of frame size kept the reference        a frame start that applies a changed width, height    geometry (width, then height, then base
+          valid, so the new size was predicted from        or frame-store base clears the flags (5.3)            changed between frames, each followed by
+          unwritten regions                                                                                      a model-equal intra and inter frame)
    SR-3   an asynchronous reset edge reached synchronous   two more flip-flops without clear after each          reset_sync structure; crossings check in
           reset inputs inside their setup window           reset synchroniser; only their output resets the      sign-off
                                                            domain (10.1)
@@ -118,4 +118,11 @@ listed with its fix and the run or check that covers it.
           which leaves a 44 um corridor there, against     prefetch pair moves to x = 148 to 182 um
           the rule that no two macros on opposite edges
           share an x range
+   RF-4   a frame start that changes LINE_WIDTH during     open: the last precinct of a frame must keep the      not in a run; geometry failed with frame 1
+          the flush pass of the frame before is skipped    configuration of its own frame up to the coder        of resize_large back to back with a frame
+          (specification 2.2), but its configuration                                                             of 128 pixels, so that step is left out
+          already reaches the last precinct of the frame
+          before, which is coded intra with the group
+          count of the new width (6 words where the model
+          sends 24, and they do not decode)
    =====  ===============================================  ====================================================  ==========================================

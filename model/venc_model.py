@@ -432,11 +432,26 @@ def legal_latency(line_cycles, width):
 
 
 class Encoder:
-    """The core from a reset on, with constant configuration and no
-    reference errors."""
+    """The core from a reset on, with no reference errors. The configuration
+    may change between frames."""
 
     def __init__(self, registers, profile, bands, candidates=None):
+        self.candidates = candidates or default_candidates()
+        if not 8 <= self.candidates <= 16:
+            raise ValueError(f"CANDIDATES {self.candidates} outside 8 to 16")
+        self.store = FrameStore()
+        self.slack = 0
+        self.clean = [False] * BAND_COUNT
+        self.frames_started = 0
+        self.width = self.height = self.fs_base = None
+        self.configure(registers, profile, bands)
+        self.geometry_changed = False
+
+    def configure(self, registers, profile, bands):
+        """Registers and tables written between frames, without a reset. They
+        apply at the next frame start."""
         values = dict(REGISTER_RESET, **registers)
+        geometry = (self.width, self.height, self.fs_base)
         self.enable = bool(values["CTRL"] & 1)
         self.pred_en = bool(values["CTRL"] & 2)
         self.width = values["LINE_WIDTH"] & 0xFFF
@@ -450,21 +465,19 @@ class Encoder:
         profile = [profile] if isinstance(profile, int) else list(profile)
         self.profile = [value & 0xFFFF for value in (profile * 64)[:64]]
         self.bands = [(gain & 0xF, priority & 0xF) for gain, priority in bands]
-        self.candidates = candidates or default_candidates()
-        if not 8 <= self.candidates <= 16:
-            raise ValueError(f"CANDIDATES {self.candidates} outside 8 to 16")
-
+        self.geometry_changed = geometry != (self.width, self.height, self.fs_base)
         self.layout = canonical_layout(self.width)
-        self.store = FrameStore()
-        self.slack = 0
-        self.clean = [False] * BAND_COUNT
-        self.frames_started = 0
 
     def frame_accepted(self):
         low, high = legal_latency(self.line_cycles, self.width)
         return self.enable and low <= self.latency <= high
 
     def encode_frame(self, frame, planes):
+        # A frame start that applies a new width, height or base clears the
+        # reference flags, whether or not the frame is then encoded.
+        if self.geometry_changed:
+            self.clean = [False] * BAND_COUNT
+            self.geometry_changed = False
         if not self.frame_accepted():
             return []
 
@@ -526,12 +539,17 @@ class Encoder:
                         words, counts, written, reconstruction)
 
 
-def run_case(case, candidates=None):
-    """Every precinct of a case from cases.json, in output order."""
+def run_case(case, candidates=None, encoder=None):
+    """Every precinct of a case from cases.json, in output order. Given the
+    encoder of the case before it, the case goes on from that one's end with
+    its own configuration, as without a reset."""
     registers = case["registers"]
     width = registers["LINE_WIDTH"]
     height = registers["FRAME_HEIGHT"]
-    encoder = Encoder(registers, case["profile"], case["bands"], candidates)
+    if encoder is None:
+        encoder = Encoder(registers, case["profile"], case["bands"], candidates)
+    else:
+        encoder.configure(registers, case["profile"], case["bands"])
     precincts = []
     for frame in range(case["frames"]):
         planes = pattern_frame(frame, width, height, case["seed"], case["gx"], case["gy"],

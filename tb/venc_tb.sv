@@ -553,10 +553,11 @@ module venc_tb;
   endtask
 
   // One frame. A line shorter than the case is cut there by the next line
-  // start, and a frame of fewer lines is cut by the next frame start.
+  // start, and a frame of fewer lines is cut by the next frame start. With
+  // back_to_back the last line has no blanking and no blank lines follow.
   task automatic send_frame(input venc_case c, input int frame, input int lines = -1,
                             input int short_line = -1, input int short_words = 0,
-                            input bit aligned = 0);
+                            input bit aligned = 0, input bit back_to_back = 0);
     int height;
     height = (lines < 0) ? c.height : lines;
     while (!video_gate)
@@ -566,9 +567,11 @@ module venc_tb;
     /* verilator unroll_disable */
     for (int y = 0; y < height && !video_stop; y++) begin
       int words;
+      int slots;
       words = (y == short_line) ? short_words : c.active_words;
+      slots = (back_to_back && y == height - 1) ? c.active_words : c.active_words + c.blanking_words;
       /* verilator unroll_disable */
-      for (int w = 0; w < c.active_words + c.blanking_words && !video_stop; w++) begin
+      for (int w = 0; w < slots && !video_stop; w++) begin
         if (w < words)
           video_word_out(c, frame, y, w);
         else
@@ -577,7 +580,8 @@ module venc_tb;
       end
     end
     /* verilator unroll_disable */
-    for (int i = 0; i < c.vblank_lines * (c.active_words + c.blanking_words) && !video_stop; i++) begin
+    for (int i = 0; i < (back_to_back ? 0 : c.vblank_lines * (c.active_words + c.blanking_words))
+                    && !video_stop; i++) begin
       video_idle();
       @(posedge clk_vin);
     end
@@ -632,6 +636,7 @@ module venc_tb;
     bit          zero_ref     = 0;
     bit          modes_exact  = 1;
     logic [23:0] modes        = '0;
+    bit          modes_known  = 0;
     bit          decode       = 1;
     bit          timing       = 0;
     bit          intra        = 0;
@@ -886,6 +891,15 @@ module venc_tb;
       end
   endfunction
 
+  // Band modes that the header of a model-compared frame must also carry
+  function automatic void frame_modes(input venc_case c, input int frame, input logic [23:0] modes);
+    foreach (expected[i])
+      if (expected[i].source == c && expected[i].frame == frame) begin
+        expected[i].modes_known = 1;
+        expected[i].modes       = modes;
+      end
+  endfunction
+
   function automatic void frame_timing(input int frame);
     foreach (expected[i])
       if (expected[i].frame == frame)
@@ -937,7 +951,10 @@ module venc_tb;
     if (index != e.index)
       fail($sformatf("%s: header index %0d", where, index));
     if (e.intra && modes != 0)
-      fail($sformatf("%s: band modes %h in the first frame after a reset or cut, which must be intra", where, modes));
+      fail($sformatf("%s: band modes %h in the first frame after a reset, cut or size change, which must be intra",
+                     where, modes));
+    if (e.modes_known && modes != e.modes)
+      fail($sformatf("%s: band modes %h, expected %h", where, modes, e.modes));
     if (k >= c.candidates)
       fail($sformatf("%s: candidate %0d, only %0d exist", where, k, c.candidates));
 
@@ -1156,6 +1173,15 @@ module venc_tb;
     repeat (cycles) @(posedge clk_core);
   endtask
 
+  // A precinct may send its words far apart, so the east port must be
+  // silent for longer than a whole precinct takes.
+  task automatic wait_output_quiet();
+    while (core_cycle - last_east_cycle < 2 * segment_case.groups() + 200)
+      @(posedge clk_core);
+    wait_axi_quiet();
+    close_precinct();
+  endtask
+
   // The segment ends once every mandatory precinct and its write-back has
   // been seen.
   task automatic end_segment(input bit partial = 0, input bit check_slack = 1, input int settle = 0);
@@ -1163,14 +1189,9 @@ module venc_tb;
       wait_expected(4 * segment_case.latency + 20 * segment_case.line_cycles + 20000);
     if (settle > 0)
       wait_cycles(settle);
-    if (!partial) begin
-      // A precinct may send its words far apart, so the east port must be
-      // silent for longer than a whole precinct takes.
-      while (core_cycle - last_east_cycle < 2 * segment_case.groups() + 200)
-        @(posedge clk_core);
-      wait_axi_quiet();
-      close_precinct();
-    end else if (precinct_open) begin
+    if (!partial)
+      wait_output_quiet();
+    else if (precinct_open) begin
       $display("precinct %0d of frame %0d cut by the reset after %0d words", precinct_expect.index,
                precinct_expect.frame, precinct_words.size());
       precinct_open = 0;
@@ -1194,6 +1215,37 @@ module venc_tb;
              precincts_checked, recon_checked);
     segment_open = 0;
     recon_tracking = 0;
+  endtask
+
+  // The configuration registers in which case `to` differs from `from`.
+  // They apply at the next frame start.
+  task automatic write_changes(input venc_case from, input venc_case to);
+    /* verilator unroll_disable */
+    for (int i = 0; i < to.write_address.size(); i++)
+      if (to.write_address[i] != from.write_address[i])
+        fail($sformatf("cases %s and %s write their registers in different orders", from.name, to.name));
+      else if (to.write_data[i] != from.write_data[i]) begin
+        if (to.write_address[i] >= PROFILE)
+          fail($sformatf("case %s changes table entry %h of case %s", to.name, to.write_address[i], from.name));
+        reg_write(to.write_address[i], to.write_data[i]);
+      end
+  endtask
+
+  // The segment goes on with case `to` once every precinct of `from` and its
+  // write-back have been seen. There is no reset, so the slack carries, and
+  // the next frame is the first after the change.
+  task automatic follow_case(input venc_case from, input venc_case to);
+    wait_expected(4 * from.latency + 20 * from.line_cycles + 20000);
+    wait_output_quiet();
+    foreach (recon_expected[i])
+      if (recon_expected[i].owner.check_recon && recon_expected[i].owner.received)
+        fail($sformatf("the reconstruction of precinct %0d of frame %0d was never written back",
+                       recon_expected[i].owner.index, recon_expected[i].owner.frame));
+    recon_expected.delete();
+    $display("case %s follows case %s without a reset", to.name, from.name);
+    segment_case = to;
+    first_frame  = -1;
+    build_order(to.width);
   endtask
 
   // ==========================================================================

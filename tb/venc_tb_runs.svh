@@ -807,14 +807,65 @@
   endtask
 
   // ==========================================================================
-  // geometry: 2,160 lines, and the extreme columns of DR-14
+  // geometry: 2,160 lines, the extreme columns of DR-14, and size and base
+  // changes between frames (SR-2)
   // ==========================================================================
+  // The frames of case `to` after a change without a reset. With PRED_EN,
+  // the first frame is intra in every band and the later ones are predicted
+  // again, in the model's output, the header and the VALID register.
+  task automatic expect_changed(input venc_case to, input string what);
+    /* verilator unroll_disable */
+    for (int f = 0; f < to.frames; f++)
+      expect_frame(to, f);
+    frame_modes(to, 0, 24'h0);
+    /* verilator unroll_disable */
+    for (int f = 1; f < to.frames; f++)
+      frame_modes(to, f, 24'(to.band_mode));
+    video_frame = -1;
+    fork
+      begin
+        wait_line(0, 4);
+        reg_expect(VALID, 32'h0, 32'hFFFFFFFF, {"in the first frame after the ", what, " change"});
+        if (to.frames > 1) begin
+          wait_line(1, 4);
+          reg_expect(VALID, 32'hFFFFFF, 32'hFFFFFFFF, {"in the second frame after the ", what, " change"});
+        end
+      end
+    join_none
+  endtask
+
+  // The registers are written once the video of `from` has ended.
+  task automatic changed_frames(input venc_case from, input venc_case to, input string what);
+    write_changes(from, to);
+    follow_case(from, to);
+    set_vin_period(real'(to.vin_period_ps) / 1000.0);
+    expect_changed(to, what);
+    start_frames(to, 0, to.frames);
+    wait_video();
+  endtask
+
   task automatic run_geometry();
     venc_case tall;
     venc_case extreme;
-    tall    = load_case("tall");
-    extreme = load_case("dr14");
-    start_run(tall, 600000.0);
+    venc_case narrow;
+    venc_case wide;
+    venc_case taller;
+    venc_case moved;
+    venc_case unpredicted;
+    venc_case predicted;
+    venc_case broad;
+    venc_case back;
+    tall        = load_case("tall");
+    extreme     = load_case("dr14");
+    narrow      = load_case("resize");
+    wide        = load_case("resize_wide");
+    taller      = load_case("resize_tall");
+    moved       = load_case("resize_base");
+    unpredicted = load_case("resize_off");
+    predicted   = load_case("resize_on");
+    broad       = load_case("resize_large");
+    back        = load_case("resize_back");
+    start_run(tall, 800000.0);
     program_case(tall);
     wait_config(20);
     begin_segment(tall);
@@ -832,6 +883,44 @@
     run_frames(extreme, 0, extreme.frames);
     end_segment();
     status_expect(10'h000, 10'h3FF, "after the extreme columns");
+
+    // Width, then height, then base changed between frames. Each case has
+    // the same line period and LATENCY, so only the named register differs.
+    program_case(narrow);
+    core_reset_between_segments();
+    setup_clocks(narrow);
+    begin_segment(narrow);
+    expect_frame(narrow, 0);
+    expect_frame(narrow, 1);
+    frame_modes(narrow, 1, 24'(narrow.band_mode));
+    start_frames(narrow, 0, 2);
+    wait_video();
+    changed_frames(narrow, wide, "width");
+    changed_frames(wide, taller, "height");
+    changed_frames(taller, moved, "base");
+
+    // A frame with PRED_EN 0 leaves VALID 0 and writes nothing back, so the
+    // frame after it is intra too.
+    changed_frames(moved, unpredicted, "PRED_EN 0");
+    changed_frames(unpredicted, predicted, "PRED_EN 1");
+
+    // 1,088 pixels take column counts past 1,023.
+    changed_frames(predicted, broad, "width and line period");
+
+    // Back to 128 pixels. Frame 1 ends without blanking, so frame 2 starts
+    // in the flush pass of frame 1, whose last precinct still takes its
+    // prediction beats then.
+    write_changes(broad, back);
+    follow_case(broad, back);
+    set_vin_period(real'(back.vin_period_ps) / 1000.0);
+    expect_changed(back, "width");
+    video_busy = 1;
+    /* verilator unroll_disable */
+    for (int f = 0; f < back.frames; f++)
+      send_frame(back, f, -1, -1, 0, 0, f == 1);
+    video_busy = 0;
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the size, base and PRED_EN changes");
   endtask
 
   // ==========================================================================

@@ -67,6 +67,16 @@ def resolve(name, case, default_bands):
     return resolved
 
 
+def case_chain(name, cases):
+    """Names of the case and of the cases that it follows, the first first."""
+    names = [name]
+    while "follows" in cases[names[0]]:
+        names.insert(0, cases[names[0]]["follows"])
+        if names[0] in names[1:]:
+            raise SystemExit(f"{name}: the cases follow each other in a loop")
+    return names
+
+
 def case_warnings(case):
     registers = case["registers"]
     width = registers["LINE_WIDTH"]
@@ -136,12 +146,15 @@ def write_case(name, case, precincts, candidates):
 def candidate_summary(precincts, frames):
     lines = []
     for frame in range(frames):
-        chosen = [record.candidate for record in precincts if record.frame == frame]
+        records = [record for record in precincts if record.frame == frame]
+        chosen = [record.candidate for record in records]
+        modes = {sum(int(mode) << b for b, mode in enumerate(record.modes)) for record in records}
+        label = f"    frame {frame}, modes {' '.join(f'{value:06X}' for value in sorted(modes))}:"
         if len(chosen) <= 64:
-            lines.append(f"    frame {frame}: " + " ".join(str(k) for k in chosen))
+            lines.append(f"{label} " + " ".join(str(k) for k in chosen))
         else:
             counts = ", ".join(f"k={k} x{chosen.count(k)}" for k in sorted(set(chosen)))
-            lines.append(f"    frame {frame}: {counts}")
+            lines.append(f"{label} {counts}")
     return lines
 
 
@@ -159,12 +172,22 @@ def main():
     names = arguments.names or list(setup["cases"])
 
     for name in names:
-        case = resolve(name, setup["cases"][name], setup.get("default_bands"))
+        chain = [resolve(link, setup["cases"][link], setup.get("default_bands"))
+                 for link in case_chain(name, setup["cases"])]
+        case = chain[-1]
         for warning in case_warnings(case):
             print(f"{name}: warning: {warning}")
 
+        # A case that follows others continues their encoder, and only its
+        # configuration registers may differ, because the testbench writes
+        # no tables between the cases.
         start = time.time()
-        precincts = vm.run_case(case, candidates)
+        encoder = vm.Encoder(chain[0]["registers"], chain[0]["profile"], chain[0]["bands"], candidates)
+        for earlier, later in zip(chain, chain[1:]):
+            if (earlier["profile"], earlier["bands"]) != (later["profile"], later["bands"]):
+                raise SystemExit(f"{name}: the tables differ from those of the case before it")
+            vm.run_case(earlier, candidates, encoder)
+        precincts = vm.run_case(case, candidates, encoder)
         words = write_case(name, case, precincts, candidates)
         seconds = time.time() - start
 

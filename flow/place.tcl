@@ -28,8 +28,12 @@ global_placement -incremental -timing_driven -routability_driven -density $::env
 # -----------------------------------------------------------------------------
 # Repair and legalisation
 # -----------------------------------------------------------------------------
+# The reset selects are kept as drawn from the floorplan on, but their port
+# inputs need a buffer too.
 estimate_parasitics -placement
+unset_dont_touch [get_cells {u_*_reset.u_select u_*_reset.u_select_inv}]
 buffer_ports
+set_dont_touch [get_cells {u_*_reset.u_select u_*_reset.u_select_inv}]
 repair_design
 detailed_placement
 

@@ -32,3 +32,14 @@ AXI skid buffers and the coder's precinct queue.
 
 The placed instance count is larger than the synthesised one because of taps,
 port buffers and repair; it is given in the placement records.
+
+After the read-channel fix of the design-review record (RF-2, commit
+f439d77), the skid buffers hold 32 and 24 beats of 128 bits, and the block
+synthesises to 61,733 cells with 24,210 registers at CANDIDATES = 8
+(61,640 after the reset-select change of commit 7e8fb71)
+(``make synth``). It is now 23% over the estimate of 50,000 instances, and
+no setting of CANDIDATES brings it nearer; the smallest, 8, is kept. The
+skids' size follows from the full-rate load and the read latency
+(specification, section 12.4), so neither the design's function nor its
+throughput is cut to meet the estimate.
+

@@ -326,12 +326,13 @@ bench-bad:
 	  echo "bench-bad: the geometry run failed, as it must"; \
 	fi
 
-# The checks of every landing: the sign-off command on the sources, the flow
+# The checks of every landing: the sign-off command on the sources (with
+# coverage and mutants), the flow
 # to GDS with the placement check, equivalence of the final netlist back to
 # the RTL, the own layout checks and netlist simulations with their spoiled
 # inputs, and the sign-off command's early check on the placed DEF.
 ci:
-	signoff run signoff/venc.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-bench
+	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
 	$(MAKE) final check-placed check-placed-bad equiv
 	$(MAKE) signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
@@ -341,13 +342,14 @@ ci:
 # offset table, and the sign-off command. Every part runs, and the target
 # fails if any of them fails.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) final picture || exit 1; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) signoff-checks-bad offset-table || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \
-	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) --out build/signoff/venc || status=1; \
+	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/venc || status=1; \
 	exit $$status
 
 .PHONY: bench bench-bad ci signoff

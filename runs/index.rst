@@ -6,17 +6,27 @@
 Run table
 ============
 
-Each run that decided something is listed below, with its record where it has
-one. Slack figures are at SS in the func mode with ideal clocks, before the
-clock tree; hold, overflow and DRC figures need a routed layout and are not
-measured yet.
+Each run that decided something is listed below, with its record. Slack
+figures are at SS in the func mode. Up to placement the clocks are ideal;
+from the clock tree on they are propagated, and from routing on the wires
+are extracted. Hold is at FF on extracted wires, over both modes. Overflow is
+that of the first global route, and DRC counts the router's markers after
+detailed routing. The area is that of the cells and macros.
 
 .. table:: Runs
 
-   =========  ==========  ===============  =========  ========  ======  ========  =====  ==========  ====================
-   Run        Commit      Stage reached    WNS (ps)   TNS (ps)  Hold    Overflow  DRC    Area (um2)  Record
-   =========  ==========  ===============  =========  ========  ======  ========  =====  ==========  ====================
-   synth-1    see record  synthesis        0 (est.)   --        --      --        --     32,253      candidates.rst
-   place-1    see record  placement        +29.9      0         --      --        --     34,555      place-1.rst
-   bench-1    see record  RTL simulation   --         --        --      --        --     --          bench-1.rst
-   =========  ==========  ===============  =========  ========  ======  ========  =====  ==========  ====================
+   ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
+   Run         Commit     Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
+   ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
+   synth-1     see rec.   synthesis        0 (est.)  --        --        --        --     32,253      candidates.rst
+   place-1     4aa92d1    placement        +23.9     0         --        --        --     34,555      place-1.rst
+   bench-1     4aa92d1    RTL simulation   --        --        --        --        --     --          bench-1.rst
+   route-1     c432e07    GDS              +77.2     0         -20.9     69        0      34,951      route-1.rst
+   route-1     282e06e    GDS              +46.3     0         +11.5     69        0      34,951      route-1.rst
+   signoff-1   18b8d23    sign-off         +50.7     0         -24.1     --        0      34,752      signoff-1.rst
+   route-2     cd7d732    GDS              +30.6     0         +10.2     113       0      38,249      signoff-2.rst
+   signoff-2   cd7d732    sign-off         +38.1     0         +9.9      --        0      38,252      signoff-2.rst
+   ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
+
+The offset table of the last layout is in offsets.rst, generated from the
+routed database by ``make offset-table``.

@@ -312,7 +312,7 @@ json_bench = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 BENCH_BAD_DIR := build/bench-bad
 bench-bad:
 	@mkdir -p $(BENCH_BAD_DIR)
-	sed -e 's/clear_all   = config_geometry_changed | /clear_all   = /' rtl/tpred.v > $(BENCH_BAD_DIR)/tpred.v
+	sed -e 's/cfg_pred_en & ~geometry_pending/cfg_pred_en/' rtl/tpred.v > $(BENCH_BAD_DIR)/tpred.v
 	@if cmp -s rtl/tpred.v $(BENCH_BAD_DIR)/tpred.v; then echo "bench-bad: the flag clearing was not found"; exit 1; fi
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \

@@ -118,11 +118,13 @@ listed with its fix and the run or check that covers it.
           which leaves a 44 um corridor there, against     prefetch pair moves to x = 148 to 182 um
           the rule that no two macros on opposite edges
           share an x range
-   RF-4   a frame start that changes LINE_WIDTH during     open: the last precinct of a frame must keep the      not in a run; geometry failed with frame 1
-          the flush pass of the frame before is skipped    configuration of its own frame up to the coder        of resize_large back to back with a frame
-          (specification 2.2), but its configuration                                                             of 128 pixels, so that step is left out
-          already reaches the last precinct of the frame
-          before, which is coded intra with the group
-          count of the new width (6 words where the model
-          sends 24, and they do not decode)
+   RF-4   a frame start that changes LINE_WIDTH during     every precinct keeps the configuration of its own     geometry, once its step with frame 1 of
+          the flush pass of the frame before is skipped    frame until it is coded. The width travels with each  resize_large back to back with a frame of
+          (specification 2.2), but its configuration       pair from the vertical level, tpred and the coder     128 pixels is added (it fails on the
+          already reaches the last precinct of the frame   take the active values at precinct 0 and hold them    earlier RTL); tpred unit testbench (the
+          before, which is coded intra with the group      for the frame, and rate_select copies them at t0      target tpred-bad of
+          count of the new width (6 words where the model  with the gains. A size or base change clears the      tests/units/tpred_axi_regs.mk shows it
+          sends 24, and they do not decode)                flags at the next encoded frame (specification 5.3,   failing on the earlier tpred); rate_select
+                                                           9.1, 9.2)                                             unit testbench (a choice coded after the
+                                                                                                                 next frame's values are active)
    =====  ===============================================  ====================================================  ==========================================

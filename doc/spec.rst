@@ -96,7 +96,7 @@ shifted on the read side: x = s - 512, so x lies in -512 to 511.
 The core counts words and lines against the active W and H. The rules are:
 
 * A frame begins at a word with vin_frame_start. Configuration that was
-  written since the previous frame start takes effect there (section 9.2).
+  written since the previous frame start takes effect there (section 9.1).
 * Words of a line beyond W/4 are dropped. Lines of a frame beyond H are
   dropped until the next frame start.
 * A frame is cut when vin_frame_start or vin_line_start arrives before the
@@ -278,13 +278,15 @@ touches. The reference errors are:
   (all bands).
 
 The frame start here is the moment at which the first group of precinct 0
-reaches tpred. The frame store region of a precinct is read for frame f+1 a
-whole frame after frame f wrote it, so the flags only need to follow whole
-frames. Note that the valid flags for frame f+1 are taken before the write-back
-of frame f's last precincts has ended. This is safe because an error in that
-write-back clears the valid flags before the precinct that reads the region is
-costed. An error in the write-back of frame f+1 itself also clears the valid
-flags of frame f+1, which only makes its later precincts intra.
+reaches tpred. A changed LINE_WIDTH, FRAME_HEIGHT or FS_BASE applied by a frame
+start that is then skipped clears the flags at the next frame that is encoded.
+The frame store region of a precinct is read for frame f+1 a whole frame after
+frame f wrote it, so the flags only need to follow whole frames. Note that the
+valid flags for frame f+1 are taken before the write-back of frame f's last
+precincts has ended. This is safe because an error in that write-back clears
+the valid flags before the precinct that reads the region is costed. An error
+in the write-back of frame f+1 itself also clears the valid flags of frame f+1,
+which only makes its later precincts intra.
 
 6. Rate control
 ===============
@@ -503,13 +505,28 @@ counters and the tables are read and written through the same handshake. After
 a core reset or a register reset, the register unit sends every configuration
 register to the core again, and the core starts no frame until that has ended.
 
+The values that become active at a frame start belong to the frame that begins
+there. Every precinct is transformed, predicted, costed, chosen, coded and
+written back with the configuration of its own frame, even when a later frame
+start has made other values active before the precinct has been coded. This
+happens to the last precincts of a frame whenever the next frame starts before
+they have been coded, and always to the last precinct when the next frame
+starts during its flush pass (section 3.2). A frame start that is skipped
+(section 2.2) still makes its values active, and they must not reach the frame
+before it either. The units after the vertical level therefore take the active
+values when precinct 0 of a frame reaches them and hold them for that frame, or
+copy them at the t0 of each precinct (section 9.2), and the width travels with
+each pair from the vertical level.
+
 9.2 Per-precinct copies
 -----------------------
 
 The band gains and priorities of precinct n are copied into flops at t0[n] and
-travel with the precinct to the coder. A table write that has been
-acknowledged before t0[n] applies to precinct n. The budget profile entry is
-read when the precinct's candidate is chosen.
+travel with the precinct to the coder. PROFILE_SHIFT and SLACK_LIMIT are copied
+with them, and the chosen candidate keeps its SLACK_LIMIT until the slack has
+been updated. A table write that has been acknowledged before t0[n] applies to
+precinct n. The budget profile entry is read when the precinct's candidate is
+chosen.
 
 10. Resets
 ==========

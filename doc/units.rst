@@ -17,7 +17,9 @@ only by agreement with the units that it talks to.
   synchronous, and is the delayed output of the core's reset synchroniser
   (Ravenna-VENC specification, section 10.1).
 * ``cfg_*`` inputs are the active configuration from regs, stable between
-  frame starts.
+  frame starts. The units after dwt_vert take them at precinct 0 of a frame,
+  or at the t0 of each precinct, and hold them for the frame or the precinct
+  (Ravenna-VENC specification, section 9.1).
 * Pulses (``*_pulse``, ``event_*``) are 1 for exactly one cycle.
 * Coefficients are two's complement (16 bits) in the transform and
   sign-magnitude (16 bits) from tpred on. A group bus of 64 bits holds
@@ -97,6 +99,7 @@ Outputs:
    low_y, high_y           16-bit signed, l and h of Y at this column
    low_c, high_c           16-bit signed, l and h of the chroma lane
    pair_index[11]          precinct index of the emitted pair
+   pair_blocks[6]          width of the emitted pair in blocks of 64 columns
    pair_first, pair_last   first and last precinct of the frame
    pair_abort              pulse: the pair being emitted is dropped
    line_pair_start         pulse: t0 of precinct pair_start_index (first column
@@ -111,7 +114,8 @@ Outputs:
 3.4 dwt_horz and group_order
 ----------------------------
 
-dwt_horz inputs: the dwt_vert step stream, cfg_line_width (of the frame) and scan_enable (test enable of its clock gates).
+dwt_horz inputs: the dwt_vert step stream with pair_blocks and scan_enable
+(test enable of its clock gates).
 Outputs, at most one group a cycle in canonical order: group_valid,
 group_band[5], group_index[9] (within the band), group_data[64] (two's
 complement), group_first, group_last (of the precinct), group_pair[11],
@@ -129,7 +133,8 @@ entry each cycle in which ready is 1.
 ---------
 
 Inputs: the dwt_horz group stream, cfg_pred_en, cfg_band_mode[24],
-cfg_line_width, config_geometry_changed (pulse from regs at frame_apply),
+config_geometry_changed (pulse from regs at frame_apply, acted on at the next
+first group of a frame),
 event_cut_frame, the prediction beats from axi_master (pred_valid,
 pred_data[128], pred_error, pred_ready out), reference errors
 (error_all pulse, error_band pulse with error_band_index[5]).
@@ -174,7 +179,8 @@ w / 4. Reads return in order.
 
 Inputs: line_pair_start and pair_start_index (gains copy at t0), the costs
 from rate_cost, coder_done (pulse), coder_done_pair[11], coder_bytes[17],
-cfg_profile_shift[4], cfg_slack_limit[16], frame restart (slack to 0:
+cfg_profile_shift[4] and cfg_slack_limit[16] (copied at t0 with the gains),
+frame restart (slack to 0:
 slack_clear pulse), the table port from regs (table_request, table_write,
 table_address[7], table_write_data[16], table_done, table_read_data[16]).
 Outputs: band_params_even, band_params_odd, choice_valid, choice_pair[11],

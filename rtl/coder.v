@@ -99,6 +99,7 @@ module coder #(
     // ------------------------------------------------------------------------
     wire         launch;
     wire         descriptor_taken;
+    wire         descriptor_predict;
     wire         head_valid;
     wire         head_started;
     wire         head_overdue;
@@ -113,6 +114,7 @@ module coder #(
     wire         work_predict;
     wire         work_reference;
     wire [16:0]  work_fs_base;
+    wire [11:0]  work_recon_wait;
     wire [23:0]  work_mode;
     wire [239:0] work_zero_start;
     wire [191:0] work_params;
@@ -133,10 +135,12 @@ module coder #(
         .band_params_odd       (band_params_odd),
         .cfg_pred_en           (cfg_pred_en),
         .cfg_fs_base           (cfg_fs_base),
+        .cfg_recon_wait        (cfg_recon_wait),
         .start_pulse           (start_pulse),
         .start_pair            (start_pair),
         .launch                (launch),
         .descriptor_taken      (descriptor_taken),
+        .descriptor_predict    (descriptor_predict),
         .head_valid            (head_valid),
         .head_started          (head_started),
         .head_overdue          (head_overdue),
@@ -151,6 +155,7 @@ module coder #(
         .work_predict          (work_predict),
         .work_reference        (work_reference),
         .work_fs_base          (work_fs_base),
+        .work_recon_wait       (work_recon_wait),
         .work_mode             (work_mode),
         .work_zero_start       (work_zero_start),
         .work_params           (work_params)
@@ -163,7 +168,7 @@ module coder #(
         if (reset)
             recon_fetch <= 1'b0;
         else
-            recon_fetch <= descriptor_taken && cfg_pred_en && (descriptor_mode != 24'd0);
+            recon_fetch <= descriptor_taken && descriptor_predict && (descriptor_mode != 24'd0);
     end
 
     always @(posedge clk) begin
@@ -530,7 +535,7 @@ module coder #(
         .recon_data          (recon_data),
         .recon_ready         (recon_ready),
         .recon_free          (recon_free),
-        .cfg_recon_wait      (cfg_recon_wait),
+        .recon_wait          (work_recon_wait),
         .predict             (work_predict),
         .reference           (work_reference),
         .other_ready         (other_ready),

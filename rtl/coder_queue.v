@@ -19,12 +19,14 @@ module coder_queue (
     input  wire [191:0] band_params_odd,
     input  wire         cfg_pred_en,
     input  wire [16:0]  cfg_fs_base,
+    input  wire [11:0]  cfg_recon_wait,
 
     input  wire         start_pulse,
     input  wire [10:0]  start_pair,
     input  wire         launch,
 
     output wire         descriptor_taken,
+    output wire         descriptor_predict,
     output wire         head_valid,
     output wire         head_started,
     output wire         head_overdue,
@@ -40,6 +42,7 @@ module coder_queue (
     output reg          work_predict,
     output reg          work_reference,
     output reg  [16:0]  work_fs_base,
+    output reg  [11:0]  work_recon_wait,
     output reg  [23:0]  work_mode,
     output reg  [239:0] work_zero_start,
     output reg  [191:0] work_params
@@ -59,11 +62,36 @@ module coder_queue (
     localparam LAST       = 499;
     localparam FIRST      = 500;
     localparam PAIR       = 501;
-    localparam WIDTH      = 512;
+    localparam RECON_WAIT = 512;
+    localparam WIDTH      = 524;
 
-    wire             reference = cfg_pred_en && (descriptor_mode != 24'd0);
-    wire [WIDTH-1:0] incoming  = {descriptor_pair, descriptor_first, descriptor_last, descriptor_base,
-                                  descriptor_groups, reference, cfg_pred_en, cfg_fs_base, descriptor_mode,
+    // ------------------------------------------------------------------------
+    // Frame configuration
+    // ------------------------------------------------------------------------
+    // Precinct 0 takes the active values and later precincts of the frame
+    // keep them. The descriptor of the last precinct comes after the next
+    // frame start has applied new values.
+    reg         frame_pred_en;
+    reg  [16:0] frame_fs_base;
+    reg  [11:0] frame_recon_wait;
+
+    wire        predict    = descriptor_first ? cfg_pred_en : frame_pred_en;
+    wire [16:0] fs_base    = descriptor_first ? cfg_fs_base : frame_fs_base;
+    wire [11:0] recon_wait = descriptor_first ? cfg_recon_wait : frame_recon_wait;
+
+    always @(posedge clk) begin
+        if (descriptor_valid && descriptor_first) begin
+            frame_pred_en    <= cfg_pred_en;
+            frame_fs_base    <= cfg_fs_base;
+            frame_recon_wait <= cfg_recon_wait;
+        end
+    end
+
+    assign descriptor_predict = predict;
+
+    wire             reference = predict && (descriptor_mode != 24'd0);
+    wire [WIDTH-1:0] incoming  = {recon_wait, descriptor_pair, descriptor_first, descriptor_last, descriptor_base,
+                                  descriptor_groups, reference, predict, fs_base, descriptor_mode,
                                   descriptor_zero_start,
                                   descriptor_pair[0] ? band_params_odd : band_params_even};
 
@@ -172,6 +200,7 @@ module coder_queue (
         work_predict    <= head_entry[PREDICT];
         work_reference  <= head_entry[REFERENCE];
         work_fs_base    <= head_entry[FS_BASE +: 17];
+        work_recon_wait <= head_entry[RECON_WAIT +: 12];
         work_mode       <= head_entry[MODE +: 24];
         work_zero_start <= head_entry[ZERO_START +: 240];
         work_params     <= head_entry[PARAMS +: 192];

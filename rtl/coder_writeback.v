@@ -11,7 +11,7 @@ module coder_writeback (
     output wire         recon_ready,
     output reg          recon_free,
 
-    input  wire [11:0]  cfg_recon_wait,
+    input  wire [11:0]  recon_wait,
     input  wire         predict,
     input  wire         reference,
     input  wire         other_ready,
@@ -106,8 +106,8 @@ module coder_writeback (
     // The wait limit is compared a cycle early, which keeps it out of the take
     reg  expired;
     wire waiting      = reference && other_ready && !entry_valid[use_pointer] && (wait_count != 12'hFFF);
-    wire wait_reached = (wait_count + 12'd1 >= cfg_recon_wait);
-    wire wait_held    = (wait_count >= cfg_recon_wait);
+    wire wait_reached = (wait_count + 12'd1 >= recon_wait);
+    wire wait_held    = (wait_count >= recon_wait);
     wire give_up      = reference && !entry_valid[use_pointer] && other_ready && expired && quiet;
 
     wire [1:0] fill_entry = {fill_pointer, !fill_pointer} & {2{landing || give_up}};
@@ -165,7 +165,7 @@ module coder_writeback (
             else if (waiting)
                 wait_count <= wait_count + 12'd1;
             if (take)
-                expired <= (cfg_recon_wait == 12'd0);
+                expired <= (recon_wait == 12'd0);
             else if (waiting)
                 expired <= wait_reached;
             else

@@ -6,7 +6,7 @@ module dwt_horz (
     input             clk,
     input             reset,
     input             scan_enable,
-    input      [11:0] cfg_line_width,
+    input      [5:0]  pair_blocks,
     input             step_enable,
     input             step_column,
     input             step_first,
@@ -31,10 +31,13 @@ module dwt_horz (
     output reg        group_abort
 );
 
-    // The step count marks the end of a pair, and W is a multiple of 64.
-    wire unused_inputs = step_last ^ (|cfg_line_width[5:0]);
+    // The step count marks the end of a pair
+    wire unused_inputs = step_last;
 
-    wire [5:0] blocks = cfg_line_width[11:6];
+    // The width comes with the pair, not from the active configuration,
+    // because the flush pass of a frame's last pair can run after the next
+    // frame start has applied another width.
+    wire [5:0] blocks = pair_blocks;
 
     // ------------------------------------------------------------------------
     // Input registers

@@ -30,6 +30,7 @@ module dwt_vert (
     output reg  [15:0] low_c,
     output reg  [15:0] high_c,
     output reg  [10:0] pair_index,
+    output reg  [5:0]  pair_blocks,
     output reg         pair_first,
     output reg         pair_last,
     output reg         pair_abort,
@@ -131,12 +132,12 @@ module dwt_vert (
 
     // A frame that starts during the flush pass of the previous one must
     // have its width, because the flush shares the read-data register with
-    // line 1 and the later units still see the new configuration. A flush
-    // that waits starts a cycle before such a frame start arrives here, so
-    // flush_active covers that case too. While the flush runs,
-    // frame_last_column is the flushing frame's, since any frame encoded
-    // meanwhile has the same width. The compare is registered: cfg_* is new
-    // two cycles before the frame start reaches this stage.
+    // line 1. A flush that waits starts a cycle before such a frame start
+    // arrives here, so flush_active covers that case too. While the flush
+    // runs, frame_last_column is the flushing frame's, since any frame
+    // encoded meanwhile has the same width, and pair_blocks takes the width
+    // of each pair from it. The compare is registered: cfg_* is new two
+    // cycles before the frame start reaches this stage.
     always @(posedge clk) begin
         if (reset) begin
             width_same <= 1'b0;
@@ -667,6 +668,15 @@ module dwt_vert (
             pair_index <= flush_step ? flush_pair : line_pair;
             pair_first <= ~flush_step & stage8_first_pair;
             pair_last  <= flush_step;
+        end
+    end
+
+    // Width of the pair in 64-column blocks, known from reset on
+    always @(posedge clk) begin
+        if (reset) begin
+            pair_blocks <= 6'd1;
+        end else if (step_now & first_now) begin
+            pair_blocks <= frame_last_column[11:6] + 6'd1;
         end
     end
 

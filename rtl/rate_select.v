@@ -253,9 +253,9 @@ module rate_select #(
         end else if (grant_search) begin
             table_address_held <= {2'b11, search_pair[0], 4'd7};
         end else if (grant_profile) begin
-            table_address_held <= profile_entry(search_pair, cfg_profile_shift);
+            table_address_held <= profile_entry(search_pair, search_shift);
         end else if (grant_reread) begin
-            table_address_held <= profile_entry(done_pair, cfg_profile_shift);
+            table_address_held <= profile_entry(done_pair, done_shift);
         end else if (grant_regs) begin
             table_address_held <= table_address;
         end else if (grant_fill) begin
@@ -272,6 +272,39 @@ module rate_select #(
             table_data_held <= table_write_data;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Precinct configuration
+    // ------------------------------------------------------------------------
+    // The shift and the limit are copied at t0 into the slot of the pair's
+    // parity, as the band entries are, because the last precinct of a frame
+    // is searched and coded after the next frame start has applied new
+    // values. A choice keeps the limit of its search, since its coder_done
+    // can come after the slot has been taken by the next pair of that parity.
+    reg  [3:0]  shift_even;
+    reg  [3:0]  shift_odd;
+    reg  [15:0] limit_even;
+    reg  [15:0] limit_odd;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            shift_even <= 4'd0;
+            shift_odd  <= 4'd0;
+            limit_even <= 16'd0;
+            limit_odd  <= 16'd0;
+        end else if (line_pair_start & pair_start_index[0]) begin
+            shift_odd <= cfg_profile_shift;
+            limit_odd <= cfg_slack_limit;
+        end else if (line_pair_start) begin
+            shift_even <= cfg_profile_shift;
+            limit_even <= cfg_slack_limit;
+        end
+    end
+
+    wire [3:0]  search_shift = search_pair[0] ? shift_odd : shift_even;
+    wire [15:0] search_limit = search_pair[0] ? limit_odd : limit_even;
+    wire [3:0]  done_shift   = done_pair[0] ? shift_odd : shift_even;
+    wire [15:0] done_limit   = done_pair[0] ? limit_odd : limit_even;
 
     // ------------------------------------------------------------------------
     // Budget
@@ -372,11 +405,14 @@ module rate_select #(
         end
     endgenerate
 
+    reg  [15:0] choice_limit;
+
     always @(posedge clk) begin
         if (loop_final) begin
             choice_pair      <= search_pair;
             choice_candidate <= search_candidate;
             choice_profile   <= search_profile;
+            choice_limit     <= search_limit;
         end
     end
 
@@ -415,7 +451,8 @@ module rate_select #(
     wire               sum_now       = coder_done && kept;
     wire [15:0]        spent_profile = reread_loaded ? reread_profile : choice_profile;
     wire [16:0]        spent_bytes   = reread_loaded ? done_bytes : coder_bytes;
-    wire signed [18:0] limit         = $signed({3'b000, cfg_slack_limit});
+    reg  [15:0]        spent_limit;
+    wire signed [18:0] limit         = $signed({3'b000, spent_limit});
     reg  signed [18:0] slack_sum;
 
     always @(posedge clk) begin
@@ -470,7 +507,8 @@ module rate_select #(
         if (tag_2 == TAG_REREAD) begin
             reread_profile <= table_value;
         end
-        slack_sum <= {slack[17], slack} + $signed({3'b000, spent_profile}) - $signed({2'b00, spent_bytes});
+        slack_sum   <= {slack[17], slack} + $signed({3'b000, spent_profile}) - $signed({2'b00, spent_bytes});
+        spent_limit <= reread_loaded ? done_limit : choice_limit;
     end
 
     assign slack_value = slack;

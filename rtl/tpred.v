@@ -65,18 +65,27 @@ module tpred (
   reg  [23:0] valid;
   reg  [23:0] clean;
   reg  [23:0] mode;
+  reg  [23:0] frame_modes;
+  reg         geometry_pending;
 
   wire        frame_start = group_valid & group_first & group_pair_first;
-  wire        clear_all   = config_geometry_changed | event_cut_frame | error_all | event_wb_dropped;
+  wire        clear_all   = event_cut_frame | error_all | event_wb_dropped;
   wire [23:0] band_clear  = error_band ? (24'd1 << error_band_index) : 24'd0;
   wire [23:0] clear_mask  = {24{clear_all}} | band_clear;
 
+  // The configuration is taken when the first group of a frame arrives and
+  // held for the frame. The next frame start can apply new values while
+  // the last precinct of this frame is still to come, and a size or base
+  // change waits here for the frame that it belongs to.
+  wire [23:0] modes_start = cfg_band_mode & {24{cfg_pred_en}};
+  wire [23:0] frame_mask  = frame_start ? modes_start : frame_modes;
+
   // A frame without prediction writes nothing back, so it leaves the
   // clean flags clear as well as the valid flags.
-  wire [23:0] valid_start = clean & {24{cfg_pred_en}};
+  wire [23:0] valid_start = clean & {24{cfg_pred_en & ~geometry_pending}};
   wire [23:0] valid_next  = (frame_start ? valid_start : valid) & ~clear_mask;
   wire [23:0] clean_next  = (frame_start ? {24{cfg_pred_en}} : clean) & ~clear_mask;
-  wire [23:0] mode_start  = cfg_band_mode & valid_next & {24{cfg_pred_en}};
+  wire [23:0] mode_start  = frame_mask & valid_next;
   wire [23:0] mode_now    = group_first ? mode_start : mode;
   wire [31:0] mode_wide   = {8'd0, mode_now};
   wire        group_inter = mode_wide[group_band];
@@ -86,6 +95,8 @@ module tpred (
       valid            <= 24'd0;
       clean            <= 24'd0;
       mode             <= 24'd0;
+      frame_modes      <= 24'd0;
+      geometry_pending <= 1'b0;
       pred_frame_begin <= 1'b0;
     end else begin
       valid            <= valid_next;
@@ -93,6 +104,12 @@ module tpred (
       pred_frame_begin <= frame_start;
       if (group_valid & group_first)
         mode <= mode_start;
+      if (frame_start)
+        frame_modes <= modes_start;
+      if (config_geometry_changed)
+        geometry_pending <= 1'b1;
+      else if (frame_start)
+        geometry_pending <= 1'b0;
     end
   end
 

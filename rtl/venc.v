@@ -199,6 +199,7 @@ module venc #(
     wire [15:0] low_c;
     wire [15:0] high_c;
     wire [10:0] pair_index;
+    wire [5:0]  pair_blocks;
     wire        pair_first;
     wire        pair_last;
     wire        pair_abort;
@@ -234,6 +235,7 @@ module venc #(
         .low_c                  (low_c),
         .high_c                 (high_c),
         .pair_index             (pair_index),
+        .pair_blocks            (pair_blocks),
         .pair_first             (pair_first),
         .pair_last              (pair_last),
         .pair_abort             (pair_abort),
@@ -264,7 +266,7 @@ module venc #(
         .clk              (core_clock),
         .reset            (core_reset),
         .scan_enable      (scan_en),
-        .cfg_line_width   (cfg_line_width),
+        .pair_blocks      (pair_blocks),
         .step_enable      (step_enable),
         .step_column      (step_column),
         .step_first       (step_first),

@@ -36,7 +36,7 @@ module dwt_horz_tb;
     // ------------------------------------------------------------------------
     // Devices
     // ------------------------------------------------------------------------
-    reg  [11:0] cfg_line_width = 12'd64;
+    reg  [11:0] line_width     = 12'd64;
     reg         step_enable    = 1'b0;
     reg         step_column    = 1'b0;
     reg         step_first     = 1'b0;
@@ -65,7 +65,7 @@ module dwt_horz_tb;
         .clk              (clk),
         .reset            (reset),
         .scan_enable      (1'b0),
-        .cfg_line_width   (cfg_line_width),
+        .pair_blocks      (line_width[11:6]),
         .step_enable      (step_enable),
         .step_column      (step_column),
         .step_first       (step_first),
@@ -100,7 +100,7 @@ module dwt_horz_tb;
     group_order u_order (
         .clk    (clk),
         .reset  (reset),
-        .width  (cfg_line_width),
+        .width  (line_width),
         .start  (order_start),
         .ready  (order_ready),
         .valid  (order_valid),
@@ -298,7 +298,7 @@ module dwt_horz_tb;
             abort_step  = (pair == abort_pair) ? ($urandom % (width + 8)) : -1;
 
             @(posedge clk);
-            cfg_line_width <= width[11:0];
+            line_width     <= width[11:0];
             current_pair   <= pair;
             pair_groups    <= {16'd0, pair_table[pair][79:64]};
             pair_base      <= pair_table[pair][31:0];

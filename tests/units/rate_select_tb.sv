@@ -103,10 +103,18 @@ module rate_select_tb;
         return value < low ? low : (value > high ? high : value);
     endfunction
 
-    function automatic int entry_of(int pair);
+    // The shift and the limit copied at the last start of each parity
+    int slot_shift [2] = '{0, 0};
+    int slot_limit [2] = '{0, 0};
+
+    function automatic int entry_at(int pair, int shift);
         int shifted;
-        shifted = pair >> cfg_profile_shift;
+        shifted = pair >> shift;
         return shifted > 63 ? 63 : shifted;
+    endfunction
+
+    function automatic int entry_of(int pair);
+        return entry_at(pair, cfg_profile_shift);
     endfunction
 
     function automatic int signed_slack();
@@ -172,6 +180,8 @@ module rate_select_tb;
     // Pulses
     // ------------------------------------------------------------------------
     task automatic pair_start(input int pair);
+        slot_shift[pair % 2] = cfg_profile_shift;
+        slot_limit[pair % 2] = cfg_slack_limit;
         line_pair_start  = 1'b1;
         pair_start_index = pair[10:0];
         @(negedge clk);
@@ -185,19 +195,31 @@ module rate_select_tb;
         start_pulse = 1'b0;
     endtask
 
-    // A searched precinct uses the profile entry read at its search, and any
-    // other reads its entry again with the configuration of that moment.
+    // A searched precinct uses the profile entry and the limit of its
+    // search, and any other reads its entry again with the copy of its
+    // parity.
     int kept_profile = 0;
+    int kept_limit = 0;
+
+    function automatic int spent_profile(input int pair, input bit searched);
+        return searched ? kept_profile : profile[entry_at(pair, slot_shift[pair % 2])];
+    endfunction
+
+    function automatic int spent_limit(input int pair, input bit searched);
+        return searched ? kept_limit : slot_limit[pair % 2];
+    endfunction
 
     task automatic coded(input int pair, input int bytes, input bit searched);
         int spent;
-        spent = searched ? kept_profile : profile[entry_of(pair)];
+        int limit;
+        spent = spent_profile(pair, searched);
+        limit = spent_limit(pair, searched);
         coder_done      = 1'b1;
         coder_done_pair = pair[10:0];
         coder_bytes     = bytes[16:0];
         @(negedge clk);
         coder_done = 1'b0;
-        slack = clamp(slack + spent - bytes, -int'(cfg_slack_limit), int'(cfg_slack_limit));
+        slack = clamp(slack + spent - bytes, -limit, limit);
     endtask
 
     task automatic check_band_copy(input int pair);
@@ -301,6 +323,7 @@ module rate_select_tb;
             clear_pending = 1'b0;
         end
         kept_profile = profile[entry_of(pair)];
+        kept_limit = slot_limit[pair % 2];
     endtask
 
     // ------------------------------------------------------------------------
@@ -395,8 +418,10 @@ module rate_select_tb;
                 repeat (10) @(negedge clk);
             end else if (mode == 2) begin
                 // The costs wait for the coder of the precinct before
-                budget = clamp(clamp(slack + (searched == previous ? kept_profile : profile[entry_of(previous)]) - bytes, -int'(cfg_slack_limit),
-                                     int'(cfg_slack_limit)) + profile[entry_of(pair)], 0, 65535);
+                budget = clamp(clamp(slack + spent_profile(previous, searched == previous) - bytes,
+                                     -spent_limit(previous, searched == previous),
+                                     spent_limit(previous, searched == previous))
+                               + profile[entry_of(pair)], 0, 65535);
                 if (clear_pending && pair == 0) begin
                     budget = profile[entry_of(pair)];
                 end
@@ -481,7 +506,7 @@ module rate_select_tb;
             int entry;
             int value;
             cfg_slack_limit = 16'hFFFF;
-            entry = entry_of(last_searched);
+            entry = entry_at(last_searched, slot_shift[last_searched % 2]);
             value = $urandom_range(slack < 0 ? -slack : 0, 65535);
             value = (value == kept_profile) ? (value == 65535 ? value - 1 : value + 1) : value;
             value = (slack + value < 0) ? value + 1 : value;

@@ -24,7 +24,7 @@ $(BUILD)/%/tb: $(HERE)/%.f $(HERE)/%_tb.sv rtl/tpred.v rtl/axi_master.v rtl/regs
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $*_tb -f $(HERE)/$*.f -Mdir $(@D) -o tb > $(@D).build.log 2>&1
 
-.PHONY: all verilator simulator axi_master-bad clean
+.PHONY: all verilator simulator axi_master-bad tpred-bad clean
 
 all: verilator simulator
 
@@ -57,6 +57,25 @@ axi_master-bad:
 	  echo "axi_master-bad: the axi_rready check failed on $(BAD_REVISION), as it must"; \
 	else \
 	  echo "axi_master-bad: the axi_rready check passed $(BAD_REVISION)"; exit 1; \
+	fi
+
+# The tpred bench on the tpred of TPRED_BAD_REVISION, which takes the band
+# modes and clears the flags at the frame start that applies them, before
+# the last precinct of the frame in progress has passed. It must fail on
+# the modes of that precinct.
+TPRED_BAD_REVISION ?= 2ba636e
+
+tpred-bad:
+	@mkdir -p $(BUILD)/tpred_bad
+	git show $(TPRED_BAD_REVISION):rtl/tpred.v > $(BUILD)/tpred_bad/tpred.v
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tpred_tb $(BUILD)/tpred_bad/tpred.v rtl/sram_256x128.v macros/fakeram_256x128.v \
+	  $(HERE)/tpred_tb.sv -Mdir $(BUILD)/tpred_bad -o tb > $(BUILD)/tpred_bad.build.log 2>&1
+	@$(BUILD)/tpred_bad/tb +verilator+seed+1 > $(BUILD)/tpred_bad.log 2>&1 || true; \
+	if grep -q 'the last precinct of frame 12 took modes' $(BUILD)/tpred_bad.log; then \
+	  echo "tpred-bad: the last precinct check failed on $(TPRED_BAD_REVISION), as it must"; \
+	else \
+	  echo "tpred-bad: the last precinct check passed $(TPRED_BAD_REVISION)"; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------

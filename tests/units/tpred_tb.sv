@@ -106,6 +106,9 @@ module tpred_tb;
 
   logic [23:0] model_valid = 0;
   logic [23:0] model_clean = 0;
+  logic [23:0] model_modes = 0;
+  bit          model_geometry = 0;
+  logic [23:0] mode_observed [PRECINCTS];
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -227,7 +230,6 @@ module tpred_tb;
     case (kind)
       0: error_all = 1'b1;
       1: event_wb_dropped = 1'b1;
-      2: config_geometry_changed = 1'b1;
       default: event_cut_frame = 1'b1;
     endcase
     @(posedge clk);
@@ -235,8 +237,17 @@ module tpred_tb;
     @(negedge clk);
     error_all = 1'b0;
     event_wb_dropped = 1'b0;
-    config_geometry_changed = 1'b0;
     event_cut_frame = 1'b0;
+  endtask
+
+  // A frame start that applies a new size or base. The flags of the frame
+  // in progress stay, and the next frame is intra.
+  task automatic pulse_geometry();
+    config_geometry_changed = 1'b1;
+    @(posedge clk);
+    model_geometry = 1;
+    @(negedge clk);
+    config_geometry_changed = 1'b0;
   endtask
 
   task automatic flush_stream();
@@ -307,10 +318,12 @@ module tpred_tb;
       if (g == 0) begin
         if (pair_first) begin
           frames_sent++;
-          model_valid = model_clean & {24{cfg_pred_en}};
+          model_valid = model_clean & {24{cfg_pred_en && !model_geometry}};
           model_clean = {24{cfg_pred_en}};
+          model_modes = cfg_band_mode & {24{cfg_pred_en}};
+          model_geometry = 0;
         end
-        mode_expected[s] = cfg_band_mode & model_valid & {24{cfg_pred_en}};
+        mode_expected[s] = model_modes & model_valid;
       end
       @(negedge clk);
       group_valid = 1'b0;
@@ -415,6 +428,8 @@ module tpred_tb;
         fail($sformatf("group %0d out of order: band %0d index %0d", observed_count, residual_band, residual_index));
       if (residual_first !== (observed_count == 0) || residual_last !== (observed_count == GROUPS - 1))
         fail("first or last flag misplaced");
+      if (residual_first)
+        mode_observed[observed_precinct] = residual_mode;
       if (residual_mode !== mode_expected[observed_precinct])
         fail($sformatf("precinct %0d: mode %06h, expected %06h", observed_precinct, residual_mode,
                        mode_expected[observed_precinct]));
@@ -444,6 +459,8 @@ module tpred_tb;
     int g;
     int first;
     int second;
+    int opening;
+    int last;
     g = 0;
     for (int k = 0; k < 8; k++)
       for (int b = 0; b < 24; b++)
@@ -502,7 +519,7 @@ module tpred_tb;
     run_frame('{LATE, RANDOM, FAILED, EARLY}, '{0, 0, 30, 0}, 1);
 
     // frame 6 after a geometry change, frame 7 with prediction off
-    pulse_clear(2);
+    pulse_geometry();
     run_frame('{EARLY, EARLY, EARLY, EARLY}, '{0, 0, 0, 0}, 2);
     cfg_pred_en = 1'b0;
     pred_frame_streamed = 1'b0;
@@ -517,6 +534,27 @@ module tpred_tb;
     cfg_band_mode = 24'hFFFFFF;
     run_frame('{EARLY, RANDOM, LATE, EARLY}, '{0, 0, 3, 0}, 1);
     run_frame('{RANDOM, RANDOM, FAILED, RANDOM}, '{0, 0, 0, 0}, 0);
+
+    // frames 12 to 14: the next frame start applies another band mode and a
+    // size change before the last precinct of frame 12 arrives, as when the
+    // flush pass follows it. That precinct keeps the modes of its frame,
+    // frame 13 is intra and frame 14 is inter with the new modes.
+    opening = precincts_sent;
+    for (int n = 0; n < 3; n++) begin
+      run_precinct(n, n == 0, 0, EARLY, 0, 2, GROUPS);
+      idle(40);
+    end
+    cfg_band_mode = 24'h0F0F0F;
+    pulse_geometry();
+    last = prepare_precinct(EARLY, 0);
+    wait_delivered(last, BEATS);
+    send_precinct(last, 3, 0, 1, 2, GROUPS);
+    idle(40);
+    if (mode_observed[last] !== mode_expected[opening] || mode_expected[opening] == 24'd0)
+      fail($sformatf("the last precinct of frame 12 took modes %06h, precinct 0 of its frame %06h",
+                     mode_observed[last], mode_expected[opening]));
+    run_frame('{EARLY, EARLY, EARLY, EARLY}, '{0, 0, 0, 0}, 2);
+    run_frame('{EARLY, RANDOM, EARLY, EARLY}, '{0, 0, 0, 0}, 1);
 
     idle(200);
     if (outstanding != 0)

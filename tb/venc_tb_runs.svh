@@ -904,13 +904,30 @@
     changed_frames(moved, unpredicted, "PRED_EN 0");
     changed_frames(unpredicted, predicted, "PRED_EN 1");
 
-    // 1,088 pixels take column counts past 1,023.
-    changed_frames(predicted, broad, "width and line period");
+    // 1,088 pixels take column counts past 1,023. Frame 1 ends without
+    // blanking, the registers of case back are written during its line 2,
+    // and a frame of case back follows at once. That frame starts in the
+    // flush pass of frame 1 with another width, so it is skipped, and the
+    // last precinct of frame 1 must keep the configuration of its own frame.
+    write_changes(predicted, broad);
+    follow_case(predicted, broad);
+    set_vin_period(real'(broad.vin_period_ps) / 1000.0);
+    expect_changed(broad, "width and line period");
+    video_busy = 1;
+    send_frame(broad, 0);
+    fork
+      send_frame(broad, 1, -1, -1, 0, 0, 1);
+      begin
+        wait_line(1, 2);
+        write_changes(broad, back);
+      end
+    join
+    send_frame(back, 0);
+    video_busy = 0;
 
     // Back to 128 pixels. Frame 1 ends without blanking, so frame 2 starts
     // in the flush pass of frame 1, whose last precinct still takes its
     // prediction beats then.
-    write_changes(broad, back);
     follow_case(broad, back);
     set_vin_period(real'(back.vin_period_ps) / 1000.0);
     expect_changed(back, "width");

@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 set swapped 0
 set index 0
 foreach inst $cells {
-  if {[incr index] % 10 >= 3} continue
+  if {[incr index] % 10 >= 3 || [$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} continue
   set twin [$db findMaster ${stem}SL]

@@ -118,13 +118,13 @@ listed with its fix and the run or check that covers it.
           which leaves a 44 um corridor there, against     prefetch pair moves to x = 148 to 182 um
           the rule that no two macros on opposite edges
           share an x range
-   RF-4   a frame start that changes LINE_WIDTH during     every precinct keeps the configuration of its own     geometry, once its step with frame 1 of
-          the flush pass of the frame before is skipped    frame until it is coded. The width travels with each  resize_large back to back with a frame of
-          (specification 2.2), but its configuration       pair from the vertical level, tpred and the coder     128 pixels is added (it fails on the
-          already reaches the last precinct of the frame   take the active values at precinct 0 and hold them    earlier RTL); tpred unit testbench (the
-          before, which is coded intra with the group      for the frame, and rate_select copies them at t0      target tpred-bad of
-          count of the new width (6 words where the model  with the gains. A size or base change clears the      tests/units/tpred_axi_regs.mk shows it
-          sends 24, and they do not decode)                flags at the next encoded frame (specification 5.3,   failing on the earlier tpred); rate_select
-                                                           9.1, 9.2)                                             unit testbench (a choice coded after the
-                                                                                                                 next frame's values are active)
+   RF-4   a frame start that changes LINE_WIDTH during     every precinct keeps the configuration of its own     geometry (frame 1 of resize_large back
+          the flush pass of the frame before is skipped    frame until it is coded. The width travels with each  to back with a frame of 128 pixels; it
+          (specification 2.2), but its configuration       pair from the vertical level, tpred and the coder     fails on the earlier RTL); tpred unit
+          already reaches the last precinct of the frame   take the active values at precinct 0 and hold them    testbench (the target tpred-bad of
+          before, which is coded intra with the group      for the frame, and rate_select copies them at t0      the tpred unit make include shows it
+          count of the new width (6 words where the model  with the gains. A size or base change clears the      failing on the earlier tpred);
+          sends 24, and they do not decode)                flags at the next encoded frame (specification 5.3,   rate_select unit testbench (a choice
+                                                           9.1, 9.2)                                             coded after the next frame's values
+                                                                                                                 are active)
    =====  ===============================================  ====================================================  ==========================================

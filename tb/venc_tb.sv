@@ -27,22 +27,23 @@ module venc_tb;
   logic scan_clk = 0;
 
   bit   clocks_started = 0;
+  bit   functional_hold = 0;
 
   initial begin
     wait (clocks_started);
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever #(core_period / 2.0) clk_core = ~clk_core & ~functional_hold;
   end
 
   initial begin
     wait (clocks_started);
     #(1.3);
-    forever #(vin_period / 2.0) clk_vin = ~clk_vin;
+    forever #(vin_period / 2.0) clk_vin = ~clk_vin & ~functional_hold;
   end
 
   initial begin
     wait (clocks_started);
     #(2.7);
-    forever #(reg_period / 2.0) clk_reg = ~clk_reg;
+    forever #(reg_period / 2.0) clk_reg = ~clk_reg & ~functional_hold;
   end
 
   initial begin
@@ -1310,6 +1311,42 @@ module venc_tb;
     rst_vin_n <= #(SKEW) 0;
     repeat ((cycles < 0) ? vin_reset_cycles : cycles) @(posedge clk_vin);
     rst_vin_n <= #(SKEW) 1;
+  endtask
+
+  // Only scan_clk runs in the test mode. The functional clocks stop low and
+  // test_mode changes while scan_clk is low, so that the clock multiplexers
+  // make no edge.
+  task automatic enter_test_mode();
+    functional_hold = 1;
+    #(reg_period);
+    @(negedge scan_clk);
+    test_mode <= #(SKEW) 1;
+    @(negedge scan_clk);
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge scan_clk);
+    test_mode <= #(SKEW) 0;
+    #(2 * SKEW);
+    functional_hold = 0;
+  endtask
+
+  // The ports drive their domains directly in the test mode, so a single
+  // scan_clk edge with a port low resets its domain. The synchronisers
+  // settle before the mode is left.
+  task automatic pulse_in_test_mode(input bit core, input bit vin, input bit register);
+    @(negedge scan_clk);
+    if (core)
+      rst_core_n <= #(SKEW) 0;
+    if (vin)
+      rst_vin_n <= #(SKEW) 0;
+    if (register)
+      rst_reg_n <= #(SKEW) 0;
+    @(negedge scan_clk);
+    rst_core_n <= #(SKEW) 1;
+    rst_vin_n  <= #(SKEW) 1;
+    rst_reg_n  <= #(SKEW) 1;
+    repeat (8) @(negedge scan_clk);
   endtask
 
   // After a core or register reset the configuration is sent to the core

@@ -362,6 +362,7 @@
   // ==========================================================================
   task automatic run_resets_min();
     venc_case c;
+    venc_case intra;
     logic [31:0] value;
     logic [31:0] entry_value;
     bit done;
@@ -369,6 +370,7 @@
     int step;
     bit reset_over;
     c = load_case("small");
+    intra = load_case("intra_only");
     start_run(c, 400000.0, 1);
 
     // axi_aresetn alone while the port is idle
@@ -507,6 +509,42 @@
     run_frames(c, 0, 2);
     end_segment();
     status_expect(10'h000, 10'h3FF, "after the resets together");
+
+    // Core and register resets of one scan_clk edge in the test mode
+    reg_read(BYTES, value);
+    if (value == 0)
+      fail("BYTES reads 0 before the core reset in the test mode");
+    enter_test_mode();
+    pulse_in_test_mode(1, 0, 1);
+    leave_test_mode();
+    wait_config();
+    reg_expect(LINE_WIDTH, 32'd3840, 32'hFFFFFFFF, "after the register reset in the test mode");
+    reg_expect(BYTES, 32'h0, 32'hFFFFFFFF, "after the core reset in the test mode");
+
+    // Video reset of one scan_clk edge in the test mode, in the blanking
+    // after line 4, between the words of precincts 0 and 1. With PRED_EN 0
+    // the north port stays idle while the frame-store model stands still.
+    // Precincts 0 and 1 have left the transform, and the rest of the frame
+    // is cut when its video goes on.
+    program_case(intra);
+    wait_config();
+    begin_segment(intra);
+    expect_frame(intra, 0, 1, 0, 0, 1);
+    start_frames(intra, 0, 1);
+    wait_line(0, 4, intra.active_words - 1);
+    repeat (2) @(posedge clk_vin);
+    enter_test_mode();
+    pulse_in_test_mode(0, 1, 0);
+    leave_test_mode();
+    wait_video();
+    end_segment(0, 0, intra.latency + 4 * intra.line_cycles);
+    status_expect(10'(1 << CUT_FRAME), 10'h3FF & ~10'(1 << CUT_FRAME), "after the video reset in the test mode");
+    clear_status();
+
+    begin_segment(intra);
+    run_frames(intra, 0, 2);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the resets in the test mode");
   endtask
 
   // ==========================================================================
@@ -972,6 +1010,36 @@
     status_expect(10'((1 << FIFO_OVERFLOW) | (1 << CUT_FRAME)), 10'h000, "after the overflow");
     clear_status();
 
+    // Words at 1.67 GHz with an idle cycle after each, so that the FIFO
+    // fills in the last lines and every dropped word is followed by an idle
+    // cycle. The overflow mark must wait there for the next written word. A
+    // stray word after the frame, which the core drops, takes the last mark.
+    begin_segment(c);
+    expect_frame(c, 0, 0, 1);
+    frame_rules(0, 1, 0, 24'(c.band_mode));
+    set_vin_period(0.6);
+    video_busy = 1;
+    @(posedge clk_vin);
+    /* verilator unroll_disable */
+    for (int y = 0; y < c.height; y++) begin
+      /* verilator unroll_disable */
+      for (int w = 0; w < c.active_words; w++) begin
+        video_word_out(c, 0, y, w);
+        @(posedge clk_vin);
+        video_idle();
+        @(posedge clk_vin);
+      end
+    end
+    set_vin_period(real'(c.vin_period_ps) / 1000.0);
+    repeat (c.active_words) @(posedge clk_vin);
+    video_word_out(c, 0, c.height - 1, c.active_words);
+    @(posedge clk_vin);
+    video_idle();
+    video_busy = 0;
+    end_segment(0, 0, c.latency + 6 * c.line_cycles);
+    status_expect(10'((1 << FIFO_OVERFLOW) | (1 << CUT_FRAME)), 10'h000, "after the overflow with idle cycles");
+    clear_status();
+
     // A line start arrives early in line 5 of frame 1, after precinct 1 has
     // left the transform.
     begin_segment(c);
@@ -996,6 +1064,23 @@
     video_busy = 0;
     end_segment(0, 0, c.latency + 4 * c.line_cycles);
     status_expect(10'(1 << CUT_FRAME), 10'(1 << FIFO_OVERFLOW), "after the short frame");
+    clear_status();
+
+    // Frame 1 ends without blanking, and frame 2 of one line is cut by the
+    // next frame start while the start of the last precinct of frame 1 is
+    // still queued. That start belongs to the frame before the cut and must
+    // stay. Frame 3 is cut in its line 1, so the next segment starts clean.
+    begin_segment(c);
+    expect_frame(c, 0);
+    expect_frame(c, 1);
+    video_busy = 1;
+    send_frame(c, 0);
+    send_frame(c, 1, -1, -1, 0, 0, 1);
+    send_frame(c, 2, 1, -1, 0, 0, 1);
+    send_frame(c, 3, -1, 1, 4);
+    video_busy = 0;
+    end_segment(0, 0, c.latency + 4 * c.line_cycles);
+    status_expect(10'(1 << CUT_FRAME), 10'(1 << FIFO_OVERFLOW), "after the frame cut behind a queued start");
     clear_status();
 
     begin_segment(c);

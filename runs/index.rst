@@ -26,7 +26,16 @@ detailed routing. The area is that of the cells and macros.
    signoff-1   18b8d23    sign-off         +50.7     0         -24.1     --        0      34,752      signoff-1.rst
    route-2     cd7d732    GDS              +30.6     0         +10.2     113       0      38,249      signoff-2.rst
    signoff-2   cd7d732    sign-off         +38.1     0         +9.9      --        0      38,252      signoff-2.rst
+   route-3     9b8f833    GDS              +38.4     0         +10.3     68        0      38,205      signoff-3.rst
+   signoff-3   9b8f833    sign-off, PASS   +46.1     0         +10.2     --        0      38,205      signoff-3.rst
+   tb-3        1a32d1d    bench checks     --        --        --        --        --     --          see below
    ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
 routed database by ``make offset-table``.
+
+Run tb-3 repeated the sign-off command's bench, coverage, mutant and
+gate-level checks (``--only bench,coverage,mutants,gatesim``) on the
+testbench of commit 1a32d1d, whose layout is that of route-3. The RTL freeze
+is recorded in freeze.rst.
+

@@ -232,6 +232,54 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 picture: $(FLOW_DIR)/6_final.png
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# GDS, abstract, netlist, parasitics, the constraints of each mode as timed
+# on the final layout, and a timing view for each corner and mode. The views
+# are written from a copy of the constraints without the input drivers,
+# because a driver's delay would be counted into every arc from an input.
+VIEWS_DIR     := build/views
+VIEW_CORNERS  := SS TT FF
+VIEW_MODES    := func shift
+VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).lib))
+VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+VIEW_COPIES   := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .v .spef)
+view_sdc       = $(if $(filter shift,$(1)),$(SDC_SHIFT),$(SDC_FUNC))
+view_mode      = $(word 1,$(subst _, ,$(1)))
+view_corner    = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_DIR)/undriven_%.sdc: $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(call view_sdc,$*) > $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_DIR)/undriven_func.sdc \
+                                   $(VIEWS_DIR)/undriven_shift.sdc
+	env VIEW_CORNER=$(call view_corner,$*) VIEW_SDC=$(VIEWS_DIR)/undriven_$(call view_mode,$*).sdc \
+	  VIEW_LIB=$@ VIEW_LIBRARY=$(DESIGN_TOP)_$* $(PNR_RUN) flow/views.tcl \
+	  > $(VIEWS_DIR)/$(DESIGN_TOP)_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/$(DESIGN_TOP)_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	env VIEW_CORNER=SS VIEW_SDC=$(call view_sdc,$*) VIEW_SDC_OUT=$@ \
+	  $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$(DESIGN_TOP)_$*_sdc.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$(DESIGN_TOP)_$*_sdc.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(FLOW_DIR)/6_final.odb flow/views.tcl $(SDC_FUNC)
+	@mkdir -p $(@D)
+	env VIEW_CORNER=SS VIEW_SDC=$(SDC_FUNC) VIEW_LEF=$@ \
+	  $(PNR_RUN) flow/views.tcl > $(VIEWS_DIR)/$(DESIGN_TOP)_lef.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$(DESIGN_TOP)_lef.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The sessions are single-corner timing and run side by side.
+$(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN_TOP).lef: THREADS := 2
+
+views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_COPIES)
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 # The placed design against the floorplan and scan targets.
@@ -279,7 +327,7 @@ clean-flow:
 # Clock, cell and offset checks of the layout
 include flow/checks.mk
 
-.PHONY: synth floorplan place cts route eco final picture check-placed check-placed-bad equiv clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final views picture check-placed check-placed-bad equiv clean-flow FORCE
 
 # -----------------------------------------------------------------------------
 # Testbench and continuous integration
@@ -337,8 +385,8 @@ ci:
 	$(MAKE) signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-# The whole sign-off: the flow from a clean checkout to GDS, the project's
-# own layout checks and netlist simulations with their spoiled inputs, the
+# The whole sign-off: the flow from a clean checkout to GDS and the hand-off
+# views, the project's own layout checks and netlist simulations with their spoiled inputs, the
 # offset table, and the sign-off command. Every part runs, and the target
 # fails if any of them fails.
 SIGNOFF_JOBS ?= 6
@@ -346,6 +394,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) final picture || exit 1; \
+	$(MAKE) -j 4 views || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) signoff-checks-bad offset-table || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \

@@ -74,3 +74,38 @@ clk_core enters on the south edge and its tree root lies near the core centre.
 Its insertion delay at every sink is at most 350 ps at SS, which matches the
 packetizer and the bridge. The timing views give the arrival at the port
 registers, which lie within 25 ps of the clock's mean arrival at SS and FF.
+
+6. Hand-off views
+=================
+
+``make views`` writes the views of the final layout into build/views. They
+are listed in the following table.
+
+.. table:: Hand-off views
+
+   ===========================  ====================================================
+   File                         Content
+   ===========================  ====================================================
+   venc.gds                     the merged layout, macros as empty cells
+   venc.lef                     abstract: outline 390.96 x 186.30 um, signal pins on
+                                M4 and M5, VDD and VSS on M7 straps, every layer in
+                                use blocked over the die
+   venc.v                       final netlist, without taps and fill
+   venc.spef                    parasitics of the final layout
+   venc_func.sdc,               the constraints of each mode as timed on the final
+   venc_shift.sdc               layout, with the port budgets at the tree's arrival
+   venc_MODE_CORNER.lib         timing view for each mode (func, shift) and corner
+                                (SS, TT, FF)
+   ===========================  ====================================================
+
+Each timing view is written in a session with only its own corner loaded,
+because a session with two corners gives the fast view the slow corner's
+clock-to-output. The views are written from the constraints without their
+input drivers (BUFx2_ASAP7_75t_R), so that the chip's own drivers are not
+counted twice. The views are timed with the block's 5% derate, so the chip's
+derate must leave the block's cell out. Path exceptions with
+``-through`` or ``-to`` are not carried into the views, which makes them
+tighter than the block's own timing.
+
+The SRAM views are typical only, so the timing views rest on an estimate for
+every path through a macro.

@@ -103,7 +103,10 @@ because a session with two corners gives the fast view the slow corner's
 clock-to-output. The views are written from the constraints without their
 input drivers (BUFx2_ASAP7_75t_R), so that the chip's own drivers are not
 counted twice. The views are timed with the block's 5% derate, so the chip's
-derate must leave the block's cell out. Path exceptions with
+derate must leave the block's cell out. The hold checks at the inputs depend
+on the driver: undriven, scan_in[13] has -0.27 ps of hold slack at FF in the
+shift mode, and +9.2 ps behind the BUFx2_ASAP7_75t_R of the port assumptions.
+Path exceptions with
 ``-through`` or ``-to`` are not carried into the views, which makes them
 tighter than the block's own timing.
 

@@ -14,13 +14,15 @@
 #
 # signoff-checks-bad spoils copies of the database, the schedule and the
 # constraints, and passes only if every check fails on them. offset-table
-# writes the cost of each scheduled offset to OFFSET_TABLE.
+# writes the cost of each scheduled offset to OFFSET_TABLE, which the sign-off
+# command holds to the committed copy in runs/. Renew that copy with
+# make offset-table OFFSET_TABLE=runs/offsets.rst.
 
 CHECK_DB       ?= $(FLOW_DIR)/6_final.odb
 CHECK_SCHEDULE ?= $(FLOW_DIR)/4_cts.schedule
 CHECK_PLACED   ?= $(FLOW_DIR)/3_place.def
 CHECK_DIR      ?= $(FLOW_DIR)/checks
-OFFSET_TABLE   ?= runs/offsets.rst
+OFFSET_TABLE   ?= $(FLOW_DIR)/offsets.rst
 
 # -----------------------------------------------------------------------------
 # Limits

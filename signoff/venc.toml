@@ -57,6 +57,12 @@ model = ["macros/fakeregfile_64x64.v"]
 committed = "signoff/feed_points.toml"
 built     = "build/flow/feed_points.toml"
 
+# The offset table handed to chip integration, as read from the routed
+# database by make offset-table
+[[rebuilt]]
+committed = "runs/offsets.rst"
+built     = "build/flow/offsets.rst"
+
 # ============================================================================
 # Clock-domain crossings
 # ============================================================================

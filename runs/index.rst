@@ -29,6 +29,7 @@ detailed routing. The area is that of the cells and macros.
    route-3     9b8f833    GDS              +38.4     0         +10.3     68        0      38,205      signoff-3.rst
    signoff-3   9b8f833    sign-off, PASS   +46.1     0         +10.2     --        0      38,205      signoff-3.rst
    tb-3        1a32d1d    bench checks     --        --        --        --        --     --          see below
+   signoff-4   4e6dfbe    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-4.rst
    ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the

@@ -47,6 +47,16 @@ after the run. The mutant check left the same five survivors as tb-3 (29 of
 30 over all modules, 16 of 20 in control logic).
 
 What the run did not cover: the DRC deck judged 152 of the die's 760 windows,
-and the macros are black boxes with their LEF pins. The hand-off views target
+and the macros are black boxes with their LEF pins. Two further draws of
+windows on the same GDS (``signoff run signoff/venc.toml --only drc --seed 1``
+and ``--seed 2``, 21 and 23 minutes at four jobs) passed as well. The draws
+overlap: by the centres of their via shapes the three together held about 280
+distinct windows, so some 480 windows remain unjudged.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1379 s
+           note: the deck ran on 152 of the die's 760 windows; --seed draws others
+           note: 68567 markers lie in 15 rules that stock blocks break too, and are not judged The hand-off views target
 (``make views``) was added after this commit and was run on the same layout
 in the main build, not in this run.

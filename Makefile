@@ -337,6 +337,11 @@ include flow/checks.mk
 # its last BENCH line, since Verilator prints its own report after it.
 BENCH_DIR  := build/bench
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+# The count-word monitor binds into rate_cost. The sign-off's bench must not
+# reach inside the design, so design.json leaves it out and only these
+# targets build it in.
+COUNT_MONITOR := tb/venc_tb_counts.sv
+
 CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
@@ -345,13 +350,17 @@ bench:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
 	  --Mdir $(BENCH_DIR)/obj -o bench $(RTL_FILES) macros/*.v $(CELL_MODELS) \
-	  $(call json_bench,files) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
-	@passed=0; failed=0; for run in $(BENCH_RUNS); do \
-	  if $(BENCH_DIR)/obj/bench +test=$$run +period_ns=0.8888 > $(BENCH_DIR)/$$run.log 2>&1 && \
+	  $(call json_bench,files) $(COUNT_MONITOR) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
+	@passed=0; failed=0; total=0; for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s%N); \
+	  if $(BENCH_DIR)/obj/bench +test=$$run +period_ns=0.8888 +count_monitor > $(BENCH_DIR)/$$run.log 2>&1 && \
 	     grep '^BENCH ' $(BENCH_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
-	    echo "PASS  $$run"; passed=$$((passed + 1)); \
-	  else echo "FAIL  $$run  (see $(BENCH_DIR)/$$run.log)"; failed=$$((failed + 1)); fi; \
-	done; echo "$$passed passed, $$failed failed"
+	    result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  spent=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + spent)); \
+	  printf '%s  %-11s %6.1f s\n' $$result $$run $$(echo "$$spent / 1000" | bc -l); \
+	done; printf '%d passed, %d failed, %.1f s in all\n' $$passed $$failed $$(echo "$$total / 1000" | bc -l); \
+	test $$failed -eq 0
 
 json_bench = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(DESIGN_JSON) $(1))
 
@@ -374,6 +383,37 @@ bench-bad:
 	  echo "bench-bad: the geometry run failed, as it must"; \
 	fi
 
+# A run of the testbench built with a spoiled copy of one RTL file, which
+# passes only if the run fails with the expected message. $(1) target,
+# $(2) RTL file, $(3) sed expression, $(4) run, $(5) message pattern.
+define spoiled_run
+	@mkdir -p build/$(1)
+	sed -e '$(3)' $(2) > build/$(1)/$(notdir $(2))
+	@if cmp -s $(2) build/$(1)/$(notdir $(2)); then echo "$(1): the spoiled line was not found in $(2)"; exit 1; fi
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
+	  --Mdir build/$(1)/obj -o bench $(filter-out $(2),$(RTL_FILES)) build/$(1)/$(notdir $(2)) \
+	  macros/*.v $(CELL_MODELS) $(call json_bench,files) $(COUNT_MONITOR) > build/$(1).log 2>&1 || { tail -20 build/$(1).log; exit 1; }
+	@build/$(1)/obj/bench +test=$(4) +period_ns=0.8888 +count_monitor +keep_going > build/$(1)/$(4).log 2>&1; \
+	if grep -q '$(5)' build/$(1)/$(4).log; then \
+	  grep -m 3 '^ERROR' build/$(1)/$(4).log; \
+	  echo "$(1): the $(4) run failed on the spoiled $(2), as it must"; \
+	else \
+	  echo "$(1): the $(4) run did not fail on the spoiled $(2)"; exit 1; \
+	fi
+endef
+
+# The flush pass of the last pair starts as soon as line H-1 ends, so the
+# costing of the last precinct reads count words that the coder has not yet
+# written for the precinct before it. The count-word monitor must fail.
+bench-counts-bad:
+	$(call spoiled_run,bench-counts-bad,rtl/dwt_vert.v,s/wire flush_start      = flush_ready & (flush_due | next_frame_start);/wire flush_start      = last_line_end;/,full_rate,count words: the costing of precinct .* before the coder wrote it)
+
+# The wait for a reconstruction beat expires at once. The late-beat step of
+# axi_faults must fail on the time the coder waited.
+bench-wait-bad:
+	$(call spoiled_run,bench-wait-bad,rtl/coder_writeback.v,s/wire wait_reached = (wait_count + 12.d1 >= recon_wait);/wire wait_reached = (wait_count + 12'"'"'d1 < recon_wait);/,axi_faults,the coder gave up on the late reconstruction beat)
+
 # The checks of every landing: the sign-off command on the sources (with
 # coverage and mutants), the flow
 # to GDS with the placement check, equivalence of the final netlist back to
@@ -386,9 +426,10 @@ ci:
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
 # The whole sign-off: the flow from a clean checkout to GDS and the hand-off
-# views, the project's own layout checks and netlist simulations with their spoiled inputs, the
-# offset table, and the sign-off command. Every part runs, and the target
-# fails if any of them fails.
+# views, the project's own layout checks and netlist simulations with their
+# spoiled inputs, the offset table, the testbench with the count-word monitor,
+# and the sign-off command. Every part runs, and the target fails if any of
+# them fails.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 signoff:
@@ -398,10 +439,11 @@ signoff:
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) signoff-checks-bad offset-table || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \
+	$(MAKE) bench || status=1; \
 	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/venc || status=1; \
 	exit $$status
 
-.PHONY: bench bench-bad ci signoff
+.PHONY: bench bench-bad bench-counts-bad bench-wait-bad ci signoff
 
 # -----------------------------------------------------------------------------
 # Netlist simulations

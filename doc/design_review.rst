@@ -12,8 +12,8 @@ Ravenna-VENC design review record
 The plan was reviewed before design work against the requirements, by working
 concrete cases through it. Each finding is listed below with its failing case,
 its severity, the fix that the specification now carries, and the testbench
-run (``+test=NAME``), assertion or flow run that covers it. Runs named as
-layout runs are not yet made; the flow reaches placement today.
+run (``+test=NAME``), assertion or flow run that covers it. The layout runs
+named are recorded in the run table.
 
 .. table:: Plan review findings
 
@@ -105,9 +105,10 @@ listed with its fix and the run or check that covers it.
           bound of specification 7.2 assumes that the      frame start if that comes first (specification 3.2,   after its line or flush start; make -f
           costing of precinct n+1 starts at t0[n] + 4 LC,  7.2); the frame start is taken a cycle early, so the  tests/units/dwt_vert.mk bad shows it
           so at the full rate the costing of the last      flush ends before line 1 of the next frame reads      failing on the earlier flush), full_rate;
-          precinct read count words that the coder had                                                           a check that costing never reads a count
-          not written yet, for every legal LATENCY                                                               word before the coder writes it is not
-                                                                                                                 in the testbench
+          precinct read count words that the coder had                                                           the count-word monitor of make bench (no
+          not written yet, for every legal LATENCY                                                               count word read before the coder writes
+                                                                                                                 it), which make bench-counts-bad shows
+                                                                                                                 failing on the earlier flush
    RF-2   a bridge that returns bursts in the order it     a read burst is issued only when the skid of its      full_rate (in-order bridge, 2.000
           took them held the read channel 4 cycles per     stream has room for all 16 beats, so axi_rready       coefficients a cycle, no STATUS bit),
           reconstruction beat, so an inter frame at the    stays 1; skids of 32 and 24 beats, derived for a      axi_master unit testbench (in-order and
@@ -118,13 +119,27 @@ listed with its fix and the run or check that covers it.
           which leaves a 44 um corridor there, against     prefetch pair moves to x = 148 to 182 um
           the rule that no two macros on opposite edges
           share an x range
-   RF-4   a frame start that changes LINE_WIDTH during     every precinct keeps the configuration of its own     geometry (frame 1 of resize_large back
-          the flush pass of the frame before is skipped    frame until it is coded. The width travels with each  to back with a frame of 128 pixels; it
-          (specification 2.2), but its configuration       pair from the vertical level, tpred and the coder     fails on the earlier RTL); tpred unit
-          already reaches the last precinct of the frame   take the active values at precinct 0 and hold them    testbench (the target tpred-bad of
-          before, which is coded intra with the group      for the frame, and rate_select copies them at t0      the tpred unit make include shows it
-          count of the new width (6 words where the model  with the gains. A size or base change clears the      failing on the earlier tpred);
-          sends 24, and they do not decode)                flags at the next encoded frame (specification 5.3,   rate_select unit testbench (a choice
-                                                           9.1, 9.2)                                             coded after the next frame's values
-                                                                                                                 are active)
+   RF-4   a frame start that changes LINE_WIDTH during     every precinct keeps the configuration of its own     geometry (frame 1 of resize_large back to
+          the flush pass of the frame before is skipped    frame until it is coded. The width travels with each  back with a frame of 128 pixels, which
+          (specification 2.2), but its configuration       pair from the vertical level, tpred and the coder     fails on the earlier RTL; case
+          already reaches the last precinct of the frame   take the active values at precinct 0 and hold them    resize_flush, a frame start in the flush
+          before, which is coded intra with the group      for the frame, and rate_select copies them at t0      pass that changes FRAME_HEIGHT, FS_BASE
+          count of the new width (6 words where the model  with the gains. A size or base change clears the      and BAND_MODE and is encoded); tpred unit
+          sends 24, and they do not decode)                flags at the next encoded frame (specification 5.3,   testbench (the target tpred-bad of the
+                                                           9.1, 9.2)                                             tpred unit make include shows it failing
+                                                                                                                 on the earlier tpred); rate_select unit
+                                                                                                                 testbench (a choice coded after the next
+                                                                                                                 frame's values are active; make -f
+                                                                                                                 tests/units/rate_select.mk bad shows it
+                                                                                                                 failing on a copy that uses the active
+                                                                                                                 values)
+   RF-5   the count-word monitor found the costing of      no change to the frozen RTL. The coder still reads    count-word monitor of make bench: every
+          precinct n+1 reading count words that still      every count word after writing it, so the coded       coder read, and every costing read outside
+          held the counts of an earlier precinct: after a  stream is consistent, and only the truncation of the  those three steps, is judged, and the
+          late reconstruction beat (axi_faults), with      affected precinct rests on older counts. The carried  early reads in them are printed and
+          lines closer than LC (overflow), and when a      slack takes up its size error within SLACK_LIMIT.     counted
+          frame starts in the blanking of the last line    The specification (2.2, 7.2) and the interface (2.2)
+          of the frame before (geometry, resize_back).     state the condition and its effect
+          Specification 7.2 assumed a coder at full pace
+          and line starts LC apart
    =====  ===============================================  ====================================================  ==========================================

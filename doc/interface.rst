@@ -46,6 +46,11 @@ The clock, reset and test ports are listed in the following table.
 The west port takes one word a clk_vin cycle with no back-pressure. Words are
 dropped while rst_vin_n or the FIFO flush is active.
 
+Line starts, the first line of a frame included, must come at least
+LINE_CYCLES clk_core cycles apart, as in any video timing whose lines share
+one period. Closer line starts are accepted, but the size of the precincts
+around them can then differ from the budget (specification, section 7.2).
+
 .. table:: West ports
 
    ================  ====  =====  =============================================

@@ -161,7 +161,9 @@ H-1 itself the precinct buffer would overflow. A next frame start ends the wait
 early because line 0 of the new frame writes the words that hold the stored
 rows. Each of those writes trails the flush read of the same word, and while
 the input keeps its line period the frame start comes no earlier than line H
-would have.
+would have. A frame start that comes earlier, in the blanking of line H-1, starts
+the flush pass early, with the effect on the costing that section 7.2
+describes.
 
 3.3 Horizontal levels
 ---------------------
@@ -428,6 +430,19 @@ The precinct buffer condition is 512 cycles weaker, because the buffer holds
 (LC = 4,400, W = 3,840) the legal range is 13,264 to 13,696. At 4K60
 (LC = 8,333) it is 25,063 to 29,428. A frame start with LATENCY outside the
 range is not encoded (section 2.2).
+
+The order of count writes and reads holds while the coder starts at t0 +
+LATENCY and keeps two positions a cycle, and while line starts, the first line
+of a frame included, come at least LC cycles apart. A coder that waits for a
+reconstruction beat (up to RECON_WAIT cycles, section 5.3) or starts late
+(section 7.1), and an input whose lines come closer than LC, can let the
+costing of precinct n+1 read count words that still hold the counts of an
+earlier precinct. The truncation of precinct n+1 is then chosen from costs
+that rest partly on those older counts, so it can differ from the one that the
+current counts give, and its size from its budget. The carried slack takes up
+that difference within SLACK_LIMIT (section 6.5). The coder's own prediction
+reads each word after the coder has written it, so the coded stream stays
+consistent.
 
 7.3 Least line blanking
 -----------------------

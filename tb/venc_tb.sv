@@ -216,10 +216,17 @@ module venc_tb;
   endfunction
 
   function automatic int error_total();
-    return errors + axi.errors;
+    return errors + axi.errors + count_monitor_errors;
   endfunction
 
   task automatic finish_run();
+    if (count_monitor_bound)
+      $display("count words: %0d costing reads, %0d coder reads and %0d coder writes checked, %0d early reads not judged",
+               count_costing_reads, count_coder_reads, count_writes, count_waived);
+    else if ($test$plusargs("count_monitor"))
+      fail("count words: +count_monitor is given, but no count-word monitor is bound into a rate_cost");
+    else
+      $display("count words: the count-word monitor is not built in, so the order of count reads and writes was not checked");
     if (error_total() == 0) begin
       $display("run %s ended at %0.1f us after %0d clk_core cycles", test_name, $realtime / 1000.0, core_cycle);
       $display("BENCH PASS");
@@ -652,10 +659,11 @@ module venc_tb;
   expectation   expected [$];
   recon_entry   recon_expected [$];
   venc_case     segment_case;
+  venc_case     store_before;
   bit           segment_open      = 0;
   int           first_frame       = -1;
   bit           recon_tracking    = 0;
-  int           region_bursts [0:2047];
+  int           region_bursts [int];
   int           region_writes [0:2047];
 
   bit           precinct_open     = 0;
@@ -673,6 +681,8 @@ module venc_tb;
   int           timed_precincts   = 0;
   int           worst_excess      = -1000000;
   int           span_margin       = 64;
+  int           stall_frame       = -1;
+  int           stall_excess      = 0;
   int           zero_ref_precincts = 0;
   int           recon_checked     = 0;
   longint       last_east_cycle   = 0;
@@ -830,9 +840,8 @@ module venc_tb;
     slack_tracked  = 0;
     recon_tracking = 1;
     recon_expected.delete();
-    /* verilator unroll_disable */
-    for (int r = 0; r < 2048; r++)
-      region_bursts[r] = 0;
+    region_bursts.delete();
+    store_before = null;
     decoded_index = -1;
     first_frame = -1;
     for (int r = 0; r < 2048; r++)
@@ -1012,6 +1021,8 @@ module venc_tb;
 
     // Coder rate seen at the east port
     positions_coded += 4 * c.groups();
+    if (e.frame == stall_frame && int'(precinct_last_cycle - precinct_first_cycle) - 2 * c.groups() > stall_excess)
+      stall_excess = int'(precinct_last_cycle - precinct_first_cycle) - 2 * c.groups();
     if (e.timing) begin
       int span;
       span = int'(precinct_last_cycle - precinct_first_cycle);
@@ -1072,6 +1083,10 @@ module venc_tb;
   end
 
   // Written-back reconstruction
+  function automatic bit in_frame_store(input venc_case c, input logic [31:0] address);
+    return address >= 32'(c.fs_base) && int'((address - 32'(c.fs_base)) >> 15) < c.precincts();
+  endfunction
+
   function automatic logic [31:0] region_crc(input int region, input int groups, input int base);
     logic [31:0] crc;
     logic [127:0] beat;
@@ -1088,12 +1103,13 @@ module venc_tb;
     return ~crc;
   endfunction
 
-  function automatic void region_written(input int region);
+  function automatic void region_written(input venc_case c, input int region);
     int found;
     found = -1;
-    region_writes[region]++;
+    if (c == segment_case)
+      region_writes[region]++;
     foreach (recon_expected[i])
-      if (found < 0 && recon_expected[i].region == region)
+      if (found < 0 && recon_expected[i].region == region && recon_expected[i].owner.source.fs_base == c.fs_base)
         found = i;
     if (found >= 0) begin
       expectation e;
@@ -1117,22 +1133,28 @@ module venc_tb;
       logic [31:0] address;
       address = axi.completed.pop_front();
       if (recon_tracking && segment_case != null) begin
+        venc_case c;
         int region;
         int offset;
         int bursts;
-        region = int'((address - 32'(segment_case.fs_base)) >> 15);
-        offset = int'((address - 32'(segment_case.fs_base)) & 32'h7FFF);
-        bursts = (segment_case.groups() + 31) / 32;
-        if (address < 32'(segment_case.fs_base) || region >= segment_case.precincts())
+        c = segment_case;
+        if (!in_frame_store(c, address) && store_before != null && in_frame_store(store_before, address))
+          c = store_before;
+        region = int'((address - 32'(c.fs_base)) >> 15);
+        offset = int'((address - 32'(c.fs_base)) & 32'h7FFF);
+        bursts = (c.groups() + 31) / 32;
+        if (!in_frame_store(c, address))
           fail($sformatf("write burst at %h outside the frame store of %0d precincts from %h", address,
-                         segment_case.precincts(), segment_case.fs_base));
+                         c.precincts(), c.fs_base));
         else if (offset >= 256 * bursts)
           fail($sformatf("write burst at %h beyond the %0d bursts of region %0d", address, bursts, region));
         else begin
-          region_bursts[region]++;
-          if (region_bursts[region] == bursts) begin
-            region_bursts[region] = 0;
-            region_written(region);
+          int key;
+          key = int'(address >> 15);
+          region_bursts[key] = region_bursts.exists(key) ? region_bursts[key] + 1 : 1;
+          if (region_bursts[key] == bursts) begin
+            region_bursts[key] = 0;
+            region_written(c, region);
           end
         end
       end

@@ -11,6 +11,22 @@ package venc_tb_pkg;
   localparam int REGION_BYTES   = 32768;
 
   // --------------------------------------------------------------------------
+  // Count-word order monitor results
+  // --------------------------------------------------------------------------
+  // Written by the monitor bound into rate_cost, read by venc_tb. Only the
+  // project's own bench targets build the monitor in, since the sign-off's
+  // bench must not reach inside the design. Without it count_monitor_bound
+  // stays 0. While count_order_waiver names a reason, a read that comes
+  // before its write is reported with it and does not fail the run.
+  bit     count_monitor_bound  = 0;
+  int     count_monitor_errors = 0;
+  longint count_costing_reads  = 0;
+  longint count_coder_reads    = 0;
+  longint count_writes         = 0;
+  longint count_waived         = 0;
+  string  count_order_waiver   = "";
+
+  // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
   localparam logic [15:0] CTRL          = 16'h0000;

@@ -742,8 +742,13 @@
 
     // Late reconstruction beats. The band of the waiting group loses its
     // reference, so frame 2 codes it intra. The write-back of frames 1 and 2
-    // is not compared.
+    // is not compared. The coder waits RECON_WAIT cycles for the beat before
+    // it gives up, so one precinct of frame 1 spreads its words over at
+    // least that much more than its 2G cycles. Half of it is required.
     begin_segment(c);
+    stall_frame  = 1;
+    stall_excess = -1000000;
+    count_order_waiver = "the coder waits for a late reconstruction beat";
     expect_frame(c, 0);
     expect_frame(c, 1, 0);
     frame_rules(1, 0, 0, 24'(c.band_mode));
@@ -765,6 +770,12 @@
     wait_video();
     end_segment();
     axi.trap_armed = 0;
+    $display("late reconstruction beat: the longest precinct of frame 1 took %0d cycles over 2G", stall_excess);
+    if (stall_excess < c.recon_wait / 2)
+      fail($sformatf("the coder gave up on the late reconstruction beat after at most %0d cycles, RECON_WAIT is %0d",
+                     stall_excess, c.recon_wait));
+    stall_frame = -1;
+    count_order_waiver = "";
     status_expect(10'(1 << LATE_RECON), 10'((1 << AXI_ERROR) | (1 << WB_DROPPED) | (1 << ZERO_REF)),
                   "after a late reconstruction beat");
     core_reset_between_segments();
@@ -893,6 +904,7 @@
     venc_case predicted;
     venc_case broad;
     venc_case back;
+    venc_case flushed;
     tall        = load_case("tall");
     extreme     = load_case("dr14");
     narrow      = load_case("resize");
@@ -903,6 +915,7 @@
     predicted   = load_case("resize_on");
     broad       = load_case("resize_large");
     back        = load_case("resize_back");
+    flushed     = load_case("resize_flush");
     start_run(tall, 800000.0);
     program_case(tall);
     wait_config(20);
@@ -970,9 +983,38 @@
     set_vin_period(real'(back.vin_period_ps) / 1000.0);
     expect_changed(back, "width");
     video_busy = 1;
+    send_frame(back, 0);
+    count_order_waiver = "frame 2 starts in the blanking of the last line of frame 1";
+    send_frame(back, 1, -1, -1, 0, 0, 1);
+
+    // Frame 2 keeps the blanking of its last line but has no blank lines, and
+    // FRAME_HEIGHT, FS_BASE and BAND_MODE of case resize_flush are written
+    // during it. The first frame of resize_flush starts where line H would
+    // have started, in the flush pass of frame 2 and with the same width, so
+    // it is encoded, while the last precinct of frame 2 must still be coded,
+    // predicted and written back with the values of its own frame. Write
+    // bursts are matched to either frame store from then on.
+    fork
+      begin
+        int blank_lines;
+        blank_lines = back.vblank_lines;
+        back.vblank_lines = 0;
+        send_frame(back, 2);
+        back.vblank_lines = blank_lines;
+      end
+      begin
+        wait_line(2, 2);
+        count_order_waiver = "";
+        write_changes(back, flushed);
+      end
+    join
+    store_before = back;
+    segment_case = flushed;
+    first_frame  = -1;
+    expect_changed(flushed, "height, base and band mode");
     /* verilator unroll_disable */
-    for (int f = 0; f < back.frames; f++)
-      send_frame(back, f, -1, -1, 0, 0, f == 1);
+    for (int f = 0; f < flushed.frames; f++)
+      send_frame(flushed, f);
     video_busy = 0;
     end_segment();
     status_expect(10'h000, 10'h3FF, "after the size, base and PRED_EN changes");
@@ -988,6 +1030,7 @@
     start_run(c, 200000.0);
     program_case(c);
     wait_config(20);
+    count_order_waiver = "lines shorter than LINE_CYCLES";
 
     // Frame 2 arrives at 1 GHz with no line blanking and overflows the
     // FIFO. Its precincts before the cut may come, and are judged by rule.

@@ -30,6 +30,7 @@ detailed routing. The area is that of the cells and macros.
    signoff-3   9b8f833    sign-off, PASS   +46.1     0         +10.2     --        0      38,205      signoff-3.rst
    tb-3        1a32d1d    bench checks     --        --        --        --        --     --          see below
    signoff-4   4e6dfbe    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-4.rst
+   tb-4        7e79f91    bench checks     --        --        --        --        --     --          see below
    ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -42,3 +43,18 @@ is recorded in freeze.rst. It passed: bench 17 of
 17, coverage 3 of 3, gate-level 22 of 22, and mutants 29 of 30 over all
 modules and 16 of 20 in control logic.
 
+Run tb-4 repeated the sign-off command's bench, coverage and mutant checks
+(``--only bench,coverage,mutants``) on the testbench of commit 7e79f91, with
+the count-word monitor then still in the bench's file list; the monitor was
+taken out of that list before the commit, because the bench must not reach
+inside the design, and the mutant check was not repeated after that. It
+passed: coverage 99.52% of lines and 99.04% of branches, and mutants 29 of 30
+over all modules and 17 of 20 in control logic. ``make bench`` with the
+monitor passed 11 of 11 runs in 29.2 s, and the targets bench-counts-bad,
+bench-wait-bad and the rate_select unit bench's bad target failed as they
+must.
+
+On commit 7e79f91 the command's lock, design and bench checks
+(``--only lock,design,bench``) passed on the bench of design.json, without the
+monitor: lock 2 of 2, design 14 of 14, bench 17 of 17, 2.002 coefficients a
+cycle.

@@ -50,8 +50,9 @@ What the run did not cover: the DRC deck judged 152 of the die's 760 windows,
 and the macros are black boxes with their LEF pins. Two further draws of
 windows on the same GDS (``signoff run signoff/venc.toml --only drc --seed 1``
 and ``--seed 2``, 21 and 23 minutes at four jobs) passed as well. The draws
-overlap: by the centres of their via shapes the three together held about 280
-distinct windows, so some 480 windows remain unjudged.
+overlap. Seeds 3 and 4 (29 minutes each, three jobs) passed too; by the
+centres of their via shapes the five draws together held about 310 distinct
+windows, so some 450 windows remain unjudged.
 
 .. code-block:: text
 

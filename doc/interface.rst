@@ -40,6 +40,14 @@ The clock, reset and test ports are listed in the following table.
    scan_out         out   16     chain outputs (0 until the chains are stitched)
    ===============  ====  =====  =============================================
 
+test_mode is a static mode input. It selects scan_clk at the root of every
+clock and the reset ports behind every reset synchroniser, and both selects
+may give a short pulse while it changes. It therefore changes only while
+rst_core_n, rst_vin_n and rst_reg_n are all low, and they stay low, with the
+clocks running, for at least their minimum length (Ravenna-VENC
+specification, section 10.3) after the change. What the registers held
+before the change is lost.
+
 2.2 West: video input (clk_vin)
 -------------------------------
 

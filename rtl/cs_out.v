@@ -58,9 +58,9 @@ module cs_out (
     assign entry_new[0] = arrive && entry_free[0];
     assign entry_new[1] = arrive && !entry_free[0] && entry_free[1];
 
-    integer e;
+    always @(posedge clk) begin : entry_state
+        integer e;
 
-    always @(posedge clk) begin
         for (e = 0; e < 2; e = e + 1) begin
             if (reset) begin
                 entry_valid[e] <= 1'b0;
@@ -80,7 +80,9 @@ module cs_out (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : entry_fields
+        integer e;
+
         for (e = 0; e < 2; e = e + 1) begin
             if (entry_new[e]) begin
                 entry_frame[e] <= arrival_frame;

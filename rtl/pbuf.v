@@ -88,9 +88,10 @@ module pbuf (
     reg  [7:0] pending_row [0:1];
     reg  [3:0] write_here;
     reg  [7:0] write_row [0:3];
-    integer    r;
 
-    always @* begin
+    always @* begin : write_select
+        integer r;
+
         for (r = 0; r < 4; r = r + 1) begin
             if (complete && bank_of == r[1:0]) begin
                 write_here[r] = next_phase == r[1:0];
@@ -103,7 +104,9 @@ module pbuf (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : pending_update
+        integer r;
+
         for (r = 0; r < 2; r = r + 1) begin
             if (reset) begin
                 write_pending[r] <= 1'b0;
@@ -115,7 +118,9 @@ module pbuf (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : pending_store
+        integer r;
+
         for (r = 0; r < 2; r = r + 1) begin
             if (complete && bank_of[0] == r[0]) begin
                 pending_high[r] <= bank_of[1];
@@ -133,9 +138,10 @@ module pbuf (
     reg  [3:0]   bank_write;
     reg  [31:0]  bank_address;
     wire [255:0] bank_data [0:3];
-    integer      b;
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : bank_control
+        integer b;
+
         for (b = 0; b < 4; b = b + 1) begin
             if (reset) begin
                 bank_enable[b] <= 1'b0;
@@ -147,7 +153,9 @@ module pbuf (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : bank_addressing
+        integer b;
+
         for (b = 0; b < 4; b = b + 1) begin
             if (write_here[b]) begin
                 bank_address[8*b +: 8] <= write_row[b];

@@ -209,6 +209,39 @@ module rate_select #(
     end
 
     // ------------------------------------------------------------------------
+    // Precinct configuration
+    // ------------------------------------------------------------------------
+    // The shift and the limit are copied at t0 into the slot of the pair's
+    // parity, as the band entries are, because the last precinct of a frame
+    // is searched and coded after the next frame start has applied new
+    // values. A choice keeps the limit of its search, since its coder_done
+    // can come after the slot has been taken by the next pair of that parity.
+    reg  [3:0]  shift_even;
+    reg  [3:0]  shift_odd;
+    reg  [15:0] limit_even;
+    reg  [15:0] limit_odd;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            shift_even <= 4'd0;
+            shift_odd  <= 4'd0;
+            limit_even <= 16'd0;
+            limit_odd  <= 16'd0;
+        end else if (line_pair_start & pair_start_index[0]) begin
+            shift_odd <= cfg_profile_shift;
+            limit_odd <= cfg_slack_limit;
+        end else if (line_pair_start) begin
+            shift_even <= cfg_profile_shift;
+            limit_even <= cfg_slack_limit;
+        end
+    end
+
+    wire [3:0]  search_shift = search_pair[0] ? shift_odd : shift_even;
+    wire [15:0] search_limit = search_pair[0] ? limit_odd : limit_even;
+    wire [3:0]  done_shift   = done_pair[0] ? shift_odd : shift_even;
+    wire [15:0] done_limit   = done_pair[0] ? limit_odd : limit_even;
+
+    // ------------------------------------------------------------------------
     // Search loop
     // ------------------------------------------------------------------------
     // Timing exception: in the three loop cycles the compare of the word
@@ -272,39 +305,6 @@ module rate_select #(
             table_data_held <= table_write_data;
         end
     end
-
-    // ------------------------------------------------------------------------
-    // Precinct configuration
-    // ------------------------------------------------------------------------
-    // The shift and the limit are copied at t0 into the slot of the pair's
-    // parity, as the band entries are, because the last precinct of a frame
-    // is searched and coded after the next frame start has applied new
-    // values. A choice keeps the limit of its search, since its coder_done
-    // can come after the slot has been taken by the next pair of that parity.
-    reg  [3:0]  shift_even;
-    reg  [3:0]  shift_odd;
-    reg  [15:0] limit_even;
-    reg  [15:0] limit_odd;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            shift_even <= 4'd0;
-            shift_odd  <= 4'd0;
-            limit_even <= 16'd0;
-            limit_odd  <= 16'd0;
-        end else if (line_pair_start & pair_start_index[0]) begin
-            shift_odd <= cfg_profile_shift;
-            limit_odd <= cfg_slack_limit;
-        end else if (line_pair_start) begin
-            shift_even <= cfg_profile_shift;
-            limit_even <= cfg_slack_limit;
-        end
-    end
-
-    wire [3:0]  search_shift = search_pair[0] ? shift_odd : shift_even;
-    wire [15:0] search_limit = search_pair[0] ? limit_odd : limit_even;
-    wire [3:0]  done_shift   = done_pair[0] ? shift_odd : shift_even;
-    wire [15:0] done_limit   = done_pair[0] ? limit_odd : limit_even;
 
     // ------------------------------------------------------------------------
     // Budget

@@ -189,26 +189,29 @@ module regs (
   wire [3:0]  config_index = hit_ctrl ? CONFIG_CTRL : word_port[3:0] - 4'd1;
   wire [6:0]  table_word   = hit_band ? {2'b10, word_port[4:0]} : {1'b0, word_port[5:0]};
 
-  function [23:0] config_value;
-    input [3:0] index;
-    begin
-      case (index)
-        CONFIG_CTRL:          config_value = {22'd0, ctrl};
-        CONFIG_LINE_WIDTH:    config_value = {12'd0, line_width};
-        CONFIG_FRAME_HEIGHT:  config_value = {12'd0, frame_height};
-        CONFIG_LINE_CYCLES:   config_value = {8'd0, line_cycles};
-        CONFIG_LATENCY:       config_value = {8'd0, latency};
-        CONFIG_FS_BASE:       config_value = {7'd0, fs_base};
-        CONFIG_RECON_WAIT:    config_value = {12'd0, recon_wait};
-        CONFIG_SLACK_LIMIT:   config_value = {8'd0, slack_limit};
-        CONFIG_PROFILE_SHIFT: config_value = {20'd0, profile_shift};
-        CONFIG_BAND_MODE:     config_value = band_mode;
-        default:              config_value = 24'd0;
-      endcase
-    end
-  endfunction
+  // The two multiplexers of the configuration words (the register port's
+  // read, and the copy that is sent to the core) are processes, not a
+  // function that reads the registers from outside its arguments: every
+  // simulator then follows a register's new value at once, as the netlist
+  // does, also when the same address is read again after a write.
+  reg  [23:0] config_read;
 
-  wire [23:0] config_read   = config_value(config_index);
+  always @(*) begin
+    case (config_index)
+      CONFIG_CTRL:          config_read = {22'd0, ctrl};
+      CONFIG_LINE_WIDTH:    config_read = {12'd0, line_width};
+      CONFIG_FRAME_HEIGHT:  config_read = {12'd0, frame_height};
+      CONFIG_LINE_CYCLES:   config_read = {8'd0, line_cycles};
+      CONFIG_LATENCY:       config_read = {8'd0, latency};
+      CONFIG_FS_BASE:       config_read = {7'd0, fs_base};
+      CONFIG_RECON_WAIT:    config_read = {12'd0, recon_wait};
+      CONFIG_SLACK_LIMIT:   config_read = {8'd0, slack_limit};
+      CONFIG_PROFILE_SHIFT: config_read = {20'd0, profile_shift};
+      CONFIG_BAND_MODE:     config_read = band_mode;
+      default:              config_read = 24'd0;
+    endcase
+  end
+
   wire [31:0] config_word   = (config_index == CONFIG_FS_BASE) ? {fs_base, 15'd0} : {8'd0, config_read};
 
   // --------------------------------------------------------------------------
@@ -257,6 +260,24 @@ module regs (
       if (dirty[n])
         send_index = n[3:0];
     end
+  end
+
+  reg  [23:0]  config_send;
+
+  always @(*) begin
+    case (send_index)
+      CONFIG_CTRL:          config_send = {22'd0, ctrl};
+      CONFIG_LINE_WIDTH:    config_send = {12'd0, line_width};
+      CONFIG_FRAME_HEIGHT:  config_send = {12'd0, frame_height};
+      CONFIG_LINE_CYCLES:   config_send = {8'd0, line_cycles};
+      CONFIG_LATENCY:       config_send = {8'd0, latency};
+      CONFIG_FS_BASE:       config_send = {7'd0, fs_base};
+      CONFIG_RECON_WAIT:    config_send = {12'd0, recon_wait};
+      CONFIG_SLACK_LIMIT:   config_send = {8'd0, slack_limit};
+      CONFIG_PROFILE_SHIFT: config_send = {20'd0, profile_shift};
+      CONFIG_BAND_MODE:     config_send = band_mode;
+      default:              config_send = 24'd0;
+    endcase
   end
 
   wire [9:0]  send_mask     = (send_index == CONFIG_LOADED) ? 10'd0 : (10'd1 << send_index);
@@ -389,7 +410,7 @@ module regs (
     end else if (send_launch) begin
       bus_index <= {3'd0, send_index};
       bus_write <= 1'b1;
-      bus_data  <= config_value(send_index);
+      bus_data  <= config_send;
     end
   end
 

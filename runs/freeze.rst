@@ -44,3 +44,26 @@ of commit 9b8f833 (``make signoff``).
 
 Later RTL changes need a reason from a report, a review or a failing test,
 named in the commit and in this record.
+
+The changes after the freeze are listed in the following table, each with
+the report that asked for it; the synthesis and lint messages themselves are
+quoted in the tool notes (tools/README.rst, section 3). None of the changes
+altered the synthesis netlist, which stayed the same byte for byte.
+
+.. table:: RTL changes after the freeze
+
+   ==================  ==================================  ===============================================
+   Files               Change                              Report that asked for it
+   ==================  ==================================  ===============================================
+   rtl/regs.v          configuration reads are processes,  synthesis warning on rtl/regs.v, lines 196 to
+                       no longer a function that reads     205: ten registers read inside a function, not
+                       the registers from outside its      through its argument, which the netlist
+                       arguments                           follows at once and a simulator may not
+   rtl/rate_select.v   the precinct configuration moved    synthesis warning on rtl/rate_select.v, lines
+                       ahead of its first reader           256 and 258: two wires used ahead of their
+                                                           declaration
+   rtl/pbuf.v,         each clocked block has its own      lint list of code that a simulator runs
+   rtl/cs_out.v        loop index                          otherwise than synthesis builds it: three loop
+                                                           indexes assigned in one clocked block and read
+                                                           in another
+   ==================  ==================================  ===============================================

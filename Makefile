@@ -133,6 +133,7 @@ $(FLOW_DIR)/1_synth.stamp: $(RTL_FILES) FORCE
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 	$(call run_stage,1_synth,env SYNTH_DIR=$(FLOW_DIR)/1_synth SYNTH_NETLIST=$@ $(SYNTH_RUN))
+	$(call SYNTH_FINDINGS,$(FLOW_DIR)/logs/1_synth.log)
 
 synth: $(FLOW_DIR)/1_synth.v
 
@@ -327,6 +328,9 @@ clean-flow:
 # Clock, cell and offset checks of the layout
 include flow/checks.mk
 
+# Lint of the RTL and the findings of lint and synthesis.
+include tools/lint.mk
+
 .PHONY: synth floorplan place cts route eco final views picture check-placed check-placed-bad equiv clean-flow FORCE
 
 # -----------------------------------------------------------------------------
@@ -414,26 +418,28 @@ bench-counts-bad:
 bench-wait-bad:
 	$(call spoiled_run,bench-wait-bad,rtl/coder_writeback.v,s/wire wait_reached = (wait_count + 12.d1 >= recon_wait);/wire wait_reached = (wait_count + 12'"'"'d1 < recon_wait);/,axi_faults,the coder gave up on the late reconstruction beat)
 
-# The checks of every landing: the sign-off command on the sources (with
-# coverage and mutants), the flow
+# The checks of every landing: lint of the RTL with its spoiled input, the
+# sign-off command on the sources (with coverage and mutants), the flow
 # to GDS with the placement check, equivalence of the final netlist back to
 # the RTL, the own layout checks and netlist simulations with their spoiled
 # inputs, and the sign-off command's early check on the placed DEF.
 ci:
+	$(MAKE) lint lint-bad
 	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
 	$(MAKE) final check-placed check-placed-bad equiv
 	$(MAKE) signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
-# The whole sign-off: the flow from a clean checkout to GDS and the hand-off
-# views, the project's own layout checks and netlist simulations with their
-# spoiled inputs, the offset table, the testbench with the count-word monitor,
-# and the sign-off command. Every part runs, and the target fails if any of
+# The whole sign-off: lint of the RTL with its spoiled input, the flow from a
+# clean checkout to GDS and the hand-off views, the project's own layout
+# checks and netlist simulations with their spoiled inputs, the offset table,
+# the testbench with the count-word monitor, and the sign-off command. Every part runs, and the target fails if any of
 # them fails.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
+	$(MAKE) lint lint-bad || status=1; \
 	$(MAKE) final picture || exit 1; \
 	$(MAKE) -j 4 views || status=1; \
 	$(MAKE) signoff-checks || status=1; \

@@ -423,12 +423,20 @@ bench-wait-bad:
 # to GDS with the placement check, equivalence of the final netlist back to
 # the RTL, the own layout checks and netlist simulations with their spoiled
 # inputs, and the sign-off command's early check on the placed DEF.
+# The command's source checks and the layout run side by side, each with
+# its own thread count; make keeps their lines whole.
+CI_JOBS ?= 6
 ci:
 	$(MAKE) lint lint-bad
-	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-bench
-	$(MAKE) final check-placed check-placed-bad equiv
-	$(MAKE) signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
+	$(MAKE) -j 2 --output-sync=line ci-sources ci-layout
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
+
+ci-sources:
+	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci-bench
+
+ci-layout:
+	$(MAKE) -j 1 final check-placed check-placed-bad equiv
+	$(MAKE) -j 1 signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
 # The whole sign-off: lint of the RTL with its spoiled input, the flow from a
 # clean checkout to GDS and the hand-off views, the project's own layout
@@ -449,7 +457,7 @@ signoff:
 	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/venc || status=1; \
 	exit $$status
 
-.PHONY: bench bench-bad bench-counts-bad bench-wait-bad ci signoff
+.PHONY: bench bench-bad bench-counts-bad bench-wait-bad ci ci-sources ci-layout signoff
 
 # -----------------------------------------------------------------------------
 # Netlist simulations

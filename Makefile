@@ -280,6 +280,54 @@ $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN_TOP).lef: THREADS := 2
 
 views: $(VIEW_LIBS) $(VIEW_SDCS) $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_COPIES)
 
+# The timing views held to the routed block. For each mode, the probe
+# constraints set every port delay to 0, so a port's slack measures the
+# block's own delay to or from it; the block (with its parasitics) and its
+# view (one cell in a top of the same ports) are timed with them, one corner
+# a session, and every port's setup and hold slack must agree within
+# VIEW_TOLERANCE_PS. views-check-bad holds the FF view to the SS block and
+# must fail.
+VIEW_PROBE_DIR    := $(VIEWS_DIR)/probe
+VIEW_TOLERANCE_PS := 1.0
+VIEW_LABELS       := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(mode)_$(corner)))
+
+$(VIEW_PROBE_DIR)/probe_%.sdc: $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc flow/views/probe_sdc.py
+	@mkdir -p $(@D)
+	python3 flow/views/probe_sdc.py $< $@ $(VIEW_PROBE_DIR)/block_$*.sdc
+
+$(VIEW_PROBE_DIR)/top.v: $(VIEWS_DIR)/$(DESIGN_TOP).v flow/views/view_top.py
+	@mkdir -p $(@D)
+	python3 flow/views/view_top.py $< $(DESIGN_TOP)_view_top $@
+
+$(VIEW_PROBE_DIR)/block_%.tsv: $(FLOW_DIR)/6_final.odb $(VIEW_PROBE_DIR)/probe_func.sdc \
+                               $(VIEW_PROBE_DIR)/probe_shift.sdc flow/views/port_slacks.tcl
+	env PROBE_SIDE=block VIEW_CORNER=$(call view_corner,$*) PROBE_SDC=$(VIEW_PROBE_DIR)/probe_$(call view_mode,$*).sdc \
+	  BLOCK_SDC=$(VIEW_PROBE_DIR)/block_$(call view_mode,$*).sdc PROBE_OUT=$@ \
+	  $(PNR_RUN) flow/views/port_slacks.tcl > $(VIEW_PROBE_DIR)/block_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_PROBE_DIR)/block_$*.log; exit 1; }
+
+$(VIEW_PROBE_DIR)/view_%.tsv: $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEW_PROBE_DIR)/top.v \
+                              $(VIEW_PROBE_DIR)/probe_func.sdc $(VIEW_PROBE_DIR)/probe_shift.sdc flow/views/port_slacks.tcl
+	env PROBE_SIDE=view VIEW_CORNER=$(call view_corner,$*) PROBE_SDC=$(VIEW_PROBE_DIR)/probe_$(call view_mode,$*).sdc \
+	  PROBE_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef PROBE_LIB=$< PROBE_TOP=$(VIEW_PROBE_DIR)/top.v \
+	  PROBE_TOP_NAME=$(DESIGN_TOP)_view_top PROBE_OUT=$@ \
+	  $(PNR_RUN) flow/views/port_slacks.tcl > $(VIEW_PROBE_DIR)/view_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_PROBE_DIR)/view_$*.log; exit 1; }
+
+$(VIEW_PROBE_DIR)/block_%.tsv $(VIEW_PROBE_DIR)/view_%.tsv: THREADS := 2
+
+views-check: $(foreach label,$(VIEW_LABELS),$(VIEW_PROBE_DIR)/block_$(label).tsv $(VIEW_PROBE_DIR)/view_$(label).tsv)
+	@status=0; for label in $(VIEW_LABELS); do \
+	  python3 flow/views/compare.py $(VIEW_PROBE_DIR)/probe_$${label%_*}.sdc $(VIEW_PROBE_DIR)/block_$$label.tsv \
+	    $(VIEW_PROBE_DIR)/view_$$label.tsv $$label $(VIEW_TOLERANCE_PS) || status=1; \
+	done; exit $$status
+
+views-check-bad: $(VIEW_PROBE_DIR)/block_func_SS.tsv $(VIEW_PROBE_DIR)/view_func_FF.tsv
+	@if python3 flow/views/compare.py $(VIEW_PROBE_DIR)/probe_func.sdc $(VIEW_PROBE_DIR)/block_func_SS.tsv \
+	    $(VIEW_PROBE_DIR)/view_func_FF.tsv func_FF_against_SS $(VIEW_TOLERANCE_PS); then \
+	  echo "views-check-bad: the FF view passed against the SS block"; exit 1; \
+	else echo "views-check-bad: the FF view failed against the SS block, as it must"; fi
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -331,7 +379,7 @@ include flow/checks.mk
 # Lint of the RTL and the findings of lint and synthesis.
 include tools/lint.mk
 
-.PHONY: synth floorplan place cts route eco final views picture check-placed check-placed-bad equiv clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final views views-check views-check-bad picture check-placed check-placed-bad equiv clean-flow FORCE
 
 # -----------------------------------------------------------------------------
 # Testbench and continuous integration
@@ -450,6 +498,7 @@ signoff:
 	$(MAKE) lint lint-bad || status=1; \
 	$(MAKE) final picture || exit 1; \
 	$(MAKE) -j 4 views || status=1; \
+	$(MAKE) -j 4 views-check views-check-bad || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) signoff-checks-bad offset-table || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \

@@ -102,13 +102,42 @@ Each timing view is written in a session with only its own corner loaded,
 because a session with two corners gives the fast view the slow corner's
 clock-to-output. The views are written from the constraints without their
 input drivers (BUFx2_ASAP7_75t_R), so that the chip's own drivers are not
-counted twice. The views are timed with the block's 5% derate, so the chip's
-derate must leave the block's cell out. The hold checks at the inputs depend
+counted twice. The views hold the block's 5% derate in their setup and hold
+checks, but not in their clock-to-output delays: the chip applies its own
+derate to the block's cell as to any other cell. With the block's derate
+(-early 0.95, -late 1.05 on every cell delay) applied to it, each view gives
+every port's setup and hold slack within 1.0 ps of the block's own timing at
+its corner and mode (``make views-check``, section 6.1). Left out of the
+chip's derate, the block's outputs read 17 to 26 ps early for setup and
+late for hold at SS in the func mode, which would hide misses at the chip.
+The hold checks at the inputs depend
 on the driver: undriven, scan_in[13] has -0.27 ps of hold slack at FF in the
 shift mode, and +9.2 ps behind the BUFx2_ASAP7_75t_R of the port assumptions.
 Path exceptions with
 ``-through`` or ``-to`` are not carried into the views, which makes them
 tighter than the block's own timing.
+
+The block budgets some ports with set_max_delay -ignore_clock_latency: in
+the func mode the three reset ports, scan_in and scan_out, and in the shift
+mode every port but the scan ports. A view cannot hold such a budget,
+because its arcs include the block's clock latency: timed against the view,
+a path from such an input reads up to that latency (about 300 ps at SS)
+more slack than inside the block, and a path to such an output up to that
+latency less. Judge these paths from the block's constraints, or flat with
+the final netlist and parasitics.
+
+6.1 Check of the timing views
+-----------------------------
+
+``make views-check`` holds each timing view to the routed block. Probe
+constraints, made from the hand-off constraints of the mode, set every port
+delay to 0, so that a port's slack measures the block's own delay to or from
+it. The block, with its parasitics, and its view, as the one cell of a top
+with the same ports, are timed with them, one corner a session, and each
+port's setup and hold slack must agree within 1.0 ps. The ports budgeted
+without clock latency are not judged, and their spread is printed.
+``make views-check-bad`` holds the FF view to the SS block and must fail.
+The check reads only the ports: a path inside the block is not in the views.
 
 The SRAM views are typical only, so the timing views rest on an estimate for
 every path through a macro.

@@ -58,6 +58,7 @@ windows, so some 450 windows remain unjudged.
 
    PASS  drc          3 of 3 items passed, 1379 s
            note: the deck ran on 152 of the die's 760 windows; --seed draws others
-           note: 68567 markers lie in 15 rules that stock blocks break too, and are not judged The hand-off views target
-(``make views``) was added after this commit and was run on the same layout
-in the main build, not in this run.
+           note: 68567 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The hand-off views target (``make views``) was added after this commit and
+was run on the same layout in the main build, not in this run.

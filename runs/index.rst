@@ -31,6 +31,7 @@ detailed routing. The area is that of the cells and macros.
    tb-3        1a32d1d    bench checks     --        --        --        --        --     --          see below
    signoff-4   4e6dfbe    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-4.rst
    tb-4        7e79f91    bench checks     --        --        --        --        --     --          see below
+   signoff-5   bb85d94    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-5.rst
    ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -58,3 +59,10 @@ On commit 7e79f91 the command's lock, design and bench checks
 (``--only lock,design,bench``) passed on the bench of design.json, without the
 monitor: lock 2 of 2, design 14 of 14, bench 17 of 17, 2.002 coefficients a
 cycle.
+
+Run signoff-5 is the first whole ``make signoff`` on the RTL changes after
+the freeze (freeze.rst), which left the synthesis netlist and the layout
+unchanged; its figures equal those of signoff-4. The check of the timing
+views (``make views-check``) ran on its build at commit d85101c: six views
+within 1.0 ps of the block at every judged port, and the spoiled comparison
+failed, as it must.

@@ -69,10 +69,14 @@ run tb-4, whose reasons are in the testbench description), 61,511 cells at
 synthesis, 79,029 placed, utilisation 52.75%, 2.002 coefficients a cycle.
 
 What the run did not cover: the DRC deck judged 152 of the die's 760 windows,
-and the macros are black boxes with their LEF pins. The five draws on the
-same layout in signoff-4 judged about 310 windows together; this draw's
-windows were not compared with theirs (its stock markers, 68,701 in 13
-rules, differ from signoff-4's 68,567 in 15, so the draw is not the same). The check of
+and the macros are black boxes with their LEF pins. Three more draws on this
+build (``signoff run signoff/venc.toml --only drc --seed 5``, 6 and 7, each
+with ``-j 4`` and its own ``--out``, 25 to 26 minutes, side by side with CI)
+passed. With the four seeded draws of signoff-4 on the same layout, the
+eight draws judged 396 distinct windows of the 760, by
+``runs/drc_windows.py`` (the median centre of each clip's local layers); the
+first draw of signoff-4 is not in that count, because its folder was not
+kept, and some 364 windows remain unjudged. Every draw passed. The check of
 the timing views came in a later commit; it ran on this build after the
 clone was brought to commit d85101c, and all six views passed (worst 0.7 ps
 over 1,300 port checks in func and 64 in shift), while the FF view against

@@ -11,9 +11,10 @@ fresh clone of commit bb85d94 with an empty build folder. It is the first
 whole run on the RTL changes after the freeze (freeze record), with lint and
 its spoiled input, the hand-off views, the rebuilt check of the offset table
 and the testbench with the count-word monitor inside ``make signoff``. Every
-step ran, and the target ended with exit 0 after 92 minutes (about 6 minutes
-from synthesis to GDS, 13 for the testbench build and runs, 75 for the
-sign-off command at six jobs).
+step ran, and the target ended with exit 0 after 92 minutes: 150 s from
+synthesis to GDS by the stage logs, 75 minutes in the sign-off command at
+six jobs, and the rest in lint, the views, the own checks, the netlist
+simulations and the testbench.
 
 The synthesis netlist is byte for byte that of signoff-4, although four RTL
 files changed, and so are the final DEF and netlist (same SHA-256 as the

@@ -389,10 +389,12 @@ include tools/lint.mk
 # its last BENCH line, since Verilator prints its own report after it.
 BENCH_DIR  := build/bench
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
-# The count-word monitor binds into rate_cost. The sign-off's bench must not
-# reach inside the design, so design.json leaves it out and only these
-# targets build it in.
-COUNT_MONITOR := tb/venc_tb_counts.sv
+# The count-word monitor binds into rate_cost and the reader monitor into
+# coder_reader. The sign-off's bench must not reach inside the design, so
+# design.json leaves them out and only these targets build them in.
+COUNT_MONITOR  := tb/venc_tb_counts.sv
+READER_MONITOR := tb/venc_tb_reader.sv
+MONITOR_FLAGS  := +count_monitor +reader_monitor
 
 CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
@@ -402,10 +404,10 @@ bench:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
 	  --Mdir $(BENCH_DIR)/obj -o bench $(RTL_FILES) macros/*.v $(CELL_MODELS) \
-	  $(call json_bench,files) $(COUNT_MONITOR) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
+	  $(call json_bench,files) $(COUNT_MONITOR) $(READER_MONITOR) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
 	@passed=0; failed=0; total=0; for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s%N); \
-	  if $(BENCH_DIR)/obj/bench +test=$$run +period_ns=0.8888 +count_monitor > $(BENCH_DIR)/$$run.log 2>&1 && \
+	  if $(BENCH_DIR)/obj/bench +test=$$run +period_ns=0.8888 $(MONITOR_FLAGS) > $(BENCH_DIR)/$$run.log 2>&1 && \
 	     grep '^BENCH ' $(BENCH_DIR)/$$run.log | tail -1 | grep -q '^BENCH PASS'; then \
 	    result=PASS; passed=$$((passed + 1)); \
 	  else result=FAIL; failed=$$((failed + 1)); fi; \
@@ -445,8 +447,8 @@ define spoiled_run
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
 	  --Mdir build/$(1)/obj -o bench $(filter-out $(2),$(RTL_FILES)) build/$(1)/$(notdir $(2)) \
-	  macros/*.v $(CELL_MODELS) $(call json_bench,files) $(COUNT_MONITOR) > build/$(1).log 2>&1 || { tail -20 build/$(1).log; exit 1; }
-	@build/$(1)/obj/bench +test=$(4) +period_ns=0.8888 +count_monitor +keep_going > build/$(1)/$(4).log 2>&1; \
+	  macros/*.v $(CELL_MODELS) $(call json_bench,files) $(COUNT_MONITOR) $(READER_MONITOR) > build/$(1).log 2>&1 || { tail -20 build/$(1).log; exit 1; }
+	@build/$(1)/obj/bench +test=$(4) +period_ns=0.8888 $(MONITOR_FLAGS) +keep_going > build/$(1)/$(4).log 2>&1; \
 	if grep -q '$(5)' build/$(1)/$(4).log; then \
 	  grep -m 3 '^ERROR' build/$(1)/$(4).log; \
 	  echo "$(1): the $(4) run failed on the spoiled $(2), as it must"; \
@@ -465,6 +467,11 @@ bench-counts-bad:
 # axi_faults must fail on the time the coder waited.
 bench-wait-bad:
 	$(call spoiled_run,bench-wait-bad,rtl/coder_writeback.v,s/wire wait_reached = (wait_count + 12.d1 >= recon_wait);/wire wait_reached = (wait_count + 12'"'"'d1 < recon_wait);/,axi_faults,the coder gave up on the late reconstruction beat)
+
+# The reader ignores its two-word limit, so it has room at the end of a
+# precinct and the reader monitor must fail on the request it could make.
+bench-reader-bad:
+	$(call spoiled_run,bench-reader-bad,rtl/coder_reader.v,s/wire room = (reserved != 2.d2) || pop;/wire room = 1'"'"'b1;/,slack,ERROR at .* reader: the precinct from word .* ends in core clock cycle)
 
 # The checks of every landing: lint of the RTL with its spoiled input, the
 # sign-off command on the sources (with coverage and mutants), the flow
@@ -506,7 +513,7 @@ signoff:
 	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/venc || status=1; \
 	exit $$status
 
-.PHONY: bench bench-bad bench-counts-bad bench-wait-bad ci ci-sources ci-layout signoff
+.PHONY: bench bench-bad bench-counts-bad bench-wait-bad bench-reader-bad ci ci-sources ci-layout signoff
 
 # -----------------------------------------------------------------------------
 # Netlist simulations

@@ -216,7 +216,7 @@ module venc_tb;
   endfunction
 
   function automatic int error_total();
-    return errors + axi.errors + count_monitor_errors;
+    return errors + axi.errors + count_monitor_errors + reader_monitor_errors;
   endfunction
 
   task automatic finish_run();
@@ -227,6 +227,14 @@ module venc_tb;
       fail("count words: +count_monitor is given, but no count-word monitor is bound into a rate_cost");
     else
       $display("count words: the count-word monitor is not built in, so the order of count reads and writes was not checked");
+    if (reader_monitor_bound && reader_finishes > 0)
+      $display("reader: %0d precinct ends checked", reader_finishes);
+    else if (reader_monitor_bound)
+      fail("reader: no precinct end was seen, so the reader's last request was not checked");
+    else if ($test$plusargs("reader_monitor"))
+      fail("reader: +reader_monitor is given, but no reader monitor is bound into coder_reader");
+    else
+      $display("reader: the reader monitor is not built in, so the reader's last request was not checked");
     if (error_total() == 0) begin
       $display("run %s ended at %0.1f us after %0d clk_core cycles", test_name, $realtime / 1000.0, core_cycle);
       $display("BENCH PASS");

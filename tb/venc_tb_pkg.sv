@@ -27,6 +27,15 @@ package venc_tb_pkg;
   string  count_order_waiver   = "";
 
   // --------------------------------------------------------------------------
+  // Precinct reader monitor results
+  // --------------------------------------------------------------------------
+  // Written by the monitor bound into coder_reader, which the same targets
+  // build in. reader_finishes counts the precinct ends that it judged.
+  bit     reader_monitor_bound  = 0;
+  int     reader_monitor_errors = 0;
+  longint reader_finishes       = 0;
+
+  // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
   localparam logic [15:0] CTRL          = 16'h0000;

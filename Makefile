@@ -396,13 +396,19 @@ COUNT_MONITOR  := tb/venc_tb_counts.sv
 READER_MONITOR := tb/venc_tb_reader.sv
 MONITOR_FLAGS  := +count_monitor +reader_monitor
 
+# The build splits the model into groups and compiles at -O1, as the
+# sign-off command's bench does: at the default -Os a single file took 20
+# minutes to compile and the runs twice as long.
+BENCH_VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
+  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
+
 CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
   asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 bench:
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
+	$(BENCH_VERILATE) \
 	  --Mdir $(BENCH_DIR)/obj -o bench $(RTL_FILES) macros/*.v $(CELL_MODELS) \
 	  $(call json_bench,files) $(COUNT_MONITOR) $(READER_MONITOR) > $(BENCH_DIR).log 2>&1 || { tail -20 $(BENCH_DIR).log; exit 1; }
 	@passed=0; failed=0; total=0; for run in $(BENCH_RUNS); do \
@@ -425,8 +431,7 @@ bench-bad:
 	@mkdir -p $(BENCH_BAD_DIR)
 	sed -e 's/cfg_pred_en & ~geometry_pending/cfg_pred_en/' rtl/tpred.v > $(BENCH_BAD_DIR)/tpred.v
 	@if cmp -s rtl/tpred.v $(BENCH_BAD_DIR)/tpred.v; then echo "bench-bad: the flag clearing was not found"; exit 1; fi
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
+	$(BENCH_VERILATE) \
 	  --Mdir $(BENCH_BAD_DIR)/obj -o bench $(filter-out rtl/tpred.v,$(RTL_FILES)) $(BENCH_BAD_DIR)/tpred.v \
 	  macros/*.v $(CELL_MODELS) $(call json_bench,files) > $(BENCH_BAD_DIR).log 2>&1 || { tail -20 $(BENCH_BAD_DIR).log; exit 1; }
 	@$(BENCH_BAD_DIR)/obj/bench +test=geometry +period_ns=0.8888 > $(BENCH_BAD_DIR)/geometry.log 2>&1; \
@@ -444,8 +449,7 @@ define spoiled_run
 	@mkdir -p build/$(1)
 	sed -e '$(3)' $(2) > build/$(1)/$(notdir $(2))
 	@if cmp -s $(2) build/$(1)/$(notdir $(2)); then echo "$(1): the spoiled line was not found in $(2)"; exit 1; fi
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
+	$(BENCH_VERILATE) \
 	  --Mdir build/$(1)/obj -o bench $(filter-out $(2),$(RTL_FILES)) build/$(1)/$(notdir $(2)) \
 	  macros/*.v $(CELL_MODELS) $(call json_bench,files) $(COUNT_MONITOR) $(READER_MONITOR) > build/$(1).log 2>&1 || { tail -20 build/$(1).log; exit 1; }
 	@build/$(1)/obj/bench +test=$(4) +period_ns=0.8888 $(MONITOR_FLAGS) +keep_going > build/$(1)/$(4).log 2>&1; \

@@ -32,6 +32,9 @@ detailed routing. The area is that of the cells and macros.
    signoff-4   4e6dfbe    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-4.rst
    tb-4        7e79f91    bench checks     --        --        --        --        --     --          see below
    signoff-5   bb85d94    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-5.rst
+   signoff-6   ccbac4f    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-6.rst
+   tb-5        0704309    bench checks     --        --        --        --        --     --          see below
+   tb-6        a7d460a    bench checks     --        --        --        --        --     --          see below
    ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -66,3 +69,23 @@ unchanged; its figures equal those of signoff-4. The check of the timing
 views (``make views-check``) ran on its build at commit d85101c: six views
 within 1.0 ps of the block at every judged port, and the spoiled comparison
 failed, as it must.
+
+Run tb-5 is ``make bench THREADS=4`` on commit 0704309, the first with the
+reader monitor bound into coder_reader: 11 of 11 runs passed in 41.3 s (beside signoff-6; 41.7 s when
+repeated alone on the idle machine), and
+the monitor judged 1,496 precinct ends over the eleven runs (8 to 1,180 a
+run), with none at which the request port was free and a word slot had
+room. ``make bench-reader-bad`` (a reader without its two-word limit), run
+on the same testbench and Makefile just before the commit, failed
+the slack run at the monitor, as it must, and bench-counts-bad and
+bench-wait-bad still failed as they must with the monitor built in. The
+sign-off command's bench does not hold the monitor, and its mutant check was
+not repeated for this commit: the survivor of the reader's word count stays
+a survivor there.
+
+Run tb-6 is ``make bench THREADS=4`` on commit a7d460a, whose testbench
+build compiles at -O1 in four groups, as the sign-off command's bench does,
+in place of Verilator's default -Os. On the idle machine the build took 12
+minutes instead of about 20 and the eleven runs 33.5 s instead of 41.7 s,
+all passing. The sign-off command measured 20.1 s for its own build of the
+runs in signoff-6, which holds no monitor.

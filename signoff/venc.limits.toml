@@ -111,3 +111,10 @@ load_ff   = 4
 [[goal]]
 figure = "bench_coefficients_per_cycle"
 min    = 2.0
+
+# Outline frozen at RTL freeze: 53% starting utilisation of the frozen
+# netlist (cells after scan, taps and macros) at 2.1 : 1, rounded to whole
+# sites and rows
+[[goal]]
+figure = "die_area_um2"
+max    = 70500

@@ -133,13 +133,25 @@ listed with its fix and the run or check that covers it.
                                                                                                                  tests/units/rate_select.mk bad shows it
                                                                                                                  failing on a copy that uses the active
                                                                                                                  values)
-   RF-5   the count-word monitor found the costing of      no change to the frozen RTL. The coder still reads    count-word monitor of make bench: every
-          precinct n+1 reading count words that still      every count word after writing it, so the coded       coder read, and every costing read outside
-          held the counts of an earlier precinct: after a  stream is consistent, and only the truncation of the  those three steps, is judged, and the
-          late reconstruction beat (axi_faults), with      affected precinct rests on older counts. The carried  early reads in them are printed and
-          lines closer than LC (overflow), and when a      slack takes up its size error within SLACK_LIMIT.     counted
-          frame starts in the blanking of the last line    The specification (2.2, 7.2) and the interface (2.2)
-          of the frame before (geometry, resize_back).     state the condition and its effect
-          Specification 7.2 assumed a coder at full pace
-          and line starts LC apart
+   RF-5   the count-word monitor found the costing of      open. The frozen RTL is unchanged, and the claim      count-word monitor of make bench: every
+          precinct n+1 reading count words that still      that the carried slack takes up the size error        coder read, and every costing read outside
+          held the counts of an earlier precinct: after a  within SLACK_LIMIT does not hold. In the long run      those three steps, is judged, and the
+          late reconstruction beat (axi_faults), with      slack_long (3,200 precincts, one reconstruction       early reads in them are printed and
+          lines closer than LC (overflow), and when a      burst at the bridge's 512-cycle limit every fourth    counted; make slack-run (the long run
+          frame starts in the blanking of the last line    frame) precinct r+1 after a late burst falls back to  slack_long, failing with the frozen RTL:
+          of the frame before (geometry, resize_back).     K-1 and leaves the slack at +SLACK_LIMIT, and         57 of 5,121,600 windows over the bound,
+          Specification 7.2 assumed a coder at full pace   precinct r+2, costed on older counts, sends 16 to 80  the worst by 64 bytes), which make
+          and line starts LC apart                         bytes more than its estimate, so 57 windows exceed    slack-run-bad shows failing on a window
+                                                           the bound of specification 12.5 by up to 64 bytes.   check spoiled on purpose
+                                                           The slack stays within -80 and +128 and never
+                                                           clamps at -SLACK_LIMIT. Lines and frames LC apart
+                                                           gave no costing on older counts. A change of the
+                                                           RTL is needed
+   RF-6   in slack_long with two late reconstruction       open, no change yet. The start queue of cs_out holds  make slack-run with +late_bursts=2 (fails;
+          bursts one after the other, each within the      two precincts, and RECON_WAIT allows a wait longer    not in make signoff)
+          bridge's 512 cycles, the coder stays behind its  than a precinct period; the specification must bound
+          schedule from then on (every precinct of frames  the wait, or the coder must give the band up before
+          2 to 4 falls back to K-1), precinct 3 of frame   a start is lost
+          5 never comes on the east port, and STATUS
+          shows LATE_RECON with RECON_WAIT at 4,095
    =====  ===============================================  ====================================================  ==========================================

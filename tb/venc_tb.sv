@@ -235,6 +235,8 @@ module venc_tb;
       fail("reader: +reader_monitor is given, but no reader monitor is bound into coder_reader");
     else
       $display("reader: the reader monitor is not built in, so the reader's last request was not checked");
+    if (slack_run)
+      slack_figures();
     if (error_total() == 0) begin
       $display("run %s ended at %0.1f us after %0d clk_core cycles", test_name, $realtime / 1000.0, core_cycle);
       $display("BENCH PASS");
@@ -566,6 +568,8 @@ module venc_tb;
     video_word  = word;
     if (word == 0)
       video_line_cycle = core_cycle;
+    if (word == 0 && slack_run)
+      line_starts[longint'(frame) * 4096 + line] = core_cycle;
   endtask
 
   // One frame. A line shorter than the case is cut there by the next line
@@ -657,6 +661,10 @@ module venc_tb;
     bit          timing       = 0;
     bit          intra        = 0;
     bit          received     = 0;
+    bit          costed       = 0;
+    bit          stale        = 0;
+    bit          has_costs    = 0;
+    int          cost [16];
   endclass
 
   class recon_entry;
@@ -976,6 +984,14 @@ module venc_tb;
     if (k >= c.candidates)
       fail($sformatf("%s: candidate %0d, only %0d exist", where, k, c.candidates));
 
+    // A precinct costed on older counts may choose another candidate than
+    // the model, and the rest of the segment is then judged by rule.
+    if (slack_run && e.exact && e.stale) begin
+      entry = c.record(e.frame, e.index);
+      if (entry >= 0 && (words != c.record_words[entry] || crc != c.record_crc[entry] || k != c.record_k[entry]))
+        leave_model(e, k, c.record_k[entry]);
+    end
+
     if (e.exact) begin
       entry = c.record(e.frame, e.index);
       if (entry >= 0) begin
@@ -1021,11 +1037,18 @@ module venc_tb;
     // Budget rule and carried slack
     budget = clamp(longint'(slack_tracked) + c.profile[(e.index >> c.profile_shift) > 63 ? 63 : (e.index >> c.profile_shift)],
                    0, 65535);
-    if (16 * words > budget && k != c.candidates - 1)
-      fail($sformatf("%s: %0d bytes over the budget of %0d at candidate %0d", where, 16 * words, budget, k));
+    if (16 * words > budget && k != c.candidates - 1) begin
+      if (slack_run && e.stale)
+        $display("%s: %0d bytes over the budget of %0d at candidate %0d, costed on older counts", where,
+                 16 * words, budget, k);
+      else
+        fail($sformatf("%s: %0d bytes over the budget of %0d at candidate %0d", where, 16 * words, budget, k));
+    end
     slack_tracked = clamp(longint'(slack_tracked) + c.profile[(e.index >> c.profile_shift) > 63 ? 63 : (e.index >> c.profile_shift)]
                           - 16 * words, -c.slack_limit, c.slack_limit);
     bytes_seen += 16 * words;
+    if (slack_run)
+      slack_account(e, words, k, budget);
 
     // Coder rate seen at the east port
     positions_coded += 4 * c.groups();
@@ -1079,7 +1102,7 @@ module venc_tb;
         precinct_crc = crc32_word(precinct_crc, cs_data);
         precinct_last_cycle = core_cycle;
         last_east_cycle = core_cycle;
-        if (precinct_expect.exact) begin
+        if (precinct_expect.exact && !precinct_expect.stale) begin
           int entry;
           entry = precinct_expect.source.record(precinct_expect.frame, precinct_expect.index);
           if (entry >= 0 && precinct_words.size() == precinct_expect.source.record_words[entry] + 1)
@@ -1089,6 +1112,273 @@ module venc_tb;
       end
     end
   end
+
+  // ==========================================================================
+  // Carried slack over a long segment
+  // ==========================================================================
+  // Every window of consecutive precincts is held to the sum of its profile
+  // entries plus SLACK_LIMIT plus one word. The running sum of bytes minus
+  // entries, less its lowest earlier value, is the worst window that ends
+  // at the current precinct, so every window is covered.
+  typedef struct {
+    int frame;
+    int index;
+    int k;
+    int bytes;
+    int budget;
+    bit stale;
+    int cause;
+    int estimate;
+    int search;
+    int lag;
+    string estimates;
+    int slack;
+  } slack_step_t;
+
+  bit          slack_run          = 0;
+  bit          model_left         = 0;
+  int          late_region [int];
+  slack_step_t slack_steps [$];
+  longint      window_sum         = 0;
+  longint      window_low         = 0;
+  string       window_low_after   = "the start of the segment";
+  longint      windows_checked    = 0;
+  int          worst_margin       = 1000000;
+  string       worst_window       = "";
+  int          run_precincts      = 0;
+  int          double_precinct    = -1;
+  int          slack_low [int];
+  int          slack_high [int];
+  int          stale_count [3]    = '{0, 0, 0};
+  int          high_clamps        = 0;
+  int          fallback_clamps    = 0;
+  int          slack_updates      = 0;
+  longint      line_starts [longint];
+  int          earliest_start     = 1000000;
+  int          before_frame       = -1;
+  int          before_index       = -1;
+  bit          before_late        = 0;
+  int          before_lag         = 0;
+  string       cause_name [3]     = '{"(a) late reconstruction beat", "(b) line starts LC apart",
+                                      "(c) frame start after the last line"};
+
+  // The costing of precinct n reads the counts that the coder writes for
+  // precinct n-1. Its early reads are charged to a late beat when the coder
+  // of n-1 was off its schedule, that is, when the first word of n-1 came
+  // more than 16 cycles later after its line start than the earliest
+  // precinct of the run, or its words spread over more than 2G + 64 cycles.
+  // The late beats are the only thing in the run that delays the coder.
+  function automatic int stale_cause(input venc_case c, input int frame, input int index);
+    if (before_late && before_frame == frame && before_index == index - 1)
+      return 0;
+    if (index == c.precincts() - 1)
+      return 2;
+    return 1;
+  endfunction
+
+  function automatic void leave_model(input expectation e, input int k, input int model_k);
+    $display("precinct %0d.%0d, costed on older counts, took candidate %0d where the model takes %0d, so the rest of the segment is judged by rule",
+             e.frame, e.index, k, model_k);
+    model_left = 1;
+    foreach (expected[i])
+      if (expected[i].source == e.source) begin
+        expected[i].exact       = 0;
+        expected[i].check_recon = 0;
+        expected[i].modes_exact = 1;
+        expected[i].zero_ref    = 0;
+      end
+    e.exact       = 0;
+    e.check_recon = 0;
+    e.modes_exact = 1;
+    e.zero_ref    = 0;
+  endfunction
+
+  function automatic void slack_account(input expectation e, input int words, input int k, input int budget);
+    venc_case    c;
+    slack_step_t step;
+    int          entry;
+    int          counted;
+    int          margin;
+    string       window;
+    c = e.source;
+    entry = c.profile[(e.index >> c.profile_shift) > 63 ? 63 : (e.index >> c.profile_shift)];
+    run_precincts++;
+
+    counted = 16 * words;
+    if (run_precincts == double_precinct) begin
+      counted = 32 * words;
+      $display("precinct %0d.%0d: its %0d bytes are counted twice in the windows (+slack_double)", e.frame, e.index,
+               16 * words);
+    end
+    window_sum += counted - entry;
+    windows_checked += run_precincts;
+    margin = c.slack_limit + 16 - int'(window_sum - window_low);
+    window = $sformatf("from after %s to precinct %0d.%0d", window_low_after, e.frame, e.index);
+    if (margin < worst_margin) begin
+      worst_margin = margin;
+      worst_window = window;
+    end
+    if (margin < 0)
+      fail($sformatf("the window %s sent %0d bytes more than its profile entries, SLACK_LIMIT %0d plus 16 allows %0d",
+                     window, window_sum - window_low, c.slack_limit, c.slack_limit + 16));
+    if (window_sum < window_low) begin
+      window_low = window_sum;
+      window_low_after = $sformatf("precinct %0d.%0d", e.frame, e.index);
+    end
+
+    if (!slack_low.exists(e.frame) || slack_tracked < slack_low[e.frame])
+      slack_low[e.frame] = slack_tracked;
+    if (!slack_high.exists(e.frame) || slack_tracked > slack_high[e.frame])
+      slack_high[e.frame] = slack_tracked;
+
+    step.frame    = e.frame;
+    step.index    = e.index;
+    step.k        = k;
+    step.bytes    = 16 * words;
+    step.budget   = budget;
+    step.stale    = e.stale;
+    step.cause    = stale_cause(c, e.frame, e.index);
+    step.estimate = e.has_costs ? e.cost[k] : -1;
+    step.lag      = before_lag;
+    step.slack    = slack_tracked;
+
+    // The search of the specification on the logged costs, to tell a choice
+    // from a fallback to K-1
+    step.search    = -1;
+    step.estimates = "";
+    if (e.has_costs) begin
+      int table_entry [16];
+      int running;
+      running = 0;
+      for (int j = c.candidates - 1; j >= 0; j--) begin
+        running = e.cost[j] > running ? e.cost[j] : running;
+        table_entry[j] = running;
+      end
+      for (int j = c.candidates - 1; j >= 0; j--)
+        if (table_entry[j] <= budget)
+          step.search = j;
+      if (step.search < 0)
+        step.search = c.candidates - 1;
+      for (int j = 0; j < c.candidates; j++)
+        step.estimates = {step.estimates, $sformatf("%s%0d", j == 0 ? "" : " ", e.cost[j])};
+    end
+    if (e.stale)
+      stale_count[step.cause]++;
+    slack_steps.push_back(step);
+
+    // Schedule of this precinct's coder, for the cause of the next one
+    begin
+      longint key;
+      int start;
+      key = longint'(e.frame) * 4096 + 2 * e.index;
+      start = line_starts.exists(key) ? int'(precinct_first_cycle - line_starts[key]) : 1000000;
+      if (start < earliest_start)
+        earliest_start = start;
+      before_frame = e.frame;
+      before_index = e.index;
+      before_lag   = start - earliest_start;
+      before_late  = before_lag > 16 || int'(precinct_last_cycle - precinct_first_cycle) > 2 * c.groups() + 64;
+    end
+  endfunction
+
+  // Costed precincts, in the order of the costing
+  always @(posedge clk_core) begin
+    while (count_costing_log && costing_log.size() > 0) begin
+      costing_record_t record;
+      int at;
+      record = costing_log.pop_front();
+      at = -1;
+      for (int i = 0; i < expected.size(); i++)
+        if (!expected[i].costed) begin
+          at = i;
+          break;
+        end
+      if (at < 0 || expected[at].index != record.pair)
+        fail($sformatf("precinct %0d was costed, but the next expected precinct is %0d", record.pair,
+                       at < 0 ? -1 : expected[at].index));
+      else begin
+        expected[at].costed = 1;
+        expected[at].stale  = record.stale;
+        if (record.stale)
+          expected[at].check_recon = 0;
+      end
+    end
+    while (count_costing_log && costs_log.size() > 0) begin
+      costs_record_t record;
+      int at;
+      record = costs_log.pop_front();
+      at = -1;
+      for (int i = 0; i < expected.size(); i++)
+        if (!expected[i].has_costs) begin
+          at = i;
+          break;
+        end
+      if (at < 0 || expected[at].index != record.pair)
+        fail($sformatf("costs of precinct %0d came, but the next expected precinct is %0d", record.pair,
+                       at < 0 ? -1 : expected[at].index));
+      else begin
+        expected[at].has_costs = 1;
+        expected[at].cost      = record.cost;
+      end
+    end
+  end
+
+  // Each precinct seen on the east port against its update of the slack
+  // register. A clamp at +SLACK_LIMIT after a search that chose a candidate
+  // above 0 cannot come from exact costs when SLACK_LIMIT exceeds every step
+  // between two candidates, so it is charged to the older counts when the
+  // precinct was costed on them. A fallback to K-1 is no choice by costs.
+  always @(posedge clk_core) begin
+    while (slack_run && slack_steps.size() > 0 && slack_log.size() > 0) begin
+      slack_step_t   step;
+      slack_record_t record;
+      string         where;
+      step   = slack_steps.pop_front();
+      record = slack_log.pop_front();
+      slack_updates++;
+      where  = $sformatf("precinct %0d.%0d", step.frame, step.index);
+      if (record.value != step.slack)
+        fail($sformatf("%s: the slack register took %0d, the bytes of the east port leave %0d", where,
+                       record.value, step.slack));
+      if (record.value <= -record.limit)
+        fail($sformatf("%s: the slack register reached -SLACK_LIMIT (sum %0d, limit %0d)", where, record.sum,
+                       record.limit));
+      if (record.value >= record.limit) begin
+        high_clamps++;
+        if (step.stale && step.k > 0 && step.k == step.search)
+          fail($sformatf("%s: the slack register reached +SLACK_LIMIT at candidate %0d, chosen on older counts",
+                         where, step.k));
+        else if (step.k != step.search) begin
+          fallback_clamps++;
+          $display("%s: slack clamped at +SLACK_LIMIT (sum %0d) at candidate %0d, a fallback (the costs give %0d)",
+                   where, record.sum, step.k, step.search);
+        end else
+          $display("%s: slack clamped at +SLACK_LIMIT (sum %0d) at candidate %0d on current counts", where,
+                   record.sum, step.k);
+      end
+      if (step.stale)
+        $display("older counts %s, cause %s: budget %0d, candidate %0d (costs give %0d: %s), estimate %0d bytes, sent %0d bytes, slack %0d, coder of the precinct before %0d cycles late",
+                 where, cause_name[step.cause], step.budget, step.k, step.search, step.estimates, step.estimate,
+                 step.bytes, record.value, step.lag);
+    end
+  end
+
+  function automatic void slack_figures();
+    int low;
+    int high;
+    low  = 1000000;
+    high = -1000000;
+    foreach (slack_low[f]) begin
+      low  = slack_low[f] < low ? slack_low[f] : low;
+      high = slack_high[f] > high ? slack_high[f] : high;
+    end
+    $display("slack run: %0d precincts checked, %0d windows checked, worst window margin %0d bytes (%s)",
+             run_precincts, windows_checked, worst_margin, worst_window);
+    $display("slack run: slack from %0d to %0d, %0d clamps at +SLACK_LIMIT (%0d after a fallback to K-1), %0d register updates matched",
+             low, high, high_clamps, fallback_clamps, slack_updates);
+    $display("slack run: precincts costed on older counts: %0d %s, %0d %s, %0d %s", stale_count[0], cause_name[0],
+             stale_count[1], cause_name[1], stale_count[2], cause_name[2]);
+  endfunction
 
   // Written-back reconstruction
   function automatic bit in_frame_store(input venc_case c, input logic [31:0] address);
@@ -1468,6 +1758,7 @@ module venc_tb;
       "geometry":    run_geometry();
       "overflow":    run_overflow();
       "slack":       run_slack();
+      "slack_long":  run_slack_long();
       default: begin
         clocks_started = 1;
         fail($sformatf("no run named %s", test_name));

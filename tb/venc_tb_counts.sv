@@ -1,5 +1,5 @@
 // ============================================================================
-// venc_tb_counts.sv    Order of bitplane-count reads and writes
+// venc_tb_counts.sv    Count-word order and slack register monitors
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -18,7 +18,10 @@ module venc_tb_counts (
   input logic        coder_read,
   input logic        coder_write,
   input logic [7:0]  count_read_address,
-  input logic [7:0]  count_write_address
+  input logic [7:0]  count_write_address,
+  input logic        costs_valid,
+  input logic [10:0] costs_pair,
+  input logic [255:0] costs
 );
 
   import venc_tb_pkg::*;
@@ -75,8 +78,11 @@ module venc_tb_counts (
     end
   endfunction
 
-  function automatic void early(input string text);
-    if (count_order_waiver == "")
+  function automatic void early(input string text, input bit costing_read = 0);
+    if (costing_read && count_costing_log) begin
+      count_waived++;
+      $display("count words at %0.1f ns, costed on older counts: %s", $realtime, text);
+    end else if (count_order_waiver == "")
       fail(text);
     else begin
       count_waived++;
@@ -130,7 +136,9 @@ module venc_tb_counts (
       if (residual_last) begin
         costing.words = (int'(group) + 16) / 16;
         if (late_read != "")
-          early(late_read);
+          early(late_read, 1);
+        if (count_costing_log)
+          costing_log.push_back('{pair: costing.pair, stale: late_read != "", text: late_read});
         late_read = "";
         write_queue.push_back(costing);
         if (costing.previous != 0)
@@ -138,6 +146,17 @@ module venc_tb_counts (
         last_id   = costing.id;
         last_pair = costing.pair;
       end
+    end
+  end
+
+  // Candidate costs of the costed precinct, in bytes
+  always @(negedge clk) begin
+    if (!reset && costs_valid && count_costing_log) begin
+      costs_record_t record;
+      record.pair = int'(costs_pair);
+      for (int k = 0; k < 16; k++)
+        record.cost[k] = int'(costs[16 * k +: 16]);
+      costs_log.push_back(record);
     end
   end
 
@@ -212,5 +231,57 @@ bind rate_cost venc_tb_counts u_count_order (
   .coder_read          (coder_read),
   .coder_write         (coder_write),
   .count_read_address  (count_read_address),
-  .count_write_address (count_write_address)
+  .count_write_address (count_write_address),
+  .costs_valid         (costs_valid),
+  .costs_pair          (costs_pair),
+  .costs               (costs)
+);
+
+// ============================================================================
+// Slack register updates
+// ============================================================================
+// The register takes the clamped sum in the cycle after slack_sum_valid, so
+// the value is read one edge after the sum.
+module venc_tb_slack (
+  input logic        clk,
+  input logic        reset,
+  input logic        sum_valid,
+  input logic [18:0] sum,
+  input logic [18:0] limit,
+  input logic [17:0] slack
+);
+
+  import venc_tb_pkg::*;
+
+  bit            waiting = 0;
+  slack_record_t record;
+
+  initial slack_monitor_bound = 1;
+
+  always @(negedge clk) begin
+    if (reset)
+      waiting = 0;
+    else begin
+      if (waiting) begin
+        record.value = int'($signed(slack));
+        slack_log.push_back(record);
+        waiting = 0;
+      end
+      if (sum_valid) begin
+        record.sum   = int'($signed(sum));
+        record.limit = int'($signed(limit));
+        waiting = 1;
+      end
+    end
+  end
+
+endmodule
+
+bind rate_select venc_tb_slack u_slack_watch (
+  .clk       (clk),
+  .reset     (reset),
+  .sum_valid (slack_sum_valid),
+  .sum       (slack_sum),
+  .limit     (limit),
+  .slack     (slack)
 );

@@ -26,6 +26,40 @@ package venc_tb_pkg;
   longint count_waived         = 0;
   string  count_order_waiver   = "";
 
+  // With count_costing_log set, the monitor logs every costed precinct and
+  // its candidate costs in order, and a costing read that comes before its
+  // write marks the precinct as costed on older counts instead of failing.
+  // Coder reads are still judged.
+  typedef struct {
+    int     pair;
+    bit     stale;
+    string  text;
+  } costing_record_t;
+
+  typedef struct {
+    int     pair;
+    int     cost [16];
+  } costs_record_t;
+
+  bit              count_costing_log = 0;
+  costing_record_t costing_log [$];
+  costs_record_t   costs_log [$];
+
+  // --------------------------------------------------------------------------
+  // Slack register monitor results
+  // --------------------------------------------------------------------------
+  // Written by the monitor bound into rate_select, one record for every
+  // update of the slack register: the unclamped sum, the limit that clamps
+  // it and the value that the register took.
+  typedef struct {
+    int     sum;
+    int     limit;
+    int     value;
+  } slack_record_t;
+
+  bit              slack_monitor_bound = 0;
+  slack_record_t   slack_log [$];
+
   // --------------------------------------------------------------------------
   // Precinct reader monitor results
   // --------------------------------------------------------------------------

@@ -1169,3 +1169,132 @@
     end_segment();
     status_expect(10'h000, 10'h3FF, "after the budget runs");
   endtask
+
+  // ==========================================================================
+  // slack_long: carried slack over 400 back-to-back frames at the least
+  // legal line period, with late reconstruction beats (RF-5)
+  // ==========================================================================
+  // The bridge returns a read beat within 512 cycles of its request. With
+  // the read latency of 12 and up to 16 cycles of interleaved prediction
+  // beats, a burst held back by 469 cycles ends its last beat at cycle 512.
+  localparam int LATE_BEAT_DELAY = 512 - 12 - 15 - 16;
+
+  // Every fourth frame from frame 1, the first reconstruction burst of one
+  // region (or the first N with +late_bursts=N) arrives at the bridge limit.
+  // A burst is requested only when the one before has arrived, so the delays
+  // of several add up. The region moves on by one each time and stays clear
+  // of the last two precincts of the frame.
+  task automatic late_reconstruction_beats(input venc_case c);
+    int bursts;
+    if (!$value$plusargs("late_bursts=%d", bursts))
+      bursts = 1;
+    /* verilator unroll_disable */
+    for (int f = 1; f < c.frames - 1; f += 4) begin
+      int region;
+      longint deadline;
+      region = (f / 4) % (c.precincts() - 2);
+      wait_region_written(region, f, 20 * c.height * c.line_cycles);
+      axi.trap_id     = 1;
+      axi.trap_region = 32'(c.fs_base + REGION_BYTES * region);
+      axi.trap_skip   = 0;
+      axi.trap_count  = bursts;
+      axi.trap_delay  = LATE_BEAT_DELAY;
+      axi.trap_error  = 0;
+      axi.trap_armed  = 1;
+      late_region[f]  = region;
+      deadline = core_cycle + 2 * c.height * c.line_cycles;
+      while (axi.trap_count > 0 && core_cycle < deadline)
+        @(posedge clk_core);
+      if (axi.trap_count > 0)
+        fail($sformatf("the late reconstruction bursts of region %0d in frame %0d were never requested", region, f));
+      axi.trap_armed = 0;
+    end
+  endtask
+
+  // The slack range of the later half of the frames must lie within the
+  // range that the earlier half reached, frame 0 left out as intra.
+  task automatic slack_trajectory(input venc_case c);
+    int half;
+    int early_low;
+    int early_high;
+    int late_low;
+    int late_high;
+    half       = c.frames / 2;
+    early_low  = 1000000;
+    early_high = -1000000;
+    late_low   = 1000000;
+    late_high  = -1000000;
+    /* verilator unroll_disable */
+    for (int f = 0; f < c.frames; f++) begin
+      if (!slack_low.exists(f)) begin
+        fail($sformatf("no precinct of frame %0d reached the slack account", f));
+        continue;
+      end
+      $display("slack frame %0d: %0d to %0d%s", f, slack_low[f], slack_high[f],
+               late_region.exists(f) ? $sformatf(", late beats in region %0d", late_region[f]) : "");
+      if (f >= 1 && f < half) begin
+        early_low  = slack_low[f] < early_low ? slack_low[f] : early_low;
+        early_high = slack_high[f] > early_high ? slack_high[f] : early_high;
+      end else if (f >= half) begin
+        late_low  = slack_low[f] < late_low ? slack_low[f] : late_low;
+        late_high = slack_high[f] > late_high ? slack_high[f] : late_high;
+      end
+    end
+    $display("slack of frames 1 to %0d: %0d to %0d; of frames %0d to %0d: %0d to %0d", half - 1, early_low,
+             early_high, half, c.frames - 1, late_low, late_high);
+    if (late_low < early_low || late_high > early_high)
+      fail("the slack of the later frames leaves the range of the earlier ones, so it has not settled");
+  endtask
+
+  task automatic run_slack_long();
+    venc_case c;
+    longint deadline;
+    c = load_case("slack_long");
+    start_run(c, 2.0e6);
+    if (!count_monitor_bound || !slack_monitor_bound)
+      fail("slack_long needs the count-word monitor in rate_cost and the slack monitor in rate_select");
+    if (!$value$plusargs("slack_double=%d", double_precinct))
+      double_precinct = -1;
+    axi.read_latency_min = 12;
+    axi.read_latency_max = 12;
+    axi.interleave       = 1;
+    program_case(c);
+    wait_config(20);
+
+    // Frames follow each other with no blank line, and the first word of a
+    // frame comes one line period after the first word of the last line.
+    begin_segment(c);
+    slack_log.delete();
+    costing_log.delete();
+    costs_log.delete();
+    count_costing_log = 1;
+    slack_run         = 1;
+    /* verilator unroll_disable */
+    for (int f = 0; f < c.frames; f++)
+      expect_frame(c, f);
+    frame_modes(c, 0, 24'h0);
+    /* verilator unroll_disable */
+    for (int f = 1; f < c.frames; f++)
+      frame_modes(c, f, 24'(c.band_mode));
+    fork
+      late_reconstruction_beats(c);
+    join_none
+    video_busy = 1;
+    /* verilator unroll_disable */
+    for (int f = 0; f < c.frames; f++)
+      send_frame(c, f, -1, -1, 0, f > 0);
+    video_busy = 0;
+    end_segment();
+
+    deadline = core_cycle + 1000;
+    while (slack_steps.size() > 0 && core_cycle < deadline)
+      @(posedge clk_core);
+    if (slack_steps.size() > 0 || slack_log.size() > 0)
+      fail($sformatf("%0d precincts without a slack register update and %0d updates without a precinct",
+                     slack_steps.size(), slack_log.size()));
+    if (run_precincts != c.frames * c.precincts())
+      fail($sformatf("%0d precincts reached the slack account, %0d were sent", run_precincts,
+                     c.frames * c.precincts()));
+    slack_trajectory(c);
+    status_expect(10'h000, 10'h3FF & ~10'((1 << LATE_START) | (1 << FALLBACK)), "after the long slack run");
+  endtask

@@ -31,11 +31,10 @@ SDC_SHIFT := constraints/venc_shift.sdc
 # Synthesis
 SYNTH_SDC               := $(SDC_FUNC)
 
-# Floorplan: core height over width is 1 to 2.1. CELL_GROWTH allows for the
-# clock tree and repair on top of the scan netlist.
+# Floorplan: core height over width is 1 to 2.1, and the scan netlist, taps
+# and macros start placement at CORE_UTILIZATION.
 CORE_UTILIZATION        := 53
 CORE_ASPECT_RATIO       := 0.47619
-CELL_GROWTH             := 1.10
 MACRO_HALO              := 2.0
 MACRO_CHANNEL           := 14.0
 CORRIDOR_MIN            := 84
@@ -64,6 +63,7 @@ SCAN_DELAY_CELLS        := HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7
 SCAN_CLOCK_TOLERANCE    := 8
 CORE_CLOCK_ROOT         := u_core_clock_mux.u_cell/Y
 OFFSET_MAX              := 100
+OFFSET_MIN              := 5
 INSERTION_MAX           := 340
 
 # Repair after the tree and on global routes. HB delay cells serve hold
@@ -86,12 +86,12 @@ UTILIZATION_TOLERANCE   := 2.0
 LIMITS_FILE             := signoff/venc.limits.toml
 
 SYNTH_VARS     := DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SYNTH_SDC SYNTH_VERSION
-FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO CELL_GROWTH MACRO_HALO MACRO_CHANNEL CORRIDOR_MIN \
+FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_HALO MACRO_CHANNEL CORRIDOR_MIN \
                   TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
                   PNR_VERSION
 PLACE_VARS     := $(FLOORPLAN_VARS) PLACE_DENSITY SCAN_CHAINS
 CTS_VARS       := $(PLACE_VARS) CTS_FLAVOUR CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_MAX_SLEW CTS_LEAF_SIZE \
-                  CTS_TAP_DEPTH MACRO_SETUP_KEEP SCAN_CLOCK_MUXES SCAN_DELAY_CELLS SCAN_CLOCK_TOLERANCE CORE_CLOCK_ROOT OFFSET_MAX INSERTION_MAX SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+                  CTS_TAP_DEPTH MACRO_SETUP_KEEP SCAN_CLOCK_MUXES SCAN_DELAY_CELLS SCAN_CLOCK_TOLERANCE CORE_CLOCK_ROOT OFFSET_MAX OFFSET_MIN INSERTION_MAX SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
                   HOLD_BUFFER_PERCENT
 ROUTE_VARS     := $(CTS_VARS) ROUTING_ADJUSTMENT
 ECO_VARS       := $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN
@@ -143,8 +143,12 @@ synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SDC_FUNC) $<,$(FLOORPLAN_VARS))
 
+# The first pass only counts the taps for the outline of the second.
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp
-	$(call run_stage,2_floorplan,env SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v $(PNR_RUN) flow/floorplan.tcl)
+	$(call run_stage,2_floorplan_taps,env SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v TAP_AREA_OUT=$(FLOW_DIR)/2_floorplan.taps \
+	  $(PNR_RUN) flow/floorplan.tcl)
+	$(call run_stage,2_floorplan,env SYNTH_NETLIST=$(FLOW_DIR)/1_synth.v TAP_AREA=$$(cat $(FLOW_DIR)/2_floorplan.taps) \
+	  $(PNR_RUN) flow/floorplan.tcl)
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
@@ -185,13 +189,13 @@ route: $(FLOW_DIR)/5_route.odb
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 $(FLOW_DIR)/5_eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	$(call stamp,$(FLOW_SCRIPTS) flow/eco.tcl $(SDC_FUNC) $<,$(ECO_VARS))
+	$(call stamp,$(FLOW_SCRIPTS) flow/eco.tcl flow/scan.tcl flow/schedule.tcl $(SDC_FUNC) $<,$(ECO_VARS))
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.stamp
 	$(call run_stage,5_eco,env ECO_MODE=func ECO_INPUT=5_route ECO_OUTPUT=5_eco $(PNR_RUN) flow/eco.tcl)
 
 $(FLOW_DIR)/5_eco_shift.stamp: $(FLOW_DIR)/5_eco.odb FORCE
-	$(call stamp,$(FLOW_SCRIPTS) flow/eco.tcl $(SDC_SHIFT) $<,$(ECO_VARS))
+	$(call stamp,$(FLOW_SCRIPTS) flow/eco.tcl flow/scan.tcl flow/schedule.tcl $(SDC_SHIFT) $<,$(ECO_VARS))
 
 $(FLOW_DIR)/5_eco_shift.odb: $(FLOW_DIR)/5_eco_shift.stamp
 	$(call run_stage,5_eco_shift,env ECO_MODE=shift ECO_INPUT=5_eco ECO_OUTPUT=5_eco_shift $(PNR_RUN) flow/eco.tcl)
@@ -231,6 +235,13 @@ $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
 picture: $(FLOW_DIR)/6_final.png
+
+# The placed cells coloured by top-level unit, with the macros named
+$(FLOW_DIR)/6_units.png: $(FLOW_DIR)/6_final.odb flow/unit_picture.py
+	$(PYTHON_EXE) flow/unit_picture.py --def $(FLOW_DIR)/6_final.def \
+	  $(addprefix --lef ,$(GDS_LEFS)) --out $@
+
+unit-picture: $(FLOW_DIR)/6_units.png
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -379,7 +390,7 @@ include flow/checks.mk
 # Lint of the RTL and the findings of lint and synthesis.
 include tools/lint.mk
 
-.PHONY: synth floorplan place cts route eco final views views-check views-check-bad picture check-placed check-placed-bad equiv clean-flow FORCE
+.PHONY: synth floorplan place cts route eco final views views-check views-check-bad picture unit-picture check-placed check-placed-bad equiv clean-flow FORCE
 
 # -----------------------------------------------------------------------------
 # Testbench and continuous integration
@@ -500,20 +511,22 @@ ci-layout:
 # The whole sign-off: lint of the RTL with its spoiled input, the flow from a
 # clean checkout to GDS and the hand-off views, the project's own layout
 # checks and netlist simulations with their spoiled inputs, the offset table,
-# the testbench with the count-word monitor, and the sign-off command. Every part runs, and the target fails if any of
-# them fails.
+# the testbench with the count-word monitor, the long carried-slack run, and
+# the sign-off command. Every part runs, and the target fails if any of them
+# fails.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) lint lint-bad || status=1; \
-	$(MAKE) final picture || exit 1; \
+	$(MAKE) final picture unit-picture || exit 1; \
 	$(MAKE) -j 4 views || status=1; \
 	$(MAKE) -j 4 views-check views-check-bad || status=1; \
 	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) signoff-checks-bad offset-table || status=1; \
+	$(MAKE) signoff-checks-bad offset-table offset-table-bad || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \
 	$(MAKE) bench || status=1; \
+	$(MAKE) slack-run slack-run-bad SLACK_RUN_BIN=$(BENCH_DIR)/obj/bench || status=1; \
 	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/venc || status=1; \
 	exit $$status
 
@@ -524,3 +537,6 @@ signoff:
 # -----------------------------------------------------------------------------
 # Scan flush and reset check on a netlist (NETLIST, CHAINS).
 include tests/netlist/netlist.mk
+
+# The long carried-slack run and its spoiled check
+include tb/slack_run.mk

@@ -87,7 +87,7 @@ are listed in the following table.
    File                         Content
    ===========================  ====================================================
    venc.gds                     the merged layout, macros as empty cells
-   venc.lef                     abstract: outline 390.96 x 186.30 um, signal pins on
+   venc.lef                     abstract: outline 383.51 x 182.79 um, signal pins on
                                 M4 and M5, VDD and VSS on M7 straps, every layer in
                                 use blocked over the die
    venc.v                       final netlist, without taps and fill

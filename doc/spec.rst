@@ -439,8 +439,11 @@ reconstruction beat (up to RECON_WAIT cycles, section 5.3) or starts late
 costing of precinct n+1 read count words that still hold the counts of an
 earlier precinct. The truncation of precinct n+1 is then chosen from costs
 that rest partly on those older counts, so it can differ from the one that the
-current counts give, and its size from its budget. The carried slack takes up
-that difference within SLACK_LIMIT (section 6.5). The coder's own prediction
+current counts give, and its size from its budget. The carried slack does not
+always take up that difference within SLACK_LIMIT (section 6.5). After a late
+reconstruction beat the bytes of a window of precincts can exceed the bound of
+section 12.5 by up to 64 bytes (Ravenna-VENC design review record, finding
+RF-5), which is open. The coder's own prediction
 reads each word after the coder has written it, so the coded stream stays
 consistent.
 
@@ -798,11 +801,16 @@ so slack plus a profile entry (at most 2 x 65,535) never overflows it.
 ------------
 
 The outline is a rectangle of 2.1 to 1, long side west to east, at a starting
-utilisation of 53% (cells, taps and macros over the core). The macros take
-23,891 um2. With the estimate of 8,300 um2 of cells after scan, tree and
-repair, the core is 60,700 um2, or 357 um by 170 um. The first synthesis gives
-the real cell area, and the outline is fixed at RTL freeze. The figures of each
-run are in the run records. The cells come in the LVT, RVT and SLVT flavours,
+utilisation of 53%. The starting utilisation is the area of the cells that
+placement starts from (the synthesis netlist with scan flops), the taps and
+the macros, over the core. The clock tree, repair and hold buffers come on top
+of it, and the outline carries no allowance for them. At the estimate of
+50,000 instances the core was about 60,700 um2, or 357 um by 170 um. The
+outline is fixed at RTL freeze from the frozen netlist. Its 13,017 um2 of
+cells after scan, 210 um2 of taps and 23,892 um2 of macros give a core of
+383.51 um by 182.79 um (70,101 um2, 677 rows of 7,102 sites) at a starting
+utilisation of 52.95%, the rounding to whole sites and rows taking the rest.
+The figures of each run are in the run records. The cells come in the LVT, RVT and SLVT flavours,
 and SLVT cells are at most 25% of the instances.
 
 13.2 Macro placement

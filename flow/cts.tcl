@@ -106,7 +106,10 @@ puts [format "schedule: nominal %.1f ps, latest unscheduled %.1f ps, late offset
 
 # A macro is clocked as early as its inputs' setup slack allows, keeping
 # MACRO_SETUP_KEEP, because an early macro clock saves the hold buffers on
-# its many inputs and gives its read data more time.
+# its many inputs and gives its read data more time. A group that wants a
+# late offset where the insertion limit leaves none, or an offset under
+# OFFSET_MIN, would buy nothing. It hangs at the nominal arrival and stays
+# out of the schedule.
 set offsets {}
 dict for {name pins} $groups {
   lassign [group_slacks [group_sinks $pins]] capture launch
@@ -115,7 +118,10 @@ dict for {name pins} $groups {
   } else {
     set offset [expr {($launch - $capture) / 2.0}]
   }
-  set offset [expr {max(-$::env(OFFSET_MAX), min($late_cap, $offset))}]
+  set offset [expr {max(-$::env(OFFSET_MAX), min(max(0.0, $late_cap), $offset))}]
+  if {abs($offset) < $::env(OFFSET_MIN)} {
+    set offset 0.0
+  }
   dict set offsets $name $offset
   puts [format "schedule: %-34s at %6.1f capture %7.1f launch %7.1f offset %6.1f" \
           $name [group_offset $pins $nominal] $capture $launch $offset]
@@ -131,6 +137,7 @@ puts $schedule "# Scheduled clk_core groups: name, planned offset (ps) and pins.
 puts $schedule "# The offset of a clock gate's pin is that of the registers behind the gate."
 dict for {name pins} $groups {
   puts [format "schedule: %-34s wanted %6.1f reached %6.1f" $name [dict get $offsets $name] [group_offset $pins $nominal]]
+  if {[dict get $offsets $name] == 0.0} continue
   puts $schedule [join [concat $name [format %.1f [dict get $offsets $name]] [lmap iterm $pins { pin_key [pin_name $iterm] }]]]
 }
 close $schedule

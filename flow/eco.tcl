@@ -3,6 +3,8 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] schedule.tcl]
 
 # One round for each mode: the shift mode's scan ports and the paths between
 # the trees under scan_clk have hold checks of their own.
@@ -52,6 +54,53 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The scan clock's delay cells were chosen on estimated wires, and the wires
+# and repair after them move each tree by tens of ps. In the shift mode the
+# cells ahead of each later mux are resized on extracted wires until its
+# tree's mean arrival is within SCAN_CLOCK_TOLERANCE of the first mux's.
+set swapped {}
+if {$::env(ECO_MODE) eq "shift"} {
+  set reference [lindex $::env(SCAN_CLOCK_MUXES) 0]
+  set target [tree_mean $reference/Y]
+  foreach mux [lrange $::env(SCAN_CLOCK_MUXES) 1 end] {
+    set cells [lmap inst [$block getInsts] {
+      if {![string match scan_delay_[string map {. _} $mux]_B1_* [$inst getName]]} continue
+      set inst
+    }]
+    set masters [lmap cell $cells { [$cell getMaster] getName }]
+    set before [tree_mean $mux/Y]
+    set error [expr {$before - $target}]
+    set improved 1
+    while {abs($error) > $::env(SCAN_CLOCK_TOLERANCE) && $improved} {
+      set improved 0
+      foreach cell $cells {
+        $cell setDoNotTouch 0
+        set kept [$cell getMaster]
+        foreach master $::env(SCAN_DELAY_CELLS) {
+          $cell swapMaster [[ord::get_db] findMaster $master]
+          set trial [expr {[tree_mean $mux/Y] - $target}]
+          if {abs($trial) < abs($error) - 0.5} {
+            set error $trial
+            set kept [$cell getMaster]
+            set improved 1
+          }
+        }
+        $cell swapMaster $kept
+        $cell setDoNotTouch 1
+      }
+    }
+    foreach cell $cells master $masters {
+      if {[[$cell getMaster] getName] ne $master} {
+        dict set swapped [$cell getName] 1
+      }
+    }
+    puts [format "scan clock: %-26s from %+6.1f to %+6.1f ps against %s (%s)" $mux \
+            [expr {$before - $target}] $error $reference \
+            [join [lmap cell $cells { [$cell getMaster] getName }] {, }]]
+  }
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
@@ -61,7 +110,8 @@ detailed_placement
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [$inst getLocation]} {
+  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [$inst getLocation]
+      || [dict exists $swapped $name]} {
     dict set moved $name 1
   }
 }

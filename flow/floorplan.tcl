@@ -14,9 +14,10 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# The core holds cells, taps and macros at CORE_UTILIZATION. The cell area is
-# that of the scan netlist (each flop counted as its scan twin), grown by
-# CELL_GROWTH for the clock tree and repair.
+# The core holds the cells that placement starts from, the taps and the
+# macros at CORE_UTILIZATION. The cell area is that of the scan netlist, each
+# flop counted as its scan twin. The clock tree, repair and hold buffers come
+# on top and take no allowance here.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,7 +32,6 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set grown_area [expr {$cell_area * $::env(CELL_GROWTH)}]
 
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
 set site       [$tap_master getSite]
@@ -39,22 +39,31 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set tap_area   [expr {[microns [$tap_master getWidth]] * $row_height}]
 
-# Taps depend on the outline, so the outline is found twice.
-set tap_total 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_area   [expr {($grown_area + $tap_total + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+# Taps depend on the outline and the macros. A first pass sizes the outline
+# for an estimate and writes the area of the taps that it placed to
+# TAP_AREA_OUT; the second sizes it for that area (TAP_AREA).
+if {[info exists ::env(TAP_AREA)]} {
+  set tap_total $::env(TAP_AREA)
+  set passes 1
+} else {
+  set tap_total 0.0
+  set passes 2
+}
+for {set pass 0} {$pass < $passes} {incr pass} {
+  set core_area   [expr {($cell_area + $tap_total + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
   set core_width  [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
   set core_height [expr {$core_area / $core_width}]
   set rows        [expr {int(ceil($core_height / $row_height))}]
-  set taps_a_row  [expr {ceil($core_width / $::env(TAP_DISTANCE)) + 2}]
-  set tap_total   [expr {$rows * $taps_a_row * $tap_area}]
+  if {$passes == 2} {
+    set taps_a_row [expr {ceil($core_width / $::env(TAP_DISTANCE)) + 2}]
+    set tap_total  [expr {$rows * $taps_a_row * $tap_area}]
+  }
 }
 set sites       [expr {int(ceil($core_width / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
-puts [format "outline: cells %.0f um2 (grown %.0f), taps %.0f, macros %.0f" \
-        $cell_area $grown_area $tap_total $macro_area]
+puts [format "outline: cells %.0f um2, taps %.0f, macros %.0f" $cell_area $tap_total $macro_area]
 puts [format "outline: core %.3f x %.3f um, %d rows of %d sites" $core_width $core_height $rows $sites]
 
 initialize_floorplan -site [$site getName] \
@@ -170,6 +179,21 @@ set_dont_touch [get_cells {u_*_reset.u_select u_*_reset.u_select_inv}]
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
+
+set tap_placed 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
+    set tap_placed [expr {$tap_placed + $tap_area}]
+  }
+}
+puts [format "outline: taps placed %.1f um2, sized for %.1f um2, start utilisation %.2f%%" \
+        $tap_placed $tap_total [expr {100.0 * ($cell_area + $tap_placed + $macro_area) / ($core_width * $core_height)}]]
+if {[info exists ::env(TAP_AREA_OUT)]} {
+  set file [open $::env(TAP_AREA_OUT) w]
+  puts $file [format %.3f $tap_placed]
+  close $file
+  exit
+}
 
 # -----------------------------------------------------------------------------
 # Clock root

@@ -36,11 +36,19 @@ of commit 9b8f833 (``make signoff``).
    Logic cells at synthesis                    61,524 (24,379 registers)
    CANDIDATES                                  8
    Cell area at synthesis                      34,746.0 um2 with the macros
-   Cell area after scan, grown 10% for tree    14,319 um2 (13,017 after scan)
-   and repair
+   Cell area after scan                        13,017 um2
+   Taps placed                                 210 um2
    Macro area                                  23,892 um2
-   Core at 53% utilisation and 2.1 : 1         390.96 x 186.30 um, 72,836 um2
+   Core at 53% starting utilisation, 2.1 : 1   383.51 x 182.79 um, 70,101 um2
    ==========================================  ================================
+
+The outline at the freeze was first sized with an allowance of 10% of the
+cells for the clock tree and repair (390.96 x 186.30 um, 72,836 um2, a
+starting utilisation of 50.9%). The specification (section 13.1) counts the
+starting utilisation from the cells that placement starts from, the taps and
+the macros, with no such allowance, so the outline was made smaller to
+383.51 x 182.79 um. The floorplan finds it in two passes, the first of which
+counts the taps that it places. The netlist and the RTL did not change.
 
 Later RTL changes need a reason from a report, a review or a failing test,
 named in the commit and in this record.

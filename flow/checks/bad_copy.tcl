@@ -94,12 +94,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Spare cells take the core 2% past the utilisation limit. Hold buffers then
-# take 3% more than the hold limit of the cell area, spares included.
+# Spare cells take the core 2% past the starting utilisation and its
+# tolerance. Hold buffers then take 3% more than the hold limit of the cell
+# area, spares included.
 set buffer [$db findMaster BUFx24_ASAP7_75t_R]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
-set target [expr {($::env(UTILIZATION_MAX_PCT) + 2.0) / 100.0 * $core_area}]
+set target [expr {($::env(START_UTILIZATION_PCT) + $::env(START_UTILIZATION_TOLERANCE) + 2.0) / 100.0 * $core_area}]
 for {set spare 0} {$used_area < $target} {incr spare} {
   odb::dbInst_create $block $buffer spare_spoil_$spare
   set used_area [expr {$used_area + [area $buffer]}]
@@ -115,3 +116,4 @@ for {set count 0} {$added < $share * ($cell_area + $added)} {incr count} {
 puts "bad_copy: $spare spare cells, $count hold buffers of [format %.1f $added] um2"
 
 write_db $::env(BAD_DB)
+write_def $::env(BAD_DEF)

@@ -1,5 +1,5 @@
 # =============================================================================
-# check_cells.tcl    Hold-buffer area, SLVT share and core utilisation
+# check_cells.tcl    Hold-buffer area, SLVT share and utilisation
 # =============================================================================
 
 source [file join [file dirname [info script]] .. platform.tcl]
@@ -87,11 +87,45 @@ verdict slvt_share [expr {$slvt_share <= $::env(SLVT_MAX_PCT)}] \
 # -----------------------------------------------------------------------------
 # Utilisation
 # -----------------------------------------------------------------------------
+# The outline is sized for the cells that placement starts from, with the
+# taps and macros. The start DEF is read as text and its masters looked up,
+# because one session holds one database. The final figure is reported only.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+
+set start_area  0.0
+set start_count 0
+set file [open $::env(START_DEF)]
+set inside 0
+while {[gets $file line] >= 0} {
+  if {[regexp {^COMPONENTS\s+\d+} $line]} {
+    set inside 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "$::env(START_DEF): no master $master_name"
+    }
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set start_area [expr {$start_area + [area $master]}]
+    incr start_count
+  }
+}
+close $file
+if {!$start_count} {
+  error "no components in $::env(START_DEF)"
+}
+
+set start_utilization [expr {100.0 * $start_area / $core_area}]
+verdict start_utilization \
+  [expr {abs($start_utilization - $::env(START_UTILIZATION_PCT)) <= $::env(START_UTILIZATION_TOLERANCE)}] \
+  [format "%.2f%% (%d cells, taps and macros of %s, %.1f of %.1f um2), target %s%% within %s" \
+     $start_utilization $start_count [file tail $::env(START_DEF)] $start_area $core_area \
+     $::env(START_UTILIZATION_PCT) $::env(START_UTILIZATION_TOLERANCE)]
+
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
-verdict utilization [expr {$utilization <= $::env(UTILIZATION_MAX_PCT)}] \
-  [format "%.2f%% (cells %.1f, taps %.1f, macros %.1f of %.1f um2), limit %s%%" \
-     $utilization $cell_area $tap_area $macro_area $core_area $::env(UTILIZATION_MAX_PCT)]
+puts [format "FIGURE utilization %.2f%% at the end (cells %.1f, taps %.1f, macros %.1f of %.1f um2)" \
+        $utilization $cell_area $tap_area $macro_area $core_area]
 
 finish

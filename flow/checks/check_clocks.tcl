@@ -132,7 +132,10 @@ if {"insertion" in $checks} {
 if {"skew" in $checks} {
   foreach clock $clocks {
     set names [lmap sink [flops $clock $scheduled] { lindex $sink 0 }]
-    if {![llength $names]} continue
+    if {![llength $names]} {
+      verdict skew:$clock:$tag 0 "no unscheduled flop on the clock, so no skew to judge"
+      continue
+    }
     lassign [extreme $clock $names max] latest latest_name
     lassign [extreme $clock $names min] earliest earliest_name
     set skew [expr {$latest - $earliest}]
@@ -255,7 +258,14 @@ if {"slew" in $checks} {
       set names $clocks
     }
     foreach clock $names {
-      if {$clock ni $clocks} continue
+      if {$clock ni $clocks} {
+        verdict clock_slew:$clock:$tag 0 "the limit names a clock that the mode does not define"
+        continue
+      }
+      if {![llength [dict get $sinks $clock]]} {
+        verdict clock_slew:$clock:$tag 0 "no clock pin reached, so no transition to judge"
+        continue
+      }
       set worst 0.0
       set worst_name ""
       foreach sink [dict get $sinks $clock] {

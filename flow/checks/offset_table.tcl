@@ -150,16 +150,34 @@ proc difference {with without} {
   return [expr {$with eq "" || $without eq "" ? "" : $with - $without}]
 }
 
-set header {Group Sinks Scheduled {Offset SS} {Setup with} {Setup without} Bought {Offset FF} {Hold with} {Hold without} Cost {Buffers (um2)}}
+# A gain is the slack with the offset less the slack without it. A group
+# whose offset gains OFFSET_GAIN_MIN_PS on neither side has no reason to be
+# scheduled, which stops the table.
+set header {Group Sinks Planned {Offset SS} {Setup with} {Setup without} {Setup gain} \
+            {Offset FF} {Hold with} {Hold without} {Hold gain} Serves {Buffers (um2)}}
 set rows {}
+set idle {}
 foreach group $groups {
   lassign $group name nominal
   set names [dict get $members $name]
   lassign [dict get $setup $name] setup_offset setup_with setup_without
   lassign [dict get $results $name] hold_offset hold_with hold_without
+  set setup_gain [difference $setup_with $setup_without]
+  set hold_gain  [difference $hold_with $hold_without]
+  set sides {}
+  if {$setup_gain ne "" && $setup_gain >= $::env(OFFSET_GAIN_MIN_PS)} {
+    lappend sides setup
+  }
+  if {$hold_gain ne "" && $hold_gain >= $::env(OFFSET_GAIN_MIN_PS)} {
+    lappend sides hold
+  }
+  if {![llength $sides]} {
+    lappend idle $name
+  }
   lappend rows [list $name [llength $names] [number $nominal] [number $setup_offset] \
-    [number $setup_with] [number $setup_without] [number [difference $setup_with $setup_without]] \
-    [number $hold_offset] [number $hold_with] [number $hold_without] [number [difference $hold_without $hold_with]] \
+    [number $setup_with] [number $setup_without] [number $setup_gain] \
+    [number $hold_offset] [number $hold_with] [number $hold_without] [number $hold_gain] \
+    [expr {[llength $sides] ? [join $sides { and }] : "nothing"}] \
     [format %.2f [dict get $buffer_area $name]]]
 }
 
@@ -176,7 +194,7 @@ set database [file tail $::env(CHECK_DB)]
 set output [file tail $::env(OFFSET_TABLE)]
 set lines [list \
   ".. [string repeat = 75]" \
-  ".. $output    Scheduled clock offsets and what they cost" \
+  ".. $output    Scheduled clock offsets, what they buy and cost" \
   ".. [string repeat = 75]" \
   "" \
   ".." \
@@ -195,16 +213,20 @@ if {![llength $groups]} {
 } else {
   lappend lines \
     "An offset is the late arrival at the group's clock pins less the mean" \
-    "late arrival of the unscheduled clk_core flops, at SS and at FF. The setup" \
-    "columns give the worst setup slack at SS of the paths that the group" \
-    "captures or launches, with the offset as built and without it. The slack" \
-    "without it is derived from the same paths, by taking the offset off the" \
-    "capture clock and off the launch clock. The hold columns do the same for" \
-    "hold at FF, and the cost is the hold slack that the offset takes away." \
-    "The buffers are the hold buffers in the fan-in of the group's data pins," \
-    "by Liberty area. Times are in ps." \
+    "late arrival of the unscheduled clk_core flops, at SS and at FF, so a" \
+    "negative offset is an early clock. The setup columns give the worst setup" \
+    "slack at SS of the paths that the group captures or launches, with the" \
+    "offset as built and without it. The slack without it is derived from the" \
+    "same paths, by taking the offset off the capture clock and off the launch" \
+    "clock. The hold columns do the same for hold at FF. A gain is the slack" \
+    "with the offset less the slack without it, so a positive gain is what the" \
+    "offset buys on that side and a negative gain what it costs there. An" \
+    "offset serves the side on which it gains. An early macro clock serves" \
+    "hold at the macro's inputs, which would otherwise take hold buffers, and" \
+    "costs setup on them. The buffers are the hold buffers in the fan-in of the" \
+    "group's data pins, by Liberty area. Times are in ps." \
     "" \
-    "The following table gives each group's offset and its cost." "" \
+    "The following table gives each group's offsets, gains and the side it serves." "" \
     ".. table:: Scheduled offsets" "" $rule [table_line $widths $header] $rule
   foreach row $rows {
     lappend lines [table_line $widths $row]
@@ -216,3 +238,7 @@ set file [open $::env(OFFSET_TABLE) w]
 puts $file [join $lines \n]
 close $file
 puts "offset_table: [llength $groups] groups in $::env(OFFSET_TABLE)"
+if {[llength $idle]} {
+  puts "offset_table: no gain on either side from the offsets of [join $idle {, }]; take them out of the schedule"
+  exit 1
+}

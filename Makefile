@@ -526,7 +526,7 @@ signoff:
 	$(MAKE) signoff-checks-bad offset-table offset-table-bad || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \
 	$(MAKE) bench || status=1; \
-	$(MAKE) slack-run slack-run-bad SLACK_RUN_BIN=$(BENCH_DIR)/obj/bench || status=1; \
+	$(MAKE) -k slack-run slack-run-bad SLACK_RUN_BIN=$(BENCH_DIR)/obj/bench || status=1; \
 	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/venc || status=1; \
 	exit $$status
 

@@ -32,6 +32,7 @@ $(SLACK_RUN_BIN): $(RTL_FILES) $(wildcard macros/*.v) $(wildcard tb/*.sv tb/*.sv
 # A run is judged by its last BENCH line. It goes on past a failed check, so
 # that its figures cover every frame.
 slack-run: $(SLACK_RUN_BIN)
+	@mkdir -p $(SLACK_RUN_DIR)
 	@start=$$(date +%s); \
 	$(SLACK_RUN_BIN) $(SLACK_RUN_ARGS) +keep_going > $(SLACK_RUN_DIR)/slack_long.log 2>&1; \
 	grep -m 5 '^ERROR' $(SLACK_RUN_DIR)/slack_long.log; \
@@ -41,6 +42,7 @@ slack-run: $(SLACK_RUN_BIN)
 	grep '^BENCH ' $(SLACK_RUN_DIR)/slack_long.log | tail -1 | grep -q '^BENCH PASS'
 
 slack-run-bad: $(SLACK_RUN_BIN)
+	@mkdir -p $(SLACK_RUN_DIR)
 	@$(SLACK_RUN_BIN) $(SLACK_RUN_ARGS) $(SLACK_RUN_SPOIL) +keep_going > $(SLACK_RUN_DIR)/slack_long_bad.log 2>&1; \
 	if grep '^BENCH ' $(SLACK_RUN_DIR)/slack_long_bad.log | tail -1 | grep -q '^BENCH FAIL' && \
 	   grep -q 'ERROR at .* the window .* sent' $(SLACK_RUN_DIR)/slack_long_bad.log; then \

@@ -891,7 +891,18 @@ should be near 200 ps. A late offset may reach at most 350 ps less that
 arrival. Early offsets are made by taking a sink from higher in the tree,
 because buffering a leaf can only delay it. A later macro clock costs hold at
 FF on each of its input pins, 266 on each wide macro, so early offsets are
-preferred on the macros.
+preferred on the macros. A group is scheduled only where its offset buys
+slack. A group that would need a late offset while the insertion limit leaves
+none, or whose offset would be under 5 ps, stays at the nominal arrival and
+counts as unscheduled. The offset table gives, for each scheduled group, the
+setup slack at SS and the hold slack at FF with and without its offset, and
+the side that it serves.
+
+In the shift mode scan_clk drives all three trees through their
+multiplexers. Delay cells ahead of the clk_vin and clk_reg multiplexers bring
+those trees to the mean arrival of the clk_core tree within 8 ps. They are
+chosen on the clock tree and resized on the extracted wires of the routed
+layout.
 
 14.3 Hold-buffer budget
 -----------------------

@@ -35,6 +35,13 @@ detailed routing. The area is that of the cells and macros.
    signoff-6   ccbac4f    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-6.rst
    tb-5        0704309    bench checks     --        --        --        --        --     --          see below
    tb-6        a7d460a    bench checks     --        --        --        --        --     --          see below
+   route-4     see rec.   GDS              +58.1     0         +10.5     --        0      38,666      outline.rst
+   route-5     see rec.   GDS, own FAIL    +30.8     0         +11.8     --        0      38,527      outline.rst
+   route-6     see rec.   GDS              +30.8     0         +11.8     --        0      38,535      outline.rst
+   route-7     a6d7a44    GDS              +33.6     0         +11.3     62        0      38,546      outline.rst
+   signoff-7   9c33271    sign-off, PASS;  +30.1     0         +11.1     62        0      38,336      signoff-7.rst
+                          make exit 1
+   slack-1     416bad7    bench, FAIL      --        --        --        --        --     --          signoff-7.rst
    ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -89,3 +96,9 @@ in place of Verilator's default -Os. On the idle machine the build took 12
 minutes instead of about 20 and the eleven runs 33.5 s instead of 41.7 s,
 all passing. The sign-off command measured 20.1 s for its own build of the
 runs in signoff-6, which holds no monitor.
+
+Runs route-4 to route-7 closed the layout inside the frozen outline, with
+the layout tool's slack at the end of the flow; signoff-7 is the whole run
+on route-7's layout (outline.rst and signoff-7.rst). Run slack-1 is the long
+carried-slack run slack_long with its spoiled check, which fails on the
+frozen RTL (finding RF-5).

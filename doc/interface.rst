@@ -219,7 +219,7 @@ Each STATUS bit is sticky and is cleared by writing 1 to it.
    ====  ==================  ====================================================
    0     FIFO_OVERFLOW       a west word found the FIFO full
    1     FALLBACK            a precinct was coded at K-1 because no choice was ready
-   2     LATE_RECON          a reconstruction beat was later than RECON_WAIT
+   2     LATE_RECON          a band was given up for a late reconstruction beat
    3     AXI_ERROR           a read or write response was not OKAY
    4     LATENCY_REJECTED    a frame was skipped because LATENCY was out of range
    5     WB_DROPPED          write-back data was discarded because the buffer was full

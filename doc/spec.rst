@@ -274,8 +274,10 @@ touches. The reference errors are:
 
 * a non-OKAY read or write response (all bands; it also sets
   STATUS.AXI_ERROR);
-* a reconstruction beat later than RECON_WAIT cycles (the band of the waiting
-  group);
+* a reconstruction beat that has not arrived after RECON_WAIT cycles of
+  waiting, or after the coder's waits in the precinct have reached its
+  schedule margin D (section 7.2), whichever comes first (the band of the
+  waiting group);
 * a write-back beat that was discarded because the write-back buffer was full
   (all bands).
 
@@ -433,19 +435,33 @@ range is not encoded (section 2.2).
 
 The order of count writes and reads holds while the coder starts at t0 +
 LATENCY and keeps two positions a cycle, and while line starts, the first line
-of a frame included, come at least LC cycles apart. A coder that waits for a
-reconstruction beat (up to RECON_WAIT cycles, section 5.3) or starts late
-(section 7.1), and an input whose lines come closer than LC, can let the
-costing of precinct n+1 read count words that still hold the counts of an
-earlier precinct. The truncation of precinct n+1 is then chosen from costs
-that rest partly on those older counts, so it can differ from the one that the
-current counts give, and its size from its budget. The carried slack does not
-always take up that difference within SLACK_LIMIT (section 6.5). After a late
-reconstruction beat the bytes of a window of precincts can exceed the bound of
-section 12.5 by up to 64 bytes (Ravenna-VENC design review record, finding
-RF-5), which is open. The coder's own prediction
+of a frame included, come at least LC cycles apart. A coder that waits for
+reconstruction beats falls behind that pace by the sum of its waits. The waits
+of one precinct are therefore bounded by the margin that the range leaves,
+
+.. code-block:: text
+
+   D = 4 LC - W - 64 - LATENCY      (saturated at 65,535)
+
+which LC, W and LATENCY of the precinct's own frame give. Once the coder has
+waited D cycles in a precinct, a group whose reconstruction beat is not yet
+stored in the coder's buffer gives its band up at once (section 5.3), and the
+coder goes on at two positions a cycle. A beat that arrives later is dropped,
+as after RECON_WAIT. A beat that is already stored is still taken, which
+costs at most one round of the buffer's four access slots. At the top of the
+range D is 0, and the coder waits only for stored beats.
+
+The same bound keeps the coder's starts on time. Since LATENCY >= 3 LC + 64,
+D is at most LC - W - 128, which is less than the 2 LC - 2 W - 28 cycles that
+a precinct leaves free in its period of 2 LC (section 7.3). A precinct that
+spends D therefore still ends before the next precinct's start time, so no
+start is late and the start queue of cs_out never holds more than its two
+entries. An input whose lines come closer than LC, which the port's rules
+exclude (Ravenna-VENC interface, section 2.2), can still let the costing of precinct n+1 read count words that hold an earlier precinct's
+counts. Its truncation is then chosen from costs that rest partly on those
+counts, and its size can differ from its budget. The coder's own prediction
 reads each word after the coder has written it, so the coded stream stays
-consistent.
+consistent in every case.
 
 7.3 Least line blanking
 -----------------------

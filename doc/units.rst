@@ -197,7 +197,8 @@ Table macro layout: words 0 to 63 the profile, 64 to 87 the band entries, 96 to
 
 Inputs: the descriptor from rate_cost, the choice from rate_select,
 start_pulse and start_pair[11] from cs_out, band_params_even/odd, the pbuf read
-port, the bitplane-count port, cfg_recon_wait, cfg_pred_en, cfg_fs_base[17],
+port, the bitplane-count port, cfg_recon_wait, cfg_line_width, cfg_line_cycles,
+cfg_latency, cfg_pred_en, cfg_fs_base[17],
 the reconstruction beats (recon_valid, recon_data[128], recon_error,
 recon_ready out). Outputs: word_valid, word_data[128], word_first to cs_out;
 coder_done, coder_done_pair, coder_bytes; recon_free (pulse per beat slot

@@ -49,6 +49,9 @@ module coder #(
 
     // Configuration
     input  wire [11:0]  cfg_recon_wait,
+    input  wire [11:0]  cfg_line_width,
+    input  wire [15:0]  cfg_line_cycles,
+    input  wire [15:0]  cfg_latency,
     input  wire         cfg_pred_en,
     input  wire [16:0]  cfg_fs_base,
 
@@ -115,6 +118,7 @@ module coder #(
     wire         work_reference;
     wire [16:0]  work_fs_base;
     wire [11:0]  work_recon_wait;
+    wire [15:0]  work_recon_budget;
     wire [23:0]  work_mode;
     wire [239:0] work_zero_start;
     wire [191:0] work_params;
@@ -136,6 +140,9 @@ module coder #(
         .cfg_pred_en           (cfg_pred_en),
         .cfg_fs_base           (cfg_fs_base),
         .cfg_recon_wait        (cfg_recon_wait),
+        .cfg_line_width        (cfg_line_width),
+        .cfg_line_cycles       (cfg_line_cycles),
+        .cfg_latency           (cfg_latency),
         .start_pulse           (start_pulse),
         .start_pair            (start_pair),
         .launch                (launch),
@@ -156,6 +163,7 @@ module coder #(
         .work_reference        (work_reference),
         .work_fs_base          (work_fs_base),
         .work_recon_wait       (work_recon_wait),
+        .work_recon_budget     (work_recon_budget),
         .work_mode             (work_mode),
         .work_zero_start       (work_zero_start),
         .work_params           (work_params)
@@ -536,6 +544,7 @@ module coder #(
         .recon_ready         (recon_ready),
         .recon_free          (recon_free),
         .recon_wait          (work_recon_wait),
+        .recon_budget        (work_recon_budget),
         .predict             (work_predict),
         .reference           (work_reference),
         .other_ready         (other_ready),

@@ -20,6 +20,9 @@ module coder_queue (
     input  wire         cfg_pred_en,
     input  wire [16:0]  cfg_fs_base,
     input  wire [11:0]  cfg_recon_wait,
+    input  wire [11:0]  cfg_line_width,
+    input  wire [15:0]  cfg_line_cycles,
+    input  wire [15:0]  cfg_latency,
 
     input  wire         start_pulse,
     input  wire [10:0]  start_pair,
@@ -43,6 +46,7 @@ module coder_queue (
     output reg          work_reference,
     output reg  [16:0]  work_fs_base,
     output reg  [11:0]  work_recon_wait,
+    output reg  [15:0]  work_recon_budget,
     output reg  [23:0]  work_mode,
     output reg  [239:0] work_zero_start,
     output reg  [191:0] work_params
@@ -62,8 +66,9 @@ module coder_queue (
     localparam LAST       = 499;
     localparam FIRST      = 500;
     localparam PAIR       = 501;
-    localparam RECON_WAIT = 512;
-    localparam WIDTH      = 524;
+    localparam RECON_WAIT   = 512;
+    localparam RECON_BUDGET = 524;
+    localparam WIDTH        = 540;
 
     // ------------------------------------------------------------------------
     // Frame configuration
@@ -74,23 +79,37 @@ module coder_queue (
     reg         frame_pred_en;
     reg  [16:0] frame_fs_base;
     reg  [11:0] frame_recon_wait;
+    reg  [15:0] frame_recon_budget;
 
-    wire        predict    = descriptor_first ? cfg_pred_en : frame_pred_en;
-    wire [16:0] fs_base    = descriptor_first ? cfg_fs_base : frame_fs_base;
-    wire [11:0] recon_wait = descriptor_first ? cfg_recon_wait : frame_recon_wait;
+    // The coder's wait for reconstruction beats in one precinct is bounded by
+    // the margin that the legal LATENCY range leaves, 4 LC - W - 64 - LATENCY
+    // (specification 5.3 and 7.2), saturated at 65,535. A frame whose LATENCY
+    // lies outside the range is not encoded, so the floor at 0 is only a guard.
+    wire [17:0] schedule_end   = {cfg_line_cycles, 2'b00};
+    wire [17:0] schedule_reach = {2'd0, cfg_latency} + {6'd0, cfg_line_width} + 18'd64;
+    wire [17:0] schedule_gap   = schedule_end - schedule_reach;
+    wire [15:0] active_budget  = (schedule_reach > schedule_end) ? 16'd0
+                               : (schedule_gap[17:16] != 2'd0)   ? 16'hFFFF
+                               : schedule_gap[15:0];
+
+    wire        predict      = descriptor_first ? cfg_pred_en : frame_pred_en;
+    wire [16:0] fs_base      = descriptor_first ? cfg_fs_base : frame_fs_base;
+    wire [11:0] recon_wait   = descriptor_first ? cfg_recon_wait : frame_recon_wait;
+    wire [15:0] recon_budget = descriptor_first ? active_budget : frame_recon_budget;
 
     always @(posedge clk) begin
         if (descriptor_valid && descriptor_first) begin
-            frame_pred_en    <= cfg_pred_en;
-            frame_fs_base    <= cfg_fs_base;
-            frame_recon_wait <= cfg_recon_wait;
+            frame_pred_en      <= cfg_pred_en;
+            frame_fs_base      <= cfg_fs_base;
+            frame_recon_wait   <= cfg_recon_wait;
+            frame_recon_budget <= active_budget;
         end
     end
 
     assign descriptor_predict = predict;
 
     wire             reference = predict && (descriptor_mode != 24'd0);
-    wire [WIDTH-1:0] incoming  = {recon_wait, descriptor_pair, descriptor_first, descriptor_last, descriptor_base,
+    wire [WIDTH-1:0] incoming  = {recon_budget, recon_wait, descriptor_pair, descriptor_first, descriptor_last, descriptor_base,
                                   descriptor_groups, reference, predict, fs_base, descriptor_mode,
                                   descriptor_zero_start,
                                   descriptor_pair[0] ? band_params_odd : band_params_even};
@@ -201,6 +220,7 @@ module coder_queue (
         work_reference  <= head_entry[REFERENCE];
         work_fs_base    <= head_entry[FS_BASE +: 17];
         work_recon_wait <= head_entry[RECON_WAIT +: 12];
+        work_recon_budget <= head_entry[RECON_BUDGET +: 16];
         work_mode       <= head_entry[MODE +: 24];
         work_zero_start <= head_entry[ZERO_START +: 240];
         work_params     <= head_entry[PARAMS +: 192];

@@ -12,6 +12,7 @@ module coder_writeback (
     output reg          recon_free,
 
     input  wire [11:0]  recon_wait,
+    input  wire [15:0]  recon_budget,
     input  wire         predict,
     input  wire         reference,
     input  wire         other_ready,
@@ -82,7 +83,8 @@ module coder_writeback (
     reg  [6:0]  recon_write_pointer;
     reg  [6:0]  recon_read_pointer;
     reg  [7:0]  recon_count;
-    reg  [7:0]  skip_count;
+    // Beats owed to dropping, up to a whole precinct's once the budget is spent
+    reg  [11:0] skip_count;
     reg         recon_pending;
 
     reg  [127:0] entry_data [0:1];
@@ -91,6 +93,7 @@ module coder_writeback (
     reg          fill_pointer;
     reg          use_pointer;
     reg  [11:0]  wait_count;
+    reg  [15:0]  precinct_wait;
 
     wire accept        = recon_valid && !inbound_full;
     wire inbound_busy  = inbound_full || accept;
@@ -108,7 +111,20 @@ module coder_writeback (
     wire waiting      = reference && other_ready && !entry_valid[use_pointer] && (wait_count != 12'hFFF);
     wire wait_reached = (wait_count + 12'd1 >= recon_wait);
     wire wait_held    = (wait_count >= recon_wait);
-    wire give_up      = reference && !entry_valid[use_pointer] && other_ready && expired && quiet;
+    // The waits of a precinct together stay within recon_budget, the margin
+    // of its schedule (specification 5.3). Once that is spent, a group whose
+    // beat is not yet stored gives its band up at once, as past RECON_WAIT,
+    // so the coder keeps ahead of the costing of the next precinct and of its
+    // start. A beat still at the port or in the inbound register is dropped
+    // by count like a later one. Only a beat that is stored, or is planned
+    // into the buffer this cycle, is waited for, which takes a slot cycle.
+    reg  spent;
+    wire budget_reached = ({1'b0, precinct_wait} + 17'd1 >= {1'b0, recon_budget});
+    wire budget_held    = (precinct_wait >= recon_budget);
+    wire unstored       = (recon_count == 8'd0) && !inbound_store && !recon_pending
+                       && !(plan_inbound && inbound_busy && (skip_count == 12'd0));
+    wire give_up        = reference && !entry_valid[use_pointer] && other_ready
+                       && ((expired && quiet) || (spent && unstored));
 
     wire [1:0] fill_entry = {fill_pointer, !fill_pointer} & {2{landing || give_up}};
     wire [1:0] free_entry = {use_pointer, !use_pointer} & {2{frees}};
@@ -126,7 +142,7 @@ module coder_writeback (
             recon_write_pointer <= 7'd0;
             recon_read_pointer  <= 7'd0;
             recon_count         <= 8'd0;
-            skip_count          <= 8'd0;
+            skip_count          <= 12'd0;
             recon_pending       <= 1'b0;
             recon_free          <= 1'b0;
             entry_valid         <= 2'b00;
@@ -135,20 +151,22 @@ module coder_writeback (
             use_pointer         <= 1'b0;
             wait_count          <= 12'd0;
             expired             <= 1'b0;
+            precinct_wait       <= 16'd0;
+            spent               <= 1'b0;
             event_late_recon    <= 1'b0;
         end else begin
             if (accept)
                 inbound_full <= 1'b1;
             else if (slot == 2'd0)
                 inbound_full <= 1'b0;
-            inbound_store <= plan_inbound && inbound_busy && (skip_count == 8'd0);
-            inbound_drop  <= plan_inbound && inbound_busy && (skip_count != 8'd0);
+            inbound_store <= plan_inbound && inbound_busy && (skip_count == 12'd0);
+            inbound_drop  <= plan_inbound && inbound_busy && (skip_count != 12'd0);
             if (inbound_store)
                 recon_write_pointer <= recon_write_pointer + 7'd1;
             if (outbound)
                 recon_read_pointer <= recon_read_pointer + 7'd1;
             recon_count <= recon_count + {7'd0, inbound_store} - {7'd0, outbound};
-            skip_count  <= skip_count + {7'd0, give_up} - {7'd0, inbound_drop};
+            skip_count  <= skip_count + {11'd0, give_up} - {11'd0, inbound_drop};
             if (outbound)
                 recon_pending <= 1'b1;
             else if (landing)
@@ -170,6 +188,16 @@ module coder_writeback (
                 expired <= wait_reached;
             else
                 expired <= wait_held;
+            if (launched)
+                precinct_wait <= 16'd0;
+            else if (waiting && (precinct_wait != 16'hFFFF))
+                precinct_wait <= precinct_wait + 16'd1;
+            if (launched)
+                spent <= (recon_budget == 16'd0);
+            else if (waiting)
+                spent <= budget_reached;
+            else
+                spent <= budget_held;
             event_late_recon <= give_up;
         end
     end
@@ -387,7 +415,7 @@ module coder_writeback (
             memory_source <= 1'b0;
         end else begin
             slot          <= slot + 2'd1;
-            memory_enable <= (plan_inbound && inbound_busy && (skip_count == 8'd0)) || outbound
+            memory_enable <= (plan_inbound && inbound_busy && (skip_count == 12'd0)) || outbound
                           || store_plan || read_plan;
             memory_write  <= plan_inbound || plan_store;
             memory_source <= plan_store;

@@ -55,23 +55,33 @@ named in the commit and in this record.
 
 The changes after the freeze are listed in the following table, each with
 the report that asked for it; the synthesis and lint messages themselves are
-quoted in the tool notes (tools/README.rst, section 3). None of the changes
-altered the synthesis netlist, which stayed the same byte for byte.
+quoted in the tool notes (tools/README.rst, section 3). The first three
+changes left the synthesis netlist the same byte for byte. The last one
+changes the function and the netlist, so the netlist was proved equal to the
+new RTL again and the layout was closed again inside the same rules for the
+outline.
 
 .. table:: RTL changes after the freeze
 
-   ==================  ==================================  ===============================================
-   Files               Change                              Report that asked for it
-   ==================  ==================================  ===============================================
-   rtl/regs.v          configuration reads are processes,  synthesis warning on rtl/regs.v, lines 196 to
-                       no longer a function that reads     205: ten registers read inside a function, not
-                       the registers from outside its      through its argument, which the netlist
-                       arguments                           follows at once and a simulator may not
-   rtl/rate_select.v   the precinct configuration moved    synthesis warning on rtl/rate_select.v, lines
-                       ahead of its first reader           256 and 258: two wires used ahead of their
-                                                           declaration
-   rtl/pbuf.v,         each clocked block has its own      lint list of code that a simulator runs
-   rtl/cs_out.v        loop index                          otherwise than synthesis builds it: three loop
-                                                           indexes assigned in one clocked block and read
-                                                           in another
-   ==================  ==================================  ===============================================
+   ======================  ==================================  ===============================================
+   Files                   Change                              Report that asked for it
+   ======================  ==================================  ===============================================
+   rtl/regs.v              configuration reads are processes,  synthesis warning on rtl/regs.v, lines 196 to
+                           no longer a function that reads     205: ten registers read inside a function, not
+                           the registers from outside its      through its argument, which the netlist
+                           arguments                           follows at once and a simulator may not
+   rtl/rate_select.v       the precinct configuration moved    synthesis warning on rtl/rate_select.v, lines
+                           ahead of its first reader           256 and 258: two wires used ahead of their
+                                                               declaration
+   rtl/pbuf.v,             each clocked block has its own      lint list of code that a simulator runs
+   rtl/cs_out.v            loop index                          otherwise than synthesis builds it: three loop
+                                                               indexes assigned in one clocked block and read
+                                                               in another
+   rtl/coder_queue.v,      the coder's waits for               the long carried-slack run (make slack-run) of
+   rtl/coder_writeback.v   reconstruction beats in one         the design review record, finding RF-5: 57 of
+   rtl/coder.v,            precinct are bounded by the         5,121,600 windows of precincts over the bound
+   rtl/venc.v              schedule margin D = 4 LC - W - 64   of the specification (section 12.5), by up to
+                           - LATENCY, after which the band     64 bytes, after a reconstruction burst at the
+                           is given up at once (specification  bridge's 512-cycle limit; and finding RF-6, a
+                           5.3 and 7.2)                        precinct lost after two such bursts
+   ======================  ==================================  ===============================================

@@ -185,6 +185,10 @@ module coder_tb;
         .count_write_data      (count_write_data),
         .count_write_done      (count_write_done),
         .cfg_recon_wait        (recon_wait[11:0]),
+        // The schedule margin saturates, so RECON_WAIT alone ends a wait here
+        .cfg_line_width        (12'd64),
+        .cfg_line_cycles       (16'hFFFF),
+        .cfg_latency           (16'd0),
         .cfg_pred_en           (pred_en),
         .cfg_fs_base           (fs_base[16:0]),
         .recon_valid           (recon_valid),

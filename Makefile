@@ -387,6 +387,9 @@ clean-flow:
 # Clock, cell and offset checks of the layout
 include flow/checks.mk
 
+# The hand-off package and the check of its abstract
+include flow/handoff.mk
+
 # Lint of the RTL and the findings of lint and synthesis.
 include tools/lint.mk
 
@@ -509,7 +512,7 @@ ci-layout:
 	$(MAKE) -j 1 signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
 # The whole sign-off: lint of the RTL with its spoiled input, the flow from a
-# clean checkout to GDS and the hand-off views, the project's own layout
+# clean checkout to GDS, the hand-off views and package, the project's own layout
 # checks and netlist simulations with their spoiled inputs, the offset table,
 # the testbench with the count-word monitor, the long carried-slack run, and
 # the sign-off command. Every part runs, and the target fails if any of them
@@ -521,7 +524,8 @@ signoff:
 	$(MAKE) lint lint-bad || status=1; \
 	$(MAKE) final picture unit-picture || exit 1; \
 	$(MAKE) -j 4 views || status=1; \
-	$(MAKE) -j 4 views-check views-check-bad || status=1; \
+	$(MAKE) -j 4 views-check views-check-bad abstract-check abstract-check-bad || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) signoff-checks-bad offset-table offset-table-bad || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \

@@ -531,10 +531,14 @@ signoff:
 	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) -k slack-run slack-run-bad SLACK_RUN_BIN=$(BENCH_DIR)/obj/bench || status=1; \
-	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/venc || status=1; \
+	$(MAKE) -k -j 2 --output-sync=line signoff-command slack-run-budget-bad || status=1; \
 	exit $$status
 
-.PHONY: bench bench-bad bench-counts-bad bench-wait-bad bench-reader-bad ci ci-sources ci-layout signoff
+# The spoiled slack run builds its own testbench, beside the command's run.
+signoff-command:
+	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/venc
+
+.PHONY: bench bench-bad bench-counts-bad bench-wait-bad bench-reader-bad ci ci-sources ci-layout signoff signoff-command
 
 # -----------------------------------------------------------------------------
 # Netlist simulations

@@ -133,25 +133,24 @@ listed with its fix and the run or check that covers it.
                                                                                                                  tests/units/rate_select.mk bad shows it
                                                                                                                  failing on a copy that uses the active
                                                                                                                  values)
-   RF-5   the count-word monitor found the costing of      open. The frozen RTL is unchanged, and the claim      count-word monitor of make bench: every
-          precinct n+1 reading count words that still      that the carried slack takes up the size error        coder read, and every costing read outside
-          held the counts of an earlier precinct: after a  within SLACK_LIMIT does not hold. In the long run      those three steps, is judged, and the
-          late reconstruction beat (axi_faults), with      slack_long (3,200 precincts, one reconstruction       early reads in them are printed and
-          lines closer than LC (overflow), and when a      burst at the bridge's 512-cycle limit every fourth    counted; make slack-run (the long run
-          frame starts in the blanking of the last line    frame) precinct r+1 after a late burst falls back to  slack_long, failing with the frozen RTL:
-          of the frame before (geometry, resize_back).     K-1 and leaves the slack at +SLACK_LIMIT, and         57 of 5,121,600 windows over the bound,
-          Specification 7.2 assumed a coder at full pace   precinct r+2, costed on older counts, sends 16 to 80  the worst by 64 bytes), which make
-          and line starts LC apart                         bytes more than its estimate, so 57 windows exceed    slack-run-bad shows failing on a window
-                                                           the bound of specification 12.5 by up to 64 bytes.   check spoiled on purpose
-                                                           The slack stays within -80 and +128 and never
-                                                           clamps at -SLACK_LIMIT. Lines and frames LC apart
-                                                           gave no costing on older counts. A change of the
-                                                           RTL is needed
-   RF-6   in slack_long with two late reconstruction       open, no change yet. The start queue of cs_out holds  make slack-run with +late_bursts=2 (fails;
-          bursts one after the other, each within the      two precincts, and RECON_WAIT allows a wait longer    not in make signoff)
-          bridge's 512 cycles, the coder stays behind its  than a precinct period; the specification must bound
-          schedule from then on (every precinct of frames  the wait, or the coder must give the band up before
-          2 to 4 falls back to K-1), precinct 3 of frame   a start is lost
-          5 never comes on the east port, and STATUS
-          shows LATE_RECON with RECON_WAIT at 4,095
+   RF-5   the count-word monitor found the costing of      the coder's waits for reconstruction beats in a       make slack-run (slack_long with one late burst every fourth
+          precinct n+1 reading count words that still      precinct are bounded by the schedule margin           frame: every window within the bound, no costing on older
+          held the counts of an earlier precinct: after a  D = 4 LC - W - 64 - LATENCY. Once D is spent, a       counts, no fallback, no late start); make
+          late reconstruction beat (axi_faults), with      group whose beat is not stored gives its band up      slack-run-budget-bad shows the run with two bursts failing
+          lines closer than LC (overflow), and when a      at once, as past RECON_WAIT (specification 5.3        on a coder without the bound; axi_faults checks the wait
+          frame starts in the blanking of the last line    and 7.2, a change after the freeze named in the       against min(RECON_WAIT, D)
+          of the frame before (geometry, resize_back).     freeze record). The coder then keeps its pace,
+          Specification 7.2 assumed a coder at full pace   so under the port's rules no costing reads older
+          and line starts LC apart. The long run           counts. Lines closer than LC break the west
+          slack_long then showed 57 of 5,121,600 windows   port's rule and can still do so (interface,
+          over the bound of specification 12.5, by up to   section 2.2)
+          64 bytes, after a reconstruction burst at the
+          bridge's 512-cycle limit
+   RF-6   in slack_long with two late reconstruction       the bound of RF-5. A precinct that spends D           make slack-run, second run (slack_long with two late
+          bursts one after the other, each within the      still ends before the next start time, since D        bursts in a row): every precinct on the east port, no late
+          bridge's 512 cycles, the coder stayed behind     is at most LC - W - 128 (specification 7.2), so       start, no fallback, every window within the bound
+          its schedule from then on (every precinct of     no start is late and the start queue of cs_out
+          frames 2 to 4 fell back to K-1), precinct 3 of   never holds more than its two entries
+          frame 5 never came on the east port, and STATUS
+          showed LATE_RECON with RECON_WAIT at 4,095
    =====  ===============================================  ====================================================  ==========================================

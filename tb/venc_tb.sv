@@ -221,8 +221,9 @@ module venc_tb;
 
   task automatic finish_run();
     if (count_monitor_bound)
-      $display("count words: %0d costing reads, %0d coder reads and %0d coder writes checked, %0d early reads not judged",
-               count_costing_reads, count_coder_reads, count_writes, count_waived);
+      $display("count words: %0d costing reads, %0d coder reads and %0d coder writes checked, %0d early reads not judged%s",
+               count_costing_reads, count_coder_reads, count_writes, count_waived,
+               count_costing_log ? $sformatf(", %0d precincts costed on older counts", count_stale) : "");
     else if ($test$plusargs("count_monitor"))
       fail("count words: +count_monitor is given, but no count-word monitor is bound into a rate_cost");
     else
@@ -663,6 +664,7 @@ module venc_tb;
     bit          received     = 0;
     bit          costed       = 0;
     bit          stale        = 0;
+    longint      stale_cycle  = 0;
     bit          has_costs    = 0;
     int          cost [16];
   endclass
@@ -699,10 +701,23 @@ module venc_tb;
   int           span_margin       = 64;
   int           stall_frame       = -1;
   int           stall_excess      = 0;
+  int           stall_where       = -1;
   int           zero_ref_precincts = 0;
   int           recon_checked     = 0;
   longint       last_east_cycle   = 0;
   longint       bytes_seen        = 0;
+
+  // Spread of a precinct's words beyond 2G. The coder's waits for
+  // reconstruction beats in a precinct stay within the schedule margin D of
+  // its frame, and a beat already stored when D runs out costs one more round
+  // of the four buffer slots (4 cycles). The last word trails the last group
+  // by the pipeline and the packer flush (10 cycles), so the words may spread
+  // over at most 2G + D + 14 cycles.
+  localparam int WAIT_ALLOWANCE = 14;
+
+  function automatic int schedule_margin(input venc_case c);
+    return clamp(4 * longint'(c.line_cycles) - c.width - 64 - c.latency, 0, 65535);
+  endfunction
 
   // Canonical order of groups: by the emission step of their last
   // coefficient, then by band. A class, so that the simulator builds the
@@ -983,6 +998,8 @@ module venc_tb;
       fail($sformatf("%s: band modes %h, expected %h", where, modes, e.modes));
     if (k >= c.candidates)
       fail($sformatf("%s: candidate %0d, only %0d exist", where, k, c.candidates));
+    if (slack_run)
+      seen_modes[longint'(e.frame) * 4096 + e.index] = modes;
 
     // A precinct costed on older counts may choose another candidate than
     // the model, and the rest of the segment is then judged by rule.
@@ -1052,8 +1069,10 @@ module venc_tb;
 
     // Coder rate seen at the east port
     positions_coded += 4 * c.groups();
-    if (e.frame == stall_frame && int'(precinct_last_cycle - precinct_first_cycle) - 2 * c.groups() > stall_excess)
+    if (e.frame == stall_frame && int'(precinct_last_cycle - precinct_first_cycle) - 2 * c.groups() > stall_excess) begin
       stall_excess = int'(precinct_last_cycle - precinct_first_cycle) - 2 * c.groups();
+      stall_where  = e.index;
+    end
     if (e.timing) begin
       int span;
       span = int'(precinct_last_cycle - precinct_first_cycle);
@@ -1131,6 +1150,8 @@ module venc_tb;
     int estimate;
     int search;
     int lag;
+    int spread;
+    longint cycle;
     string estimates;
     int slack;
   } slack_step_t;
@@ -1159,6 +1180,14 @@ module venc_tb;
   int          before_index       = -1;
   bit          before_late        = 0;
   int          before_lag         = 0;
+  int          before_spread      = 0;
+  int          worst_spread       = -1000000;
+  string       worst_spread_at    = "";
+  int          late_bursts        = 1;
+  logic [23:0] late_valid [int];
+  logic [23:0] seen_modes [longint];
+  int          intra_frames       = 0;
+  int          first_intra_frame  = -1;
   string       cause_name [3]     = '{"(a) late reconstruction beat", "(b) line starts LC apart",
                                       "(c) frame start after the last line"};
 
@@ -1166,8 +1195,9 @@ module venc_tb;
   // precinct n-1. Its early reads are charged to a late beat when the coder
   // of n-1 was off its schedule, that is, when the first word of n-1 came
   // more than 16 cycles later after its line start than the earliest
-  // precinct of the run, or its words spread over more than 2G + 64 cycles.
-  // The late beats are the only thing in the run that delays the coder.
+  // precinct of the run, or its words spread beyond 2G by more than the
+  // schedule margin and its allowance. The late beats are the only thing in
+  // the run that delays the coder.
   function automatic int stale_cause(input venc_case c, input int frame, input int index);
     if (before_late && before_frame == frame && before_index == index - 1)
       return 0;
@@ -1199,6 +1229,7 @@ module venc_tb;
     int          entry;
     int          counted;
     int          margin;
+    int          spread;
     string       window;
     c = e.source;
     entry = c.profile[(e.index >> c.profile_shift) > 63 ? 63 : (e.index >> c.profile_shift)];
@@ -1240,6 +1271,8 @@ module venc_tb;
     step.cause    = stale_cause(c, e.frame, e.index);
     step.estimate = e.has_costs ? e.cost[k] : -1;
     step.lag      = before_lag;
+    step.spread   = before_spread;
+    step.cycle    = e.stale_cycle;
     step.slack    = slack_tracked;
 
     // The search of the specification on the logged costs, to tell a choice
@@ -1266,6 +1299,16 @@ module venc_tb;
       stale_count[step.cause]++;
     slack_steps.push_back(step);
 
+    // Wait bound of the coder
+    spread = int'(precinct_last_cycle - precinct_first_cycle) - 2 * c.groups();
+    if (spread > worst_spread) begin
+      worst_spread    = spread;
+      worst_spread_at = $sformatf("precinct %0d.%0d", e.frame, e.index);
+    end
+    if (spread > schedule_margin(c) + WAIT_ALLOWANCE)
+      fail($sformatf("precinct %0d.%0d: its words spread %0d cycles beyond 2G, more than the schedule margin D = %0d plus %0d",
+                     e.frame, e.index, spread, schedule_margin(c), WAIT_ALLOWANCE));
+
     // Schedule of this precinct's coder, for the cause of the next one
     begin
       longint key;
@@ -1274,10 +1317,11 @@ module venc_tb;
       start = line_starts.exists(key) ? int'(precinct_first_cycle - line_starts[key]) : 1000000;
       if (start < earliest_start)
         earliest_start = start;
-      before_frame = e.frame;
-      before_index = e.index;
-      before_lag   = start - earliest_start;
-      before_late  = before_lag > 16 || int'(precinct_last_cycle - precinct_first_cycle) > 2 * c.groups() + 64;
+      before_frame  = e.frame;
+      before_index  = e.index;
+      before_lag    = start - earliest_start;
+      before_spread = spread;
+      before_late   = before_lag > 16 || spread > schedule_margin(c) + WAIT_ALLOWANCE;
     end
   endfunction
 
@@ -1297,8 +1341,9 @@ module venc_tb;
         fail($sformatf("precinct %0d was costed, but the next expected precinct is %0d", record.pair,
                        at < 0 ? -1 : expected[at].index));
       else begin
-        expected[at].costed = 1;
-        expected[at].stale  = record.stale;
+        expected[at].costed      = 1;
+        expected[at].stale       = record.stale;
+        expected[at].stale_cycle = record.cycle;
         if (record.stale)
           expected[at].check_recon = 0;
       end
@@ -1328,6 +1373,8 @@ module venc_tb;
   // above 0 cannot come from exact costs when SLACK_LIMIT exceeds every step
   // between two candidates, so it is charged to the older counts when the
   // precinct was costed on them. A fallback to K-1 is no choice by costs.
+  // Lines and frames come LC apart and the coder's waits are bounded, so a
+  // costing on older counts fails the run whatever its cause.
   always @(posedge clk_core) begin
     while (slack_run && slack_steps.size() > 0 && slack_log.size() > 0) begin
       slack_step_t   step;
@@ -1357,20 +1404,30 @@ module venc_tb;
                    record.sum, step.k);
       end
       if (step.stale)
-        $display("older counts %s, cause %s: budget %0d, candidate %0d (costs give %0d: %s), estimate %0d bytes, sent %0d bytes, slack %0d, coder of the precinct before %0d cycles late",
-                 where, cause_name[step.cause], step.budget, step.k, step.search, step.estimates, step.estimate,
-                 step.bytes, record.value, step.lag);
+        fail($sformatf("older counts %s, cause %s: costing read in core clock cycle %0d, coder of the precinct before %0d cycles late and %0d cycles beyond 2G; budget %0d, candidate %0d (costs give %0d: %s), estimate %0d bytes, sent %0d bytes, slack %0d",
+                       where, cause_name[step.cause], step.cycle, step.lag, step.spread, step.budget, step.k,
+                       step.search, step.estimates, step.estimate, step.bytes, record.value));
     end
   end
 
   function automatic void slack_figures();
     int low;
     int high;
-    low  = 1000000;
-    high = -1000000;
+    int fewest;
+    int most;
+    low    = 1000000;
+    high   = -1000000;
+    fewest = BANDS;
+    most   = 0;
     foreach (slack_low[f]) begin
       low  = slack_low[f] < low ? slack_low[f] : low;
       high = slack_high[f] > high ? slack_high[f] : high;
+    end
+    foreach (late_valid[f]) begin
+      int lost;
+      lost   = BANDS - $countones(late_valid[f]);
+      fewest = lost < fewest ? lost : fewest;
+      most   = lost > most ? lost : most;
     end
     $display("slack run: %0d precincts checked, %0d windows checked, worst window margin %0d bytes (%s)",
              run_precincts, windows_checked, worst_margin, worst_window);
@@ -1378,6 +1435,14 @@ module venc_tb;
              low, high, high_clamps, fallback_clamps, slack_updates);
     $display("slack run: precincts costed on older counts: %0d %s, %0d %s, %0d %s", stale_count[0], cause_name[0],
              stale_count[1], cause_name[1], stale_count[2], cause_name[2]);
+    $display("slack run: words spread at most %0d cycles beyond 2G (%s), bound D + %0d with D = %0d",
+             worst_spread, worst_spread_at, WAIT_ALLOWANCE, schedule_margin(segment_case));
+    if (late_valid.size() > 0)
+      $display("slack run: bursts held back %0d at a time, %0d frames after them with %0d to %0d bands given up, %0d later frames with bands intra",
+               late_bursts, late_valid.size(), fewest, most, intra_frames);
+    else
+      $display("slack run: bursts held back %0d at a time, no band given up, %0d frames with bands intra",
+               late_bursts, intra_frames);
   endfunction
 
   // Written-back reconstruction

@@ -44,16 +44,20 @@ module venc_tb_counts (
   precinct_t write_queue [$];
   precinct_t read_queue [$];
 
-  int    next_id      = 0;
-  int    last_id      = 0;
-  int    last_pair    = -1;
-  string late_read    = "";
-  int    write_next   = 0;
-  int    read_next    = 0;
-  int    owner      [0:255];
-  int    owner_pair [0:255];
+  int     next_id      = 0;
+  int     last_id      = 0;
+  int     last_pair    = -1;
+  string  late_read    = "";
+  longint late_cycle   = 0;
+  longint cycle        = 0;
+  int     write_next   = 0;
+  int     read_next    = 0;
+  int     owner      [0:255];
+  int     owner_pair [0:255];
 
   initial count_monitor_bound = 1;
+
+  always @(posedge clk) cycle++;
 
   function automatic void fail(input string text);
     count_monitor_errors++;
@@ -80,7 +84,7 @@ module venc_tb_counts (
 
   function automatic void early(input string text, input bit costing_read = 0);
     if (costing_read && count_costing_log) begin
-      count_waived++;
+      count_stale++;
       $display("count words at %0.1f ns, costed on older counts: %s", $realtime, text);
     end else if (count_order_waiver == "")
       fail(text);
@@ -128,9 +132,11 @@ module venc_tb_counts (
 
       if (costing_read) begin
         count_costing_reads++;
-        if (owner[group[11:4]] != costing.previous && late_read == "")
-          late_read = $sformatf("the costing of precinct %0d read word %0d before the coder wrote it for precinct %0d (%s)",
-                                costing.pair, group[11:4], costing.pair - 1, holder(int'(group[11:4])));
+        if (owner[group[11:4]] != costing.previous && late_read == "") begin
+          late_read = $sformatf("the costing of precinct %0d read word %0d in core clock cycle %0d before the coder wrote it for precinct %0d (%s)",
+                                costing.pair, group[11:4], cycle, costing.pair - 1, holder(int'(group[11:4])));
+          late_cycle = cycle;
+        end
       end
 
       if (residual_last) begin
@@ -138,7 +144,7 @@ module venc_tb_counts (
         if (late_read != "")
           early(late_read, 1);
         if (count_costing_log)
-          costing_log.push_back('{pair: costing.pair, stale: late_read != "", text: late_read});
+          costing_log.push_back('{pair: costing.pair, stale: late_read != "", cycle: late_cycle, text: late_read});
         late_read = "";
         write_queue.push_back(costing);
         if (costing.previous != 0)

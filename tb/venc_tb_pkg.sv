@@ -24,15 +24,18 @@ package venc_tb_pkg;
   longint count_coder_reads    = 0;
   longint count_writes         = 0;
   longint count_waived         = 0;
+  longint count_stale          = 0;
   string  count_order_waiver   = "";
 
   // With count_costing_log set, the monitor logs every costed precinct and
   // its candidate costs in order, and a costing read that comes before its
-  // write marks the precinct as costed on older counts instead of failing.
-  // Coder reads are still judged.
+  // write marks the precinct as costed on older counts, which venc_tb then
+  // judges with the precinct. Coder reads are still judged at once. cycle
+  // is the core clock cycle of the first early read, counted from time zero.
   typedef struct {
     int     pair;
     bit     stale;
+    longint cycle;
     string  text;
   } costing_record_t;
 

@@ -742,13 +742,15 @@
 
     // Late reconstruction beats. The band of the waiting group loses its
     // reference, so frame 2 codes it intra. The write-back of frames 1 and 2
-    // is not compared. The coder waits RECON_WAIT cycles for the beat before
-    // it gives up, so one precinct of frame 1 spreads its words over at
-    // least that much more than its 2G cycles. Half of it is required.
+    // is not compared. The coder waits for the beat until RECON_WAIT or the
+    // schedule margin D of the frame runs out, whichever is less, so one
+    // precinct of frame 1 spreads its words beyond its 2G cycles by at least
+    // half of that and by no more than D and its allowance. Within D the
+    // coder keeps ahead of the next costing, so the count-word order holds.
     begin_segment(c);
     stall_frame  = 1;
     stall_excess = -1000000;
-    count_order_waiver = "the coder waits for a late reconstruction beat";
+    stall_where  = -1;
     expect_frame(c, 0);
     expect_frame(c, 1, 0);
     frame_rules(1, 0, 0, 24'(c.band_mode));
@@ -770,12 +772,19 @@
     wait_video();
     end_segment();
     axi.trap_armed = 0;
-    $display("late reconstruction beat: the longest precinct of frame 1 took %0d cycles over 2G", stall_excess);
-    if (stall_excess < c.recon_wait / 2)
-      fail($sformatf("the coder gave up on the late reconstruction beat after at most %0d cycles, RECON_WAIT is %0d",
-                     stall_excess, c.recon_wait));
+    begin
+      int longest;
+      longest = (c.recon_wait < schedule_margin(c)) ? c.recon_wait : schedule_margin(c);
+      $display("late reconstruction beat: the longest precinct of frame 1 (precinct %0d) took %0d cycles over 2G, RECON_WAIT %0d, D %0d",
+               stall_where, stall_excess, c.recon_wait, schedule_margin(c));
+      if (stall_excess < longest / 2)
+        fail($sformatf("the coder gave up on the late reconstruction beat after at most %0d cycles, the lesser of RECON_WAIT and D is %0d",
+                       stall_excess, longest));
+      if (stall_excess > schedule_margin(c) + WAIT_ALLOWANCE)
+        fail($sformatf("precinct %0d of frame 1: its words spread %0d cycles beyond 2G, more than the schedule margin D = %0d plus %0d",
+                       stall_where, stall_excess, schedule_margin(c), WAIT_ALLOWANCE));
+    end
     stall_frame = -1;
-    count_order_waiver = "";
     status_expect(10'(1 << LATE_RECON), 10'((1 << AXI_ERROR) | (1 << WB_DROPPED) | (1 << ZERO_REF)),
                   "after a late reconstruction beat");
     core_reset_between_segments();
@@ -1184,20 +1193,24 @@
   // A burst is requested only when the one before has arrived, so the delays
   // of several add up. The region moves on by one each time and stays clear
   // of the last two precincts of the frame.
+  //
+  // The coder gives up the bands of the groups whose beats are not stored
+  // when its margin runs out, and the frame after the late one codes them
+  // intra. VALID is read at line 3 of that frame, after its frame start and
+  // before its first precinct is judged, and gives its band modes exactly.
   task automatic late_reconstruction_beats(input venc_case c);
-    int bursts;
-    if (!$value$plusargs("late_bursts=%d", bursts))
-      bursts = 1;
     /* verilator unroll_disable */
-    for (int f = 1; f < c.frames - 1; f += 4) begin
+    for (int f = 1; f < c.frames - 1 && late_bursts > 0; f += 4) begin
       int region;
+      int judged;
       longint deadline;
+      logic [31:0] value;
       region = (f / 4) % (c.precincts() - 2);
       wait_region_written(region, f, 20 * c.height * c.line_cycles);
       axi.trap_id     = 1;
       axi.trap_region = 32'(c.fs_base + REGION_BYTES * region);
       axi.trap_skip   = 0;
-      axi.trap_count  = bursts;
+      axi.trap_count  = late_bursts;
       axi.trap_delay  = LATE_BEAT_DELAY;
       axi.trap_error  = 0;
       axi.trap_armed  = 1;
@@ -1208,8 +1221,86 @@
       if (axi.trap_count > 0)
         fail($sformatf("the late reconstruction bursts of region %0d in frame %0d were never requested", region, f));
       axi.trap_armed = 0;
+
+      while (video_frame < f + 1 || (video_frame == f + 1 && video_line < 3))
+        @(posedge clk_vin);
+      if (video_frame > f + 1) begin
+        fail($sformatf("frame %0d had passed before VALID could be read for it", f + 1));
+        continue;
+      end
+      reg_read(VALID, value);
+      late_valid[f] = value[23:0];
+      $display("frame %0d: VALID %h after the late reconstruction bursts of region %0d in frame %0d", f + 1,
+               value[23:0], region, f);
+      if ((24'(c.band_mode) & ~value[23:0]) == 0)
+        fail($sformatf("VALID reads %h in frame %0d, so no band was given up after the late reconstruction bursts of frame %0d",
+                       value[23:0], f + 1, f));
+
+      // Precinct 0 of frame f+1 may be on the east port already. It is
+      // judged when it ends, so it takes the modes as well.
+      judged = c.precincts();
+      foreach (expected[i])
+        if (expected[i].frame == f + 1)
+          judged--;
+      if (precinct_open && precinct_expect.frame == f + 1) begin
+        judged--;
+        precinct_expect.modes_exact = 1;
+        precinct_expect.modes       = 24'(c.band_mode) & value[23:0];
+      end
+      if (judged != 0)
+        fail($sformatf("VALID was read for frame %0d after %0d of its precincts had been judged", f + 1, judged));
+      frame_rules(f + 1, 0, 1, 24'(c.band_mode) & value[23:0]);
     end
   endtask
+
+  // In a late frame a band turns intra at the first precinct that reaches
+  // tpred after the band was given up, and stays intra to the frame's end.
+  // The modes therefore shrink from BAND_MODE and never fall below the flags
+  // that VALID shows in the frame after. Two frames after a late one every
+  // band of BAND_MODE is inter again, which shows that the reconstruction
+  // stream has caught up.
+  function automatic void slack_long_modes(input venc_case c);
+    foreach (late_valid[f]) begin
+      logic [23:0] earlier;
+      earlier = 24'(c.band_mode);
+      /* verilator unroll_disable */
+      for (int n = 0; n < c.precincts(); n++) begin
+        longint key;
+        logic [23:0] modes;
+        key = longint'(f) * 4096 + n;
+        if (!seen_modes.exists(key))
+          continue;
+        modes = seen_modes[key];
+        if (n > 0 && (modes & ~earlier) != 0)
+          fail($sformatf("precinct %0d.%0d: band modes %h take back a band that precinct %0d.%0d coded intra (%h)",
+                         f, n, modes, f, n - 1, earlier));
+        if ((24'(c.band_mode) & late_valid[f] & ~modes) != 0)
+          fail($sformatf("precinct %0d.%0d: band modes %h, but the bands %h were never given up (VALID %h)", f, n,
+                         modes, 24'(c.band_mode) & late_valid[f] & ~modes, late_valid[f]));
+        earlier = modes;
+      end
+    end
+
+    /* verilator unroll_disable */
+    for (int f = 2; f < c.frames; f++) begin
+      if (late_region.exists(f) || late_region.exists(f - 1))
+        continue;
+      /* verilator unroll_disable */
+      for (int n = 0; n < c.precincts(); n++) begin
+        longint key;
+        key = longint'(f) * 4096 + n;
+        if (seen_modes.exists(key) && seen_modes[key] != 24'(c.band_mode)) begin
+          if (intra_frames == 0)
+            first_intra_frame = f;
+          intra_frames++;
+          break;
+        end
+      end
+    end
+    if (intra_frames > 0)
+      fail($sformatf("%0d frames from frame %0d on code bands intra although neither they nor the frames before them had late bursts, so the reconstruction stream has not caught up",
+                     intra_frames, first_intra_frame));
+  endfunction
 
   // The slack range of the later half of the frames must lie within the
   // range that the earlier half reached, frame 0 left out as intra.
@@ -1249,12 +1340,15 @@
   task automatic run_slack_long();
     venc_case c;
     longint deadline;
+    logic [9:0] late_status;
     c = load_case("slack_long");
     start_run(c, 2.0e6);
     if (!count_monitor_bound || !slack_monitor_bound)
       fail("slack_long needs the count-word monitor in rate_cost and the slack monitor in rate_select");
     if (!$value$plusargs("slack_double=%d", double_precinct))
       double_precinct = -1;
+    if (!$value$plusargs("late_bursts=%d", late_bursts))
+      late_bursts = 1;
     axi.read_latency_min = 12;
     axi.read_latency_max = 12;
     axi.interleave       = 1;
@@ -1267,15 +1361,28 @@
     slack_log.delete();
     costing_log.delete();
     costs_log.delete();
+    late_valid.delete();
+    seen_modes.delete();
     count_costing_log = 1;
     slack_run         = 1;
     /* verilator unroll_disable */
     for (int f = 0; f < c.frames; f++)
       expect_frame(c, f);
     frame_modes(c, 0, 24'h0);
+
+    // A band given up in frame 1 leaves its reconstruction, and with it
+    // every later frame, apart from the model's. From frame 1 on the frames
+    // are then judged by rule: BAND_MODE exactly, within it in the late
+    // frames, and the flags of VALID in the frame after each late one.
     /* verilator unroll_disable */
     for (int f = 1; f < c.frames; f++)
-      frame_modes(c, f, 24'(c.band_mode));
+      if (late_bursts == 0)
+        frame_modes(c, f, 24'(c.band_mode));
+      else
+        frame_rules(f, 0, 1, 24'(c.band_mode));
+    /* verilator unroll_disable */
+    for (int f = 1; f < c.frames - 1 && late_bursts > 0; f += 4)
+      frame_rules(f, 0, 0, 24'(c.band_mode));
     fork
       late_reconstruction_beats(c);
     join_none
@@ -1295,6 +1402,11 @@
     if (run_precincts != c.frames * c.precincts())
       fail($sformatf("%0d precincts reached the slack account, %0d were sent", run_precincts,
                      c.frames * c.precincts()));
+    slack_long_modes(c);
     slack_trajectory(c);
-    status_expect(10'h000, 10'h3FF & ~10'((1 << LATE_START) | (1 << FALLBACK)), "after the long slack run");
+
+    // No start may be late and no precinct may fall back under legal input.
+    // LATE_RECON shows that the late beats gave a band up.
+    late_status = (late_bursts > 0) ? 10'(1 << LATE_RECON) : 10'h000;
+    status_expect(late_status, 10'h3FF & ~late_status, "after the long slack run");
   endtask

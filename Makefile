@@ -514,7 +514,7 @@ ci-layout:
 # The whole sign-off: lint of the RTL with its spoiled input, the flow from a
 # clean checkout to GDS, the hand-off views and package, the project's own layout
 # checks and netlist simulations with their spoiled inputs, the offset table,
-# the testbench with the count-word monitor, the long carried-slack run, and
+# the proofs of the survivors' conditions, the testbench with the count-word monitor, the long carried-slack run, and
 # the sign-off command. Every part runs, and the target fails if any of them
 # fails.
 SIGNOFF_JOBS ?= 6
@@ -529,6 +529,7 @@ signoff:
 	$(MAKE) signoff-checks || status=1; \
 	$(MAKE) signoff-checks-bad offset-table offset-table-bad || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \
+	$(MAKE) formal formal-bad formal-mutants || status=1; \
 	$(MAKE) bench || status=1; \
 	$(MAKE) -k slack-run slack-run-bad SLACK_RUN_BIN=$(BENCH_DIR)/obj/bench || status=1; \
 	$(MAKE) -k -j 2 --output-sync=line signoff-command slack-run-budget-bad || status=1; \
@@ -548,3 +549,6 @@ include tests/netlist/netlist.mk
 
 # The long carried-slack run and its spoiled check
 include tb/slack_run.mk
+
+# Proofs of the conditions on which the surviving mutants rest
+include tests/formal/formal.mk

@@ -700,8 +700,10 @@ module venc_tb;
   int           worst_excess      = -1000000;
   int           span_margin       = 64;
   int           stall_frame       = -1;
+  int           stall_index       = -1;
   int           stall_excess      = 0;
   int           stall_where       = -1;
+  int           stall_held        = 0;
   int           zero_ref_precincts = 0;
   int           recon_checked     = 0;
   longint       last_east_cycle   = 0;
@@ -1069,9 +1071,16 @@ module venc_tb;
 
     // Coder rate seen at the east port
     positions_coded += 4 * c.groups();
-    if (e.frame == stall_frame && int'(precinct_last_cycle - precinct_first_cycle) - 2 * c.groups() > stall_excess) begin
-      stall_excess = int'(precinct_last_cycle - precinct_first_cycle) - 2 * c.groups();
-      stall_where  = e.index;
+    if (e.frame == stall_frame) begin
+      int excess;
+      excess = int'(precinct_last_cycle - precinct_first_cycle) - 2 * c.groups();
+      if (excess > stall_excess) begin
+        stall_excess = excess;
+        stall_where  = e.index;
+      end
+      if (e.index == stall_index)
+        stall_held = excess;
+      $display("%s: words spread %0d cycles beyond 2G", where, excess);
     end
     if (e.timing) begin
       int span;

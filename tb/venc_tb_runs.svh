@@ -743,14 +743,22 @@
     // Late reconstruction beats. The band of the waiting group loses its
     // reference, so frame 2 codes it intra. The write-back of frames 1 and 2
     // is not compared. The coder waits for the beat until RECON_WAIT or the
-    // schedule margin D of the frame runs out, whichever is less, so one
-    // precinct of frame 1 spreads its words beyond its 2G cycles by at least
-    // half of that and by no more than D and its allowance. Within D the
-    // coder keeps ahead of the next costing, so the count-word order holds.
+    // schedule margin D of the frame runs out, whichever is less, so precinct
+    // 0 of frame 1, which reads the held-back region, spreads its words
+    // beyond its 2G cycles by at least that much. No precinct of the frame
+    // may exceed D and its allowance. Within D the coder keeps ahead of the
+    // next costing, so the count-word order holds.
+    //
+    // The lower check takes precinct 0 and the whole wait. A coder that gives
+    // up at once still loses a cycle on each missing beat, and precinct 1
+    // waits up to D for beats on their way after the drop, so half the wait
+    // or the longest precinct of the frame would not show it.
     begin_segment(c);
     stall_frame  = 1;
+    stall_index  = 0;
     stall_excess = -1000000;
     stall_where  = -1;
+    stall_held   = -1000000;
     expect_frame(c, 0);
     expect_frame(c, 1, 0);
     frame_rules(1, 0, 0, 24'(c.band_mode));
@@ -775,16 +783,17 @@
     begin
       int longest;
       longest = (c.recon_wait < schedule_margin(c)) ? c.recon_wait : schedule_margin(c);
-      $display("late reconstruction beat: the longest precinct of frame 1 (precinct %0d) took %0d cycles over 2G, RECON_WAIT %0d, D %0d",
-               stall_where, stall_excess, c.recon_wait, schedule_margin(c));
-      if (stall_excess < longest / 2)
+      $display("late reconstruction beat: precinct 0 of frame 1 took %0d cycles over 2G, the longest (precinct %0d) %0d, RECON_WAIT %0d, D %0d",
+               stall_held, stall_where, stall_excess, c.recon_wait, schedule_margin(c));
+      if (stall_held < longest)
         fail($sformatf("the coder gave up on the late reconstruction beat after at most %0d cycles, the lesser of RECON_WAIT and D is %0d",
-                       stall_excess, longest));
+                       stall_held, longest));
       if (stall_excess > schedule_margin(c) + WAIT_ALLOWANCE)
         fail($sformatf("precinct %0d of frame 1: its words spread %0d cycles beyond 2G, more than the schedule margin D = %0d plus %0d",
                        stall_where, stall_excess, schedule_margin(c), WAIT_ALLOWANCE));
     end
     stall_frame = -1;
+    stall_index = -1;
     status_expect(10'(1 << LATE_RECON), 10'((1 << AXI_ERROR) | (1 << WB_DROPPED) | (1 << ZERO_REF)),
                   "after a late reconstruction beat");
     core_reset_between_segments();

@@ -153,4 +153,14 @@ listed with its fix and the run or check that covers it.
           frames 2 to 4 fell back to K-1), precinct 3 of   never holds more than its two entries
           frame 5 never came on the east port, and STATUS
           showed LATE_RECON with RECON_WAIT at 4,095
+   RF-7   a directed simulation of coder_counts,           open, no change yet. The specification (7.2)          the proof count_hold (tests/formal) covers starts at least 64
+          coder_datapath and rate_cost with a model of     now says that the coded stream stays consistent       cycles apart only; the simulation was not kept
+          the coder (W = 64) found that precinct starts    only while precincts start on time
+          9 to 17 cycles after the last group of the
+          precinct before let the count-write delay carry
+          over and grow: the queue of two count writes
+          reached three entries, after which word 3 of
+          every precinct was never written and word 2
+          twice. Such starts are late starts, which legal
+          input no longer brings (RF-5, RF-6)
    =====  ===============================================  ====================================================  ==========================================

@@ -461,7 +461,10 @@ exclude (Ravenna-VENC interface, section 2.2), can still let the costing of prec
 counts. Its truncation is then chosen from costs that rest partly on those
 counts, and its size can differ from its budget. The coder's own prediction
 reads each word after the coder has written it, so the coded stream stays
-consistent in every case.
+consistent while precincts start on time. Starts that follow the last group
+of the precinct before by less than about 20 cycles, which only such an
+input can bring, can overflow the coder's queue of count writes (Ravenna-VENC
+design review record, finding RF-7, open).
 
 7.3 Least line blanking
 -----------------------

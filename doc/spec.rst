@@ -276,8 +276,11 @@ touches. The reference errors are:
   STATUS.AXI_ERROR);
 * a reconstruction beat that has not arrived after RECON_WAIT cycles of
   waiting, or after the coder's waits in the precinct have reached its
-  schedule margin D (section 7.2), whichever comes first (the band of the
-  waiting group);
+  schedule margin D (section 7.2), whichever comes first (the bands of the
+  two groups that the beat serves);
+* a precinct whose reconstruction stream could not be queued, because the
+  streams of two earlier precincts were still being requested after late
+  bursts (the band of each of its groups);
 * a write-back beat that was discarded because the write-back buffer was full
   (all bands).
 

@@ -200,7 +200,7 @@ start_pulse and start_pair[11] from cs_out, band_params_even/odd, the pbuf read
 port, the bitplane-count port, cfg_recon_wait, cfg_line_width, cfg_line_cycles,
 cfg_latency, cfg_pred_en, cfg_fs_base[17],
 the reconstruction beats (recon_valid, recon_data[128], recon_error,
-recon_ready out). Outputs: word_valid, word_data[128], word_first to cs_out;
+recon_ready out), recon_refused. Outputs: word_valid, word_data[128], word_first to cs_out;
 coder_done, coder_done_pair, coder_bytes; recon_free (pulse per beat slot
 freed); the write-back stream to axi_master (write_burst pulse with
 write_burst_address[32], then writeback_valid, writeback_data[128],
@@ -227,7 +227,9 @@ cfg_pred_en, cfg_fs_base, cfg_line_width, cfg_frame_height, frame_apply,
 event_cut_frame; the prediction stream to tpred (pred_valid, pred_data,
 pred_error, pred_ready, pred_free); the reconstruction stream to the coder
 (recon_valid, recon_data, recon_error, recon_ready, recon_free, recon_fetch
-pulse with recon_fetch_pair[11] from the coder at each precinct start); the
+pulse with recon_fetch_pair[11] from the coder when it takes a precinct's
+descriptor, and
+the recon_refused pulse back when both fetch slots are taken); the
 write-back stream from the coder; error_all pulse; event_axi_error.
 
 6.2 regs

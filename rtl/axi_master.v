@@ -59,6 +59,7 @@ module axi_master (
   input  wire          recon_free,
   input  wire          recon_fetch,
   input  wire [10:0]   recon_fetch_pair,
+  output reg           recon_refused,
 
   input  wire          write_burst,
   input  wire [31:0]   write_burst_address,
@@ -391,14 +392,20 @@ module axi_master (
   wire        take_fetch       = fetch_request & active_free & ~next_valid;
   wire        take_next        = next_valid & active_free;
   wire        park_fetch       = fetch_request & ~take_fetch & (~next_valid | take_next);
+  // A fetch that finds the active and the parked region both taken, after
+  // late bursts, is refused. The coder then gives the precinct's bands up
+  // and counts none of its beats as owed, since none will come.
+  wire        refuse_fetch     = fetch_request & ~take_fetch & ~park_fetch;
 
   always @(posedge clk) begin
     if (stream_reset) begin
       fetch_request <= 1'b0;
       recon_active  <= 1'b0;
       next_valid    <= 1'b0;
+      recon_refused <= 1'b0;
     end else begin
       fetch_request <= recon_fetch;
+      recon_refused <= refuse_fetch;
       if (take_fetch | take_next)
         recon_active <= 1'b1;
       else if (active_free)

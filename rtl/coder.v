@@ -66,6 +66,7 @@ module coder #(
     output wire         recon_free,
     output reg          recon_fetch,
     output reg  [10:0]  recon_fetch_pair,
+    input  wire         recon_refused,
 
     // Coded words to cs_out
     output wire         word_valid,
@@ -119,6 +120,7 @@ module coder #(
     wire [16:0]  work_fs_base;
     wire [11:0]  work_recon_wait;
     wire [15:0]  work_recon_budget;
+    wire         work_refused;
     wire [23:0]  work_mode;
     wire [239:0] work_zero_start;
     wire [191:0] work_params;
@@ -143,6 +145,7 @@ module coder #(
         .cfg_line_width        (cfg_line_width),
         .cfg_line_cycles       (cfg_line_cycles),
         .cfg_latency           (cfg_latency),
+        .stream_refused        (recon_refused),
         .start_pulse           (start_pulse),
         .start_pair            (start_pair),
         .launch                (launch),
@@ -164,6 +167,7 @@ module coder #(
         .work_fs_base          (work_fs_base),
         .work_recon_wait       (work_recon_wait),
         .work_recon_budget     (work_recon_budget),
+        .work_refused          (work_refused),
         .work_mode             (work_mode),
         .work_zero_start       (work_zero_start),
         .work_params           (work_params)
@@ -545,6 +549,7 @@ module coder #(
         .recon_free          (recon_free),
         .recon_wait          (work_recon_wait),
         .recon_budget        (work_recon_budget),
+        .stream_refused      (work_refused),
         .predict             (work_predict),
         .reference           (work_reference),
         .other_ready         (other_ready),

@@ -24,6 +24,8 @@ module coder_queue (
     input  wire [15:0]  cfg_line_cycles,
     input  wire [15:0]  cfg_latency,
 
+    input  wire         stream_refused,
+
     input  wire         start_pulse,
     input  wire [10:0]  start_pair,
     input  wire         launch,
@@ -47,6 +49,7 @@ module coder_queue (
     output reg  [16:0]  work_fs_base,
     output reg  [11:0]  work_recon_wait,
     output reg  [15:0]  work_recon_budget,
+    output reg          work_refused,
     output reg  [23:0]  work_mode,
     output reg  [239:0] work_zero_start,
     output reg  [191:0] work_params
@@ -139,6 +142,32 @@ module coder_queue (
 
     assign start_match[0] = start_pulse && entry_valid[0] && (entry[0][PAIR +: 11] == start_pair);
     assign start_match[1] = start_pulse && entry_valid[1] && (entry[1][PAIR +: 11] == start_pair);
+
+    // The refusal of a reconstruction stream comes three cycles after the
+    // push of its descriptor, and belongs to the entry pushed last. If that
+    // entry has been launched already, the working precinct takes it.
+    reg  [1:0] entry_refused;
+    reg        pushed_last;
+    wire       refused_head = stream_refused && (pushed_last == head);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            entry_refused <= 2'b00;
+            pushed_last   <= 1'b0;
+            work_refused  <= 1'b0;
+        end else begin
+            if (push) begin
+                entry_refused[tail] <= 1'b0;
+                pushed_last         <= tail;
+            end else if (stream_refused) begin
+                entry_refused[pushed_last] <= 1'b1;
+            end
+            if (launch)
+                work_refused <= entry_refused[head] || refused_head;
+            else if (stream_refused && !entry_valid[pushed_last])
+                work_refused <= 1'b1;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin

@@ -13,6 +13,7 @@ module coder_writeback (
 
     input  wire [11:0]  recon_wait,
     input  wire [15:0]  recon_budget,
+    input  wire         stream_refused,
     input  wire         predict,
     input  wire         reference,
     input  wire         other_ready,
@@ -95,9 +96,14 @@ module coder_writeback (
     reg  [11:0]  wait_count;
     reg  [15:0]  precinct_wait;
 
+    // A precinct whose stream was refused takes no beat. Each of its groups
+    // gives its band up at once, and no beat is owed for it.
+    wire streamed      = reference && !stream_refused;
+    wire refused_take  = take && reference && stream_refused;
+
     wire accept        = recon_valid && !inbound_full;
     wire inbound_busy  = inbound_full || accept;
-    wire frees         = take && reference && take_frees;
+    wire frees         = take && streamed && take_frees;
     wire buffer_room   = !(entry_valid[0] && entry_valid[1]) || frees;
     wire recon_present = (recon_count != 8'd0) || inbound_store;
     wire outbound      = plan_outbound && recon_present && buffer_room;
@@ -108,7 +114,7 @@ module coder_writeback (
     wire quiet   = (recon_count == 8'd0) && !inbound_full && !recon_valid && !recon_pending;
     // The wait limit is compared a cycle early, which keeps it out of the take
     reg  expired;
-    wire waiting      = reference && other_ready && !entry_valid[use_pointer] && (wait_count != 12'hFFF);
+    wire waiting      = streamed && other_ready && !entry_valid[use_pointer] && (wait_count != 12'hFFF);
     wire wait_reached = (wait_count + 12'd1 >= recon_wait);
     wire wait_held    = (wait_count >= recon_wait);
     // The waits of a precinct together stay within recon_budget, the margin
@@ -123,15 +129,19 @@ module coder_writeback (
     wire budget_held    = (precinct_wait >= recon_budget);
     wire unstored       = (recon_count == 8'd0) && !inbound_store && !recon_pending
                        && !(plan_inbound && inbound_busy && (skip_count == 12'd0));
-    wire give_up        = reference && !entry_valid[use_pointer] && other_ready
+    wire give_up        = streamed && !entry_valid[use_pointer] && other_ready
                        && ((expired && quiet) || (spent && unstored));
+
+    // A given-up beat serves two groups, and each one's band loses its
+    // reference, the second one's too.
+    wire zero_take = take && streamed && (give_up || entry_zero[use_pointer]);
 
     wire [1:0] fill_entry = {fill_pointer, !fill_pointer} & {2{landing || give_up}};
     wire [1:0] free_entry = {use_pointer, !use_pointer} & {2{frees}};
 
     assign recon_ready         = !inbound_full;
-    assign reference_available = !reference || entry_valid[use_pointer] || give_up;
-    assign reference_zero      = !reference || give_up || entry_zero[use_pointer];
+    assign reference_available = !streamed || entry_valid[use_pointer] || give_up;
+    assign reference_zero      = !streamed || give_up || entry_zero[use_pointer];
     assign reference_data      = entry_data[use_pointer][64*take_half +: 64];
 
     always @(posedge clk) begin
@@ -198,7 +208,7 @@ module coder_writeback (
                 spent <= budget_reached;
             else
                 spent <= budget_held;
-            event_late_recon <= give_up;
+            event_late_recon <= zero_take || refused_take;
         end
     end
 
@@ -207,7 +217,7 @@ module coder_writeback (
             inbound_data <= recon_data;
         if (landing)
             entry_data[fill_pointer] <= memory_read_data;
-        if (give_up)
+        if (zero_take || refused_take)
             error_band_index <= take_band;
     end
 

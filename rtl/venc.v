@@ -534,6 +534,7 @@ module venc #(
     wire         recon_free;
     wire         recon_fetch;
     wire [10:0]  recon_fetch_pair;
+    wire         recon_refused;
 
     wire         word_valid;
     wire [127:0] word_data;
@@ -603,6 +604,7 @@ module venc #(
         .recon_free            (recon_free),
         .recon_fetch           (recon_fetch),
         .recon_fetch_pair      (recon_fetch_pair),
+        .recon_refused         (recon_refused),
         .word_valid            (word_valid),
         .word_data             (word_data),
         .word_first            (word_first),
@@ -704,6 +706,7 @@ module venc #(
         .recon_free             (recon_free),
         .recon_fetch            (recon_fetch),
         .recon_fetch_pair       (recon_fetch_pair),
+        .recon_refused          (recon_refused),
         .write_burst            (write_burst),
         .write_burst_address    (write_burst_address),
         .writeback_valid        (writeback_valid),

@@ -56,9 +56,9 @@ named in the commit and in this record.
 The changes after the freeze are listed in the following table, each with
 the report that asked for it; the synthesis and lint messages themselves are
 quoted in the tool notes (tools/README.rst, section 3). The first three
-changes left the synthesis netlist the same byte for byte. The last one
-changes the function and the netlist, so the netlist was proved equal to the
-new RTL again and the layout was closed again inside the same rules for the
+changes left the synthesis netlist the same byte for byte. The last
+two change the function and the netlist, so the netlist is proved equal to
+the new RTL again and the layout closed again inside the same rules for the
 outline.
 
 .. table:: RTL changes after the freeze
@@ -84,4 +84,10 @@ outline.
                            - LATENCY, after which the band     64 bytes, after a reconstruction burst at the
                            is given up at once (specification  bridge's 512-cycle limit; and finding RF-6, a
                            5.3 and 7.2)                        precinct lost after two such bursts
+   rtl/axi_master.v,       a reconstruction fetch that finds   the second run of make slack-run (two late
+   rtl/coder_queue.v,      both fetch slots taken is refused,  bursts in a row) in signoff-8: the fetch of a
+   rtl/coder_writeback.v,  and the coder gives that            precinct two behind the stalled one was lost,
+   rtl/coder.v,            precinct's bands up without         so the coder's count of beats to drop stayed
+   rtl/venc.v              counting beats to drop              32 ahead and 18 bands stayed intra in every
+                           (specification 5.3)                 later frame (finding RF-6)
    ======================  ==================================  ===============================================

@@ -146,13 +146,20 @@ listed with its fix and the run or check that covers it.
           over the bound of specification 12.5, by up to   section 2.2)
           64 bytes, after a reconstruction burst at the
           bridge's 512-cycle limit
-   RF-6   in slack_long with two late reconstruction       the bound of RF-5. A precinct that spends D           make slack-run, second run (slack_long with two late
-          bursts one after the other, each within the      still ends before the next start time, since D        bursts in a row): every precinct on the east port, no late
-          bridge's 512 cycles, the coder stayed behind     is at most LC - W - 128 (specification 7.2), so       start, no fallback, every window within the bound
-          its schedule from then on (every precinct of     no start is late and the start queue of cs_out
-          frames 2 to 4 fell back to K-1), precinct 3 of   never holds more than its two entries
-          frame 5 never came on the east port, and STATUS
-          showed LATE_RECON with RECON_WAIT at 4,095
+   RF-6   in slack_long with two late reconstruction       the bound of RF-5 keeps every start on time, since    make slack-run, second run (slack_long with two late
+          bursts one after the other, each within the      D is at most LC - W - 128 (specification 7.2). A      bursts in a row): every precinct on the east port, no late
+          bridge's 512 cycles, the coder stayed behind     fetch that finds both slots taken is refused, and     start, no fallback, every window within the bound, and no
+          its schedule from then on (every precinct of     the coder gives that precinct's bands up without      frame intra after the frame that follows a late burst
+          frames 2 to 4 fell back to K-1), precinct 3 of   counting beats to drop (specification 5.3). A
+          frame 5 never came on the east port, and STATUS  given-up beat clears the bands of both groups that
+          showed LATE_RECON with RECON_WAIT at 4,095.      it serves (the second kept a valid flag over a
+          With the bound of RF-5 the coder kept its pace,  zero reference before)
+          but the run failed in signoff-8: the fetch of
+          the region two behind the stalled one found
+          both of the bridge's fetch slots taken and was
+          lost, so the coder's count of beats to drop
+          stayed a precinct ahead, and 18 bands stayed
+          intra in every later frame
    RF-7   a directed simulation of coder_counts,           open, no change yet. The specification (7.2)          the proof count_hold (tests/formal) covers starts at least 64
           coder_datapath and rate_cost with a model of     now says that the coded stream stays consistent       cycles apart only; the simulation was not kept
           the coder (W = 64) found that precinct starts    only while precincts start on time

@@ -42,6 +42,15 @@ detailed routing. The area is that of the cells and macros.
    signoff-7   9c33271    sign-off, PASS;  +30.1     0         +11.1     62        0      38,336      signoff-7.rst
                           make exit 1
    slack-1     416bad7    bench, FAIL      --        --        --        --        --     --          signoff-7.rst
+   route-8     7216da9    GDS              +33.2     0         +10.6     --        0      38,434      signoff-8.rst
+   quick-8     7216da9+   sign-off,        +42.0     0         +10.5     --        --     38,434      signoff-8.rst
+                          --only, PASS
+   signoff-8   39353ec    sign-off;        +42.0     0         +10.5     --        --     38,434      signoff-8.rst
+                          make exit 1
+   slack-2     39353ec    bench, one of    --        --        --        --        --     --          signoff-8.rst
+                          two FAIL
+   formal-1    3d409e3    proofs, PASS     --        --        --        --        --     --          tests/formal
+   route-9     52924b0    GDS, own PASS    +52.0     0         +10.1     --        0      38,378      signoff-8.rst
    ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -102,3 +111,18 @@ the layout tool's slack at the end of the flow; signoff-7 is the whole run
 on route-7's layout (outline.rst and signoff-7.rst). Run slack-1 is the long
 carried-slack run slack_long with its spoiled check, which fails on the
 frozen RTL (finding RF-5).
+
+Run route-8 is the layout of the RTL with the bounded reconstruction wait,
+made in the working tree with ``make final THREADS=8``; signoff-8 is the whole
+``make signoff`` from a clean clone, whose layout is byte for byte the same.
+Run quick-8 is the sign-off command with ``--only`` for size, placement,
+timing, clocks, power and IR drop on route-8's layout in the working tree of
+commit 7216da9, whose RTL, constraints and layout are those of 39353ec.
+Run slack-2 is the pair of long carried-slack runs of signoff-8: the run with
+one late burst every fourth frame passes (finding RF-5 closed), and the run
+with two late bursts in a row fails on a lost reconstruction fetch (finding
+RF-6). Run formal-1 is ``make formal formal-bad formal-mutants`` on commit
+3d409e3: four proofs passed, each failed on its spoiled copy and passed on
+its mutant. Run route-9 is the layout of commit 52924b0, which fixes the
+cause of RF-6, with the own checks and the equivalence run; both slack runs
+and make bench passed on it, and no whole sign-off has run on it.

@@ -45,8 +45,8 @@ detailed routing. The area is that of the cells and macros.
    route-8     7216da9    GDS              +33.2     0         +10.6     --        0      38,434      signoff-8.rst
    quick-8     7216da9+   sign-off,        +42.0     0         +10.5     --        --     38,434      signoff-8.rst
                           --only, PASS
-   signoff-8   39353ec    sign-off;        +42.0     0         +10.5     --        --     38,434      signoff-8.rst
-                          make exit 1
+   signoff-8   39353ec    sign-off, PASS;  +42.0     0         +10.5     --        0      38,434      signoff-8.rst
+                          make failed
    slack-2     39353ec    bench, one of    --        --        --        --        --     --          signoff-8.rst
                           two FAIL
    formal-1    3d409e3    proofs, PASS     --        --        --        --        --     --          tests/formal

@@ -15,11 +15,10 @@ empty build folder. It is the first whole run on the RTL that bounds the
 coder's waits for reconstruction beats (finding RF-5, freeze record). The
 netlist changed, so the floorplan found a new outline by the same rules:
 384.16 x 183.06 um, 70,324 um2, at a starting utilisation of 52.95%. The
-layout is byte for byte that of route-8 in the working tree. ``make
-signoff`` exits 1, because the long slack run with two late bursts in a row
-failed (section 4). The run started at 09:30; its own steps ended at 10:04,
-and the sign-off command, which then started, had not ended when this record
-was first written.
+layout is byte for byte that of route-8 in the working tree. The sign-off
+command gave SIGNOFF PASS. ``make signoff`` failed, because the long slack
+run with two late bursts in a row failed (section 4). The run took 177
+minutes (09:30 to 12:27), 143 of them in the sign-off command at six jobs.
 
 The own steps gave the following lines.
 
@@ -44,25 +43,49 @@ The own steps gave the following lines.
 2. Sign-off command
 ===================
 
-The sign-off command's run had not ended when this record was first written.
-Run quick-8 is ``signoff run signoff/venc.toml --only size,placement,corners,
-parasitics,slack,clocks,electrical,power,ir,goals`` on route-8's layout in the
-working tree, the same layout byte for byte. It passed size, placement,
-electrical, parasitics, corners, slack (42 of 42), power, IR drop and clocks
-(16 of 16); its goals check stopped only because the bench figure that it
-needs comes from checks left out by ``--only``.
-
 .. code-block:: text
 
-   PASS  slack        42 of 42 items passed, 2064 s
-   PASS  ir           2 of 2 items passed, 2639 s
-   PASS  clocks       16 of 16 items passed, 3440 s
-   figures: synth_cells=62576 die_area_um2=70324 core_area_um2=70324 cell_area_um2=14543
-            power_mw=78.474 period_ns=0.8888 setup_slack_ns=0.042021 hold_slack_ns=0.010458
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 591 s
+   PASS  equiv        6 of 6 items passed, 532 s
+   PASS  slack        42 of 42 items passed, 1955 s
+   PASS  rtl          7 of 7 items passed, 4046 s
+           note: not a full proof: 296 of 76381 compare points rest on 20000 random cycles
+           (u_coder.u_datapath.lookup_cut[0], ... and 293 more)
+   PASS  ir           2 of 2 items passed, 5322 s
+   PASS  coverage     3 of 3 items passed, 5342 s
+   PASS  clocks       16 of 16 items passed, 5394 s
+   PASS  bench        17 of 17 items passed, 5949 s
+   PASS  gatesim      22 of 22 items passed, 7710 s
+   PASS  drc          3 of 3 items passed, 8343 s
+           note: the deck ran on 149 of the die's 741 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 8563 s
+           note: survivor 106 (control): rtl/coder_writeback.v:112: u_coder.u_stream.wait_reached inverted
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS venc: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 Its figures: setup slack at SS in func +42.0 ps (TT +176.9, FF +231.6),
 hold slack +10.5 ps at FF in both modes, static IR drop 2.14% (15.0 mV),
-78.5 mW on the workload.
+78.5 mW on the workload, coverage 99.49% of lines and 98.98% of branches,
+mutants 29 of 30 over all modules and 17 of 20 in control logic (survivors
+22, 98, 102 and 106), 62,576 cells at synthesis, 81,383 placed cells, die
+70,324 um2 against the goal of 70,500 um2, 730,569 um of wire, 2.002
+coefficients a cycle. ``--record`` wrote these figures to runs/signoff.csv.
+The command took 143 minutes (10:04 to 12:27), more than signoff-7's 122,
+because other runs shared the machine. ``make signoff`` exited 2 on the
+failed slack run.
+
+Survivor 106 inverts the reconstruction wait's expiry, so the coder gives a
+late beat up at once. The late-beat step of axi_faults at this commit asked
+the coder to wait only half of min(RECON_WAIT, D), which the mutant's spread
+of 21 cycles met. Commit 70fb3fb asks for the full min(RECON_WAIT, D) on the
+precinct that reads the held-back region, which the design meets (37 cycles
+for D = 32) and the spoiled copy of ``make bench-wait-bad`` does not; the
+mutant check has not run on it.
+
+Run quick-8 had passed size, placement, timing, clocks, power and IR drop on
+the same layout earlier (``--only``, in the working tree).
 
 3. Worst paths
 ==============
@@ -244,8 +267,8 @@ bytes, 24 bands given up after each late frame, no later frame intra), and
 7. Not run or not judged
 ========================
 
-* The sign-off command's checks of the whole run (bench, coverage, mutants,
-  gate-level runs, RTL comparison, equivalence, LVS, DRC and the rest) had not
-  ended when this record was first written.
+* The DRC deck judged one draw of windows (149 of 741); no other draws were
+  made on this layout.
+* The RTL comparison left 296 of 76,381 compare points to random cycles.
 * The sign-off command did not run on route-9's layout, the head's.
 * CI was not run on these commits before the records were written.

@@ -828,10 +828,12 @@ placement starts from (the synthesis netlist with scan flops), the taps and
 the macros, over the core. The clock tree, repair and hold buffers come on top
 of it, and the outline carries no allowance for them. At the estimate of
 50,000 instances the core was about 60,700 um2, or 357 um by 170 um. The
-outline is fixed at RTL freeze from the frozen netlist. Its 13,017 um2 of
-cells after scan, 210 um2 of taps and 23,892 um2 of macros give a core of
-383.51 um by 182.79 um (70,101 um2, 677 rows of 7,102 sites) at a starting
-utilisation of 52.95%, the rounding to whole sites and rows taking the rest.
+outline is computed from the netlist that placement starts from. For the
+RTL after the changes named in the freeze record, its 13,136 um2 of cells
+after scan, 210 um2 of taps and 23,892 um2 of macros give a core of 384.156
+um by 183.06 um (70,324 um2, 678 rows of 7,114 sites) at a starting
+utilisation of 52.95%, the rounding to whole sites and rows taking the rest
+(run route-9).
 The figures of each run are in the run records. The cells come in the LVT, RVT and SLVT flavours,
 and SLVT cells are at most 25% of the instances.
 

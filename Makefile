@@ -516,9 +516,10 @@ ci-layout:
 # checks and netlist simulations with their spoiled inputs, the offset table,
 # the proofs of the survivors' conditions, the testbench with the count-word monitor, the long carried-slack run, and
 # the sign-off command. Every part runs, and the target fails if any of them
-# fails.
+# fails. The command runs with --release: nothing may be open, the planted
+# faults are judged, and the record check compares runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS ?= --release
 signoff:
 	@status=0; \
 	$(MAKE) lint lint-bad || status=1; \

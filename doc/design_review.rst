@@ -171,3 +171,39 @@ listed with its fix and the run or check that covers it.
           twice. Such starts are late starts, which legal
           input no longer brings (RF-5, RF-6)
    =====  ===============================================  ====================================================  ==========================================
+
+4. Planted faults
+=================
+
+The fixes of the serious findings below are held by planted faults, which
+the sign-off command judges in a release run (signoff/venc.toml, faults
+check). Each fault is a patch under tests/faults that reverts one fix in a
+copy of the project, and the named testbench run must fail on it.
+
+.. table:: Planted faults
+
+   =======  ======================  =========================================================  ==============
+   Finding  Fault                   Change in the copy                                         Run that fails
+   =======  ======================  =========================================================  ==============
+   SR-2     sr2_flags_kept          a frame start that applies a changed width, height or      geometry
+                                    base keeps the reference flags (tpred)
+   SR-4     sr4_drop_silent         discarded write-back data raises no STATUS.WB_DROPPED      axi_faults
+                                    and leaves the reference flags set (coder_writeback)
+   SR-5     sr5_aresetn_ignored     axi_aresetn no longer clears the outstanding-burst and     resets_min
+                                    drain state (axi_master)
+   SR-6     sr6_cost_truncated      precinct costs are truncated to whole 128-bit words        slack
+                                    instead of rounded up (rate_cost)
+   RF-4     rf4_mode_not_held       each precinct takes the band modes active now instead of   geometry
+                                    its own frame's (tpred)
+   =======  ======================  =========================================================  ==============
+
+A first fault for SR-4, which stored write-back data over a full buffer
+(the buffer-full term taken out of the store condition), passed axi_faults:
+in the write stall of that run the two burst records run out before the
+buffer fills, so the data is discarded for want of a record and the
+buffer-full term is never the one that decides. That term is therefore not
+tested by any run, and the fault was replaced by the one above.
+
+SR-3 has no planted fault. Its fix is the structure of the reset
+synchronisers, which only the crossings check of a synthesised netlist can
+see, and a fault there would need synthesis of the whole block in the copy.

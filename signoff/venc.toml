@@ -125,7 +125,7 @@ reason = "the chains are stitched by placement after global placement; the RTL h
 # Ports outside the interface budgets
 # ============================================================================
 
-# Scan shift: the chains run on scan_clk from the tester, with a third of the
+# Scan shift: the chains run on scan_clk from the tester, with 30% of the
 # period on each side.
 [[timing.port]]
 name      = "scan_*"
@@ -160,3 +160,41 @@ load_ff = 10
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# Each patch reverts the fix of one review finding (design-review record,
+# sections 2 and 3) in a copy of the project, and the named testbench run
+# must fail on it. Only a release run plants them, because each one builds
+# the testbench again.
+[[fault]]
+name    = "sr2_flags_kept"
+patch   = "tests/faults/sr2_flags_kept.patch"
+fails   = "bench:run/test=geometry"
+release = true
+
+[[fault]]
+name    = "sr4_drop_silent"
+patch   = "tests/faults/sr4_drop_silent.patch"
+fails   = "bench:run/test=axi_faults"
+release = true
+
+[[fault]]
+name    = "sr5_aresetn_ignored"
+patch   = "tests/faults/sr5_aresetn_ignored.patch"
+fails   = "bench:run/test=resets_min"
+release = true
+
+[[fault]]
+name    = "sr6_cost_truncated"
+patch   = "tests/faults/sr6_cost_truncated.patch"
+fails   = "bench:run/test=slack"
+release = true
+
+[[fault]]
+name    = "rf4_mode_not_held"
+patch   = "tests/faults/rf4_mode_not_held.patch"
+fails   = "bench:run/test=geometry"
+release = true

@@ -51,6 +51,9 @@ detailed routing. The area is that of the cells and macros.
                           two FAIL
    formal-1    3d409e3    proofs, PASS     --        --        --        --        --     --          tests/formal
    route-9     52924b0    GDS, own PASS    +52.0     0         +10.1     --        0      38,378      signoff-8.rst
+   record-9    e47a081    sign-off,        +48.5     0         +9.7      --        --     38,378      see below
+                          --only, PASS
+   faults-1    6005012    bench, faults    --        --        --        --        --     --          see below
    ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -126,3 +129,22 @@ RF-6). Run formal-1 is ``make formal formal-bad formal-mutants`` on commit
 its mutant. Run route-9 is the layout of commit 52924b0, which fixes the
 cause of RF-6, with the own checks and the equivalence run; both slack runs
 and make bench passed on it, and no whole sign-off has run on it.
+
+Run record-9 is the sign-off command with ``--only`` for design, bench,
+size, placement, routing, power, slack, constrained and exceptions, and
+``--record``, on route-9's layout in a working tree of commit e47a081 (RTL,
+constraints and flow of 52924b0). Every check it ran passed, and it wrote
+the figures of runs/signoff.csv that the release run compares: setup +48.5
+ps at SS, hold +9.7 ps at FF, 79.0 mW, 62,544 cells at synthesis and
+731,702 um of wire, each within 2% of signoff-8's except where the RTL
+change of RF-6 moved it. It took 62 minutes at six jobs.
+
+Run faults-1 built the testbench without the monitors on a copy of the
+project with each patch of tests/faults applied, and ran the run that the
+fault names, as the sign-off command's faults check will. Each run failed
+with the expected messages, for example ``precinct 0 of frame 0 (case
+resize_wide): band modes ffffff in the first frame after a reset, cut or
+size change, which must be intra`` for sr2_flags_kept and ``valid or rready
+while axi_aresetn is low`` for sr5_aresetn_ignored. A first fault for SR-4,
+which took the buffer-full term out of the write-back store condition,
+passed axi_faults and was replaced (design-review record, section 4).

@@ -19,23 +19,23 @@ sides follow the data flow: video in on the west edge, the coded stream on the
 east edge, the frame-store bridge on the north edge, and registers, clocks,
 resets and test on the south edge.
 
-Every figure below names the run that made it. Layout figures are read from
-the routed layout of route-9 (commit 52924b0), the head's layout. Figures
-that only the sign-off command measures are those of signoff-8 (commit
-39353ec), because the sign-off command has not run on route-9. The two
-layouts have the same outline, supply pins and pin edges, but the layout tool
-places the signal pins again in every run. 582 of the 720 signal pins of
-route-9 lie up to 44.6 um along their edge from their place in signoff-8, so
-the abstract of the signoff-8 hand-off package does not match the pin map
-below. The package must be built again from the head's layout.
+Every figure below names the run that made it. The block is release 1.0,
+commit bb2bae5, signed off by run release-1.0, whose hand-off package
+(``make handoff``, run name release-1.0 in its manifest) is the one to
+integrate. Its layout is byte for byte that of route-9, the earlier layout of
+the same RTL, constraints and flow, so figures read from route-9's layout
+hold for it. The layout tool places the signal pins again in every run from
+the placement, and 582 of the 720 signal pins of release-1.0 lie up to 44.6
+um along their edge from their place in signoff-8, an older layout. A layout
+made after release 1.0 must therefore be given the release's pin places,
+which the flow does not yet take from a file.
 
 1.2 Outline
 -----------
 
 The block is a rectangle of 384.156 um by 183.06 um (70,324 um2) with its
 origin at the south-west corner, and the core fills the die. The outline was
-set from the netlist at a starting utilisation of 52.95% (route-9 and
-signoff-8). The 13 SRAM macros are placed as the specification's floorplan
+set from the netlist at a starting utilisation of 52.95% (release-1.0). The 13 SRAM macros are placed as the specification's floorplan
 gives (section 13.2), and the logic lies between them.
 
 1.3 Signal pins
@@ -44,12 +44,12 @@ gives (section 13.2), and the logic lies between them.
 Each signal pin is one shape, 0.024 um along the edge and 0.084 um deep from
 it, on M4 on the west and east edges and on M5 on the north and south edges.
 The closest pins are 0.096 um apart. No signal pin lies outside the die. The
-following table gives the pins of route-9 in order along each edge, the x
+following table gives the pins of release-1.0 in order along each edge, the x
 coordinate on the north and south edges and the y coordinate on the west and
 east edges, both from the south-west corner. Within one row the pins of the
 listed ports are interleaved, and the abstract gives each pin's exact place.
 
-.. table:: Signal pins of route-9
+.. table:: Signal pins of release-1.0
 
    =====  =============================================================  =====  =========  =========
    Edge   Ports, in order along the edge                                 Layer  From (um)  To (um)
@@ -91,7 +91,7 @@ reg_addr[1:0] is not decoded (interface description, sections 2.4 and 2.5).
 ---------------
 
 VDD and VSS are each one pin whose main shapes are M7 straps over the full
-height of the block. The straps are given in the following table (route-9).
+height of the block. The straps are given in the following table (release-1.0).
 
 .. table:: Supply straps on M7
 
@@ -192,12 +192,12 @@ not used.
 ----------------------
 
 The mean arrivals that the budgets count from are given in the following
-table (route-9, func mode, extracted wires). Each is the midpoint of the early
+table (release-1.0, func mode, extracted wires, the own clock check). Each is the midpoint of the early
 and late arrival, averaged over every flop of the clock. The last columns give
 the port register furthest from that mean. The specification's limit is 25
 ps.
 
-.. table:: Mean clock arrivals and port registers (route-9)
+.. table:: Mean clock arrivals and port registers (release-1.0)
 
    ========  ===========  ===========  ==============  ===============  ===============
    Clock     Mean SS      Mean FF      Port group      Worst SS (ps)    Worst FF (ps)
@@ -231,7 +231,7 @@ unscheduled flops on late arrivals.
 .. table:: Insertion delay and skew
 
    ==========================================  ==================  ==========  ==========
-   Figure                                      route-9             signoff-8   Limit
+   Figure                                      release-1.0, own    signoff-8   Limit
    ==========================================  ==================  ==========  ==========
    clk_core insertion, worst sink (ps)         334.2               328.0       350
    clk_core mean late arrival of the           311.4               not given   none
@@ -245,8 +245,10 @@ unscheduled flops on late arrivals.
    scan_clk skew, shift mode (ps)              61.8, 24,469 flops  53.1        80
    ==========================================  ==================  ==========  ==========
 
-The signoff-8 record gives only the figures shown for it. The worst
-clk_core sink of route-9 is u_axi_master.pred_store[28][124], which is also
+The first column is the own clock check of release-1.0; the signoff-8
+column, an older layout, is given for comparison. The sign-off command's
+clocks check of release-1.0 read a skew of 56.5 ps and a port-register skew
+of 17.4 ps. The worst clk_core sink of release-1.0 is u_axi_master.pred_store[28][124], which is also
 the latest unscheduled flop. Late arrivals range from 272.4 to 334.2 ps over
 the unscheduled clk_core flops, from 240.3 to 246.7 ps on clk_vin and from
 189.4 to 195.9 ps on clk_reg. In the shift mode the scan_clk arrivals at
@@ -258,18 +260,18 @@ the unscheduled flops range from 409.5 to 471.3 ps.
 Twelve clk_core sinks are scheduled away from the tree's nominal arrival, each
 the clock pin of one SRAM macro. An offset is the late arrival at the group's
 clock pin less the mean late arrival of the unscheduled clk_core flops (311.4
-ps at SS in route-9), at SS and at FF. A negative offset is an early clock,
-and every offset of route-9 is early. A gain is the slack with the offset less
+ps at SS in release-1.0), at SS and at FF. A negative offset is an early clock,
+and every offset of release-1.0 is early. A gain is the slack with the offset less
 the slack without it, setup at SS and hold at FF, so a positive gain is what
 the offset buys on that side and a negative gain what it costs. An offset
 serves the side on which it gains. An early macro clock serves hold at the
 macro's inputs and costs setup on them, which is why most groups serve hold
-alone. The offsets of route-9 are summarised in the following table. The
+alone. The offsets of release-1.0 are summarised in the following table. The
 hand-off package carries the full table (offsets.rst, Scheduled clock
 offsets), with the slack with and without each offset and the hold buffers in
 each group's fan-in.
 
-.. table:: Scheduled offsets (route-9, func mode, ps)
+.. table:: Scheduled offsets (release-1.0, func mode, ps)
 
    ==================================  =======  =========  =========  ==========  =========  ==============
    Group                               Planned  Offset SS  Offset FF  Setup gain  Hold gain  Serves
@@ -292,8 +294,8 @@ Every offset lies within the specification's 120 ps of nominal. The offsets
 are built into the block's tree and only move paths inside the block. The
 timing views hold them in their arcs, so the chip needs the table only to
 read those arcs and has nothing to balance for them. The groups differ from
-those of signoff-8, whose package schedules the rate-table macro and not the
-write-back macro.
+those of the older layout signoff-8, which scheduled the rate-table macro and
+not the write-back macro.
 
 4. Power
 ========
@@ -302,15 +304,15 @@ write-back macro.
 ---------------------
 
 The block's power and static IR drop are given in the following table
-(signoff-8, measured by the sign-off command on the workload in the func mode
-at TT). Neither was measured on route-9.
+(release-1.0, measured by the sign-off command on the workload in the func
+mode at TT).
 
-.. table:: Power and IR drop (signoff-8)
+.. table:: Power and IR drop (release-1.0)
 
    ===============================  ===============  ===============
    Figure                           Value            Limit
    ===============================  ===============  ===============
-   Power on the workload, TT        78.5 mW          none
+   Power on the workload, TT        79.0 mW          none
    Static IR drop                   2.14% (15.0 mV)  2.5% of each rail
    ===============================  ===============  ===============
 
@@ -329,10 +331,10 @@ crossing is an ideal source on the M7 strap at that place. The chip grid's own r
 above M7 is not modelled. The script flow/feed_points.py writes the points
 from the M7 straps of the final DEF (``make final``, FEED_PITCH of 40 um) into
 signoff/feed_points.toml, and the sign-off command holds that file to the one
-rebuilt from the layout. The points of route-9 equal the committed ones, and
+rebuilt from the layout. The points of release-1.0 equal the committed ones, and
 are given in the following table.
 
-.. table:: Feed points (route-9)
+.. table:: Feed points (release-1.0)
 
    =====  =========================  =============================  ======
    Rail   x, at the M7 strap         y of the assumed M8 straps      Points
@@ -399,7 +401,7 @@ rst_vin_n and rst_reg_n are all low, and they stay low, with the clocks
 running, for at least their minimum length after the change (interface
 description, section 2.1). scan_en opens every clock gate through its test
 enable. The shift was simulated on the block's netlist with the reset ports at
-1 and the functional clocks at 0 (scan flush of signoff-8, 16 chains). The
+1 and the functional clocks at 0 (scan flush of release-1.0, 16 chains). The
 capture mode was neither timed nor simulated, and the flow makes no ATPG
 patterns.
 
@@ -409,13 +411,13 @@ patterns.
 The block has 16 chains of 24,417 scan flops in all. Chain i runs from
 scan_in[i] to scan_out[i] and shifts on scan_clk, which reaches each chain
 through the tree of the functional clock whose flops it holds. The chains of
-route-9 are given in the following table, with their lengths from the chain
+release-1.0 are given in the following table, with their lengths from the chain
 list written at placement and their polarity traced through the final
 netlist. Every scan flop has only an inverted output, and repair added
 inverter pairs on some links, so the polarity is that of the netlist and not
 of the length.
 
-.. table:: Scan chains (route-9)
+.. table:: Scan chains (release-1.0)
 
    =====  ========  ======  ==============================
    Chain  Domain    Flops   scan_out against scan_in
@@ -438,9 +440,9 @@ of the length.
    15     clk_core  1,716   same
    =====  ========  ======  ==============================
 
-The chains are stitched again by location in every layout. In signoff-8 three
-clk_core chains held 1,716 flops and eleven 1,715, so the lengths and
-polarities above hold for route-9 alone. The chain list is not part of the
+The chains are stitched again by location in every layout. In the older
+layout signoff-8 three clk_core chains held 1,716 flops and eleven 1,715, so
+the lengths and polarities above hold for release-1.0 alone. The chain list is not part of the
 hand-off package, and the DEF has no SCANCHAINS section, so this table is the
 chip's only record of the chains until the package carries one.
 
@@ -451,8 +453,8 @@ multiplexers bring those trees to the mean arrival of the clk_core tree
 so the block needs no lockup latches and has none. The synchroniser stages
 stay out of the chains altogether. The 46 flops named as synchroniser stages
 and the 6 flops with asynchronous clear of the reset synchronisers are plain
-flops (route-9), so no chain starts or ends on a synchroniser. Hold in the
-shift mode is +10.5 ps at FF (signoff-8).
+flops (release-1.0), so no chain starts or ends on a synchroniser. Hold in the
+shift mode is +9.7 ps at FF (release-1.0).
 
 6. Hand-off views
 =================
@@ -463,7 +465,7 @@ shift mode is +10.5 ps at FF (signoff-8).
 ``make views`` writes the views of the final layout, and ``make handoff``
 gathers them with the offset table, the package notes and a manifest of
 checksums, commit and run. The views are listed in the following table.
-signoff-8 is the last run that recorded a package.
+release-1.0 recorded the package of release 1.0.
 
 .. table:: Hand-off views
 
@@ -495,8 +497,8 @@ checks, but not in their clock-to-output delays, so the chip must apply its
 own derate to the block's cell as to any other cell. With the block's derate
 (-early 0.95, -late 1.05 on every cell delay) applied to it, each view gives
 every port's setup and hold slack within 1.0 ps of the block's own timing at
-its corner and mode (signoff-8, 1,300 port checks in each func view with a
-worst difference of 0.5 ps, and 64 in each shift view with 0.4 to 0.8 ps).
+its corner and mode (release-1.0, 1,300 port checks in each func view with a
+worst difference of 0.5 ps, and 64 in each shift view with 0.4 to 0.7 ps).
 How early the outputs read at the chip without that derate was not measured
 on this layout. The hold checks at the inputs depend on the chip's driver,
 because the views were written undriven, and their margin behind the driver
@@ -510,8 +512,8 @@ mode every data, AXI, register and reset port. A view cannot hold such a budget,
 because its arcs include the block's clock latency. Timed against the view,
 a path from such an input reads up to that latency more slack than inside
 the block, and a path to such an output up to that latency less. In
-signoff-8 the view less the block ranged from -289.3 to +319.7 ps at these
-ports at SS in the func mode, and from -451.5 to +380.1 ps in the shift
+release-1.0 the view less the block ranged from -280.1 to +311.8 ps at these
+ports at SS in the func mode, and from -426.5 to +366.4 ps in the shift
 mode. Judge these paths from the block's constraints, or flat with the final
 netlist and parasitics.
 
@@ -527,11 +529,11 @@ path through a macro, which the block covers with a 10% derate on the macros.
 The abstract is a CLASS BLOCK macro of 384.156 um by 183.06 um. It obstructs
 each layer that the block uses (the six threshold-voltage implant layers and
 M1 to M7) with one rectangle over the whole block, from y = -0.023 um to
-183.083 um (signoff-8). The pins lie under that obstruction, so a top router
+183.083 um (release-1.0). The pins lie under that obstruction, so a top router
 must reach each pin through its own layer's obstruction from the die edge.
 Pin access from the top has not been tried with a top-level router.
 
-The block's shapes reach past the die. In the DEF and GDS of route-9 the M5
+The block's shapes reach past the die. In the DEF and GDS of release-1.0 the M5
 straps of the power grid run from y = -0.023 um to 183.083 um, 0.023 um past
 both the south and the north edge. The M3 fill reaches 0.017 um past them,
 M4 0.012 um, and the M1 and M2 followpins and the M7 straps 0.009 um. The
@@ -574,7 +576,7 @@ leaves out is given in the following table.
                         pins, 720 signal and 2 supply, with 1,990         layers, and it reports how far the layout
                         shapes), and every shape of a routing layer in    reaches past the die without failing on it
                         use inside an obstruction of its layer (M1 to
-                        M7, signoff-8), and a spoiled abstract must fail
-                        on its size, a moved pin and a missing
+                        M7, release-1.0), and a spoiled abstract must
+                        fail on its size, a moved pin and a missing
                         obstruction
    ===================  ================================================  ================================================

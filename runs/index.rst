@@ -15,46 +15,49 @@ detailed routing. The area is that of the cells and macros.
 
 .. table:: Runs
 
-   ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
-   Run         Commit     Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
-   ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
-   synth-1     see rec.   synthesis        0 (est.)  --        --        --        --     32,253      candidates.rst
-   place-1     4aa92d1    placement        +23.9     0         --        --        --     34,555      place-1.rst
-   bench-1     4aa92d1    RTL simulation   --        --        --        --        --     --          bench-1.rst
-   route-1     c432e07    GDS              +77.2     0         -20.9     69        0      34,951      route-1.rst
-   route-1     282e06e    GDS              +46.3     0         +11.5     69        0      34,951      route-1.rst
-   signoff-1   18b8d23    sign-off         +50.7     0         -24.1     --        0      34,752      signoff-1.rst
-   route-2     cd7d732    GDS              +30.6     0         +10.2     113       0      38,249      signoff-2.rst
-   signoff-2   cd7d732    sign-off         +38.1     0         +9.9      --        0      38,252      signoff-2.rst
-   route-3     9b8f833    GDS              +38.4     0         +10.3     68        0      38,205      signoff-3.rst
-   signoff-3   9b8f833    sign-off, PASS   +46.1     0         +10.2     --        0      38,205      signoff-3.rst
-   tb-3        1a32d1d    bench checks     --        --        --        --        --     --          see below
-   signoff-4   4e6dfbe    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-4.rst
-   tb-4        7e79f91    bench checks     --        --        --        --        --     --          see below
-   signoff-5   bb85d94    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-5.rst
-   signoff-6   ccbac4f    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-6.rst
-   tb-5        0704309    bench checks     --        --        --        --        --     --          see below
-   tb-6        a7d460a    bench checks     --        --        --        --        --     --          see below
-   route-4     see rec.   GDS              +58.1     0         +10.5     --        0      38,666      outline.rst
-   route-5     see rec.   GDS, own FAIL    +30.8     0         +11.8     --        0      38,527      outline.rst
-   route-6     see rec.   GDS              +30.8     0         +11.8     --        0      38,535      outline.rst
-   route-7     a6d7a44    GDS              +33.6     0         +11.3     62        0      38,546      outline.rst
-   signoff-7   9c33271    sign-off, PASS;  +30.1     0         +11.1     62        0      38,336      signoff-7.rst
-                          make exit 1
-   slack-1     416bad7    bench, FAIL      --        --        --        --        --     --          signoff-7.rst
-   route-8     7216da9    GDS              +33.2     0         +10.6     --        0      38,434      signoff-8.rst
-   quick-8     7216da9+   sign-off,        +42.0     0         +10.5     --        --     38,434      signoff-8.rst
-                          --only, PASS
-   signoff-8   39353ec    sign-off, PASS;  +42.0     0         +10.5     --        0      38,434      signoff-8.rst
-                          make failed
-   slack-2     39353ec    bench, one of    --        --        --        --        --     --          signoff-8.rst
-                          two FAIL
-   formal-1    3d409e3    proofs, PASS     --        --        --        --        --     --          tests/formal
-   route-9     52924b0    GDS, own PASS    +52.0     0         +10.1     --        0      38,378      signoff-8.rst
-   record-9    e47a081    sign-off,        +48.5     0         +9.7      --        --     38,378      see below
-                          --only, PASS
-   faults-1    6005012    bench, faults    --        --        --        --        --     --          see below
-   ==========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
+   ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
+   Run          Commit     Stage reached    WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
+   ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
+   synth-1      see rec.   synthesis        0 (est.)  --        --        --        --     32,253      candidates.rst
+   place-1      4aa92d1    placement        +23.9     0         --        --        --     34,555      place-1.rst
+   bench-1      4aa92d1    RTL simulation   --        --        --        --        --     --          bench-1.rst
+   route-1      c432e07    GDS              +77.2     0         -20.9     69        0      34,951      route-1.rst
+   route-1      282e06e    GDS              +46.3     0         +11.5     69        0      34,951      route-1.rst
+   signoff-1    18b8d23    sign-off         +50.7     0         -24.1     --        0      34,752      signoff-1.rst
+   route-2      cd7d732    GDS              +30.6     0         +10.2     113       0      38,249      signoff-2.rst
+   signoff-2    cd7d732    sign-off         +38.1     0         +9.9      --        0      38,252      signoff-2.rst
+   route-3      9b8f833    GDS              +38.4     0         +10.3     68        0      38,205      signoff-3.rst
+   signoff-3    9b8f833    sign-off, PASS   +46.1     0         +10.2     --        0      38,205      signoff-3.rst
+   tb-3         1a32d1d    bench checks     --        --        --        --        --     --          see below
+   signoff-4    4e6dfbe    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-4.rst
+   tb-4         7e79f91    bench checks     --        --        --        --        --     --          see below
+   signoff-5    bb85d94    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-5.rst
+   signoff-6    ccbac4f    sign-off, PASS   +46.1     0         +10.2     68        0      38,205      signoff-6.rst
+   tb-5         0704309    bench checks     --        --        --        --        --     --          see below
+   tb-6         a7d460a    bench checks     --        --        --        --        --     --          see below
+   route-4      see rec.   GDS              +58.1     0         +10.5     --        0      38,666      outline.rst
+   route-5      see rec.   GDS, own FAIL    +30.8     0         +11.8     --        0      38,527      outline.rst
+   route-6      see rec.   GDS              +30.8     0         +11.8     --        0      38,535      outline.rst
+   route-7      a6d7a44    GDS              +33.6     0         +11.3     62        0      38,546      outline.rst
+   signoff-7    9c33271    sign-off, PASS;  +30.1     0         +11.1     62        0      38,336      signoff-7.rst
+                           make exit 1
+   slack-1      416bad7    bench, FAIL      --        --        --        --        --     --          signoff-7.rst
+   route-8      7216da9    GDS              +33.2     0         +10.6     --        0      38,434      signoff-8.rst
+   quick-8      7216da9+   sign-off,        +42.0     0         +10.5     --        --     38,434      signoff-8.rst
+                           --only, PASS
+   signoff-8    39353ec    sign-off, PASS;  +42.0     0         +10.5     --        0      38,434      signoff-8.rst
+                           make failed
+   slack-2      39353ec    bench, one of    --        --        --        --        --     --          signoff-8.rst
+                           two FAIL
+   formal-1     3d409e3    proofs, PASS     --        --        --        --        --     --          tests/formal
+   route-9      52924b0    GDS, own PASS    +52.0     0         +10.1     --        0      38,378      signoff-8.rst
+   record-9     e47a081    sign-off,        +48.5     0         +9.7      --        --     38,378      see below
+                           --only, PASS
+   faults-1     6005012    bench, faults    --        --        --        --        --     --          see below
+   release-1.0  bb2bae5    sign-off, PASS   +48.5     0         +9.7      --        0      38,378      release-1.0.rst
+                           --release; make
+                           exit 0
+   ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
 routed database by ``make offset-table``.
@@ -148,3 +151,9 @@ size change, which must be intra`` for sr2_flags_kept and ``valid or rready
 while axi_aresetn is low`` for sr5_aresetn_ignored. A first fault for SR-4,
 which took the buffer-full term out of the write-back store condition,
 passed axi_faults and was replaced (design-review record, section 4).
+
+Run release-1.0 is ``make signoff`` from a clean clone of commit bb2bae5,
+with the sign-off command under ``--release``: SIGNOFF PASS with 31 checks,
+the five planted faults caught and the record check within 2%, and every
+part of ``make signoff`` passing (exit 0). Its layout is byte for byte that
+of route-9. It is release 1.0 (release-1.0.rst).

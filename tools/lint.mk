@@ -22,8 +22,9 @@ define lint_run
 	$(LINT_CHECK) $(LINT_ALLOWED) $(1)/lint.log $(1)/cases.txt $(1)/unlike.txt
 endef
 
-# Run after the synthesis stage on its log ($(1)).
-SYNTH_FINDINGS = $(LINT_CHECK) --closing '^1_synth: [0-9]+ s$$' $(LINT_ALLOWED) $(1)
+# Run after the synthesis stage on its log ($(1)). SOURCE_ROOT names the
+# folder of patched copies, whose places count as the project's own.
+SYNTH_FINDINGS = $(LINT_CHECK) --closing '^1_synth: [0-9]+ s$$' $(if $(SOURCE_ROOT),--strip $(SOURCE_ROOT)/) $(LINT_ALLOWED) $(1)
 
 lint:
 	$(call lint_run,$(LINT_DIR),$(RTL_FILES))

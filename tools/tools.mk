@@ -19,6 +19,10 @@ PNR           := laypnr
 PNR_RUN        = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 PNR_VERSION   := $(shell $(PNR) --version 2>&1 | head -1)
 
+# The layout tool's own steps of the engineering change (eco/eco.tcl)
+ECO_STEPS     := tools/layout_eco.tcl
+export ECO_STEPS
+
 # -----------------------------------------------------------------------------
 # Simulation (poppy)
 # -----------------------------------------------------------------------------

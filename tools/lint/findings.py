@@ -2,7 +2,7 @@
 # =============================================================================
 # findings.py    Holds the messages of lint or synthesis to the accepted list
 # =============================================================================
-# Usage: findings.py [--closing REGEX] ACCEPTED LOG [LIST ...]
+# Usage: findings.py [--closing REGEX] [--strip PREFIX] ACCEPTED LOG [LIST ...]
 #
 # LOG is the output of a lint or synthesis run. Every "Warning:" and "ERROR:"
 # line must match an entry of ACCEPTED by code, place and text. A note that
@@ -12,7 +12,8 @@
 # exist and be empty. The check fails on a missing file, a log without its
 # closing line (by default the tool's closing note BASE-009; a synthesis
 # script's log gives the line that the flow writes when the stage ends), and
-# a message line that it cannot parse.
+# a message line that it cannot parse. --strip takes PREFIX off each place,
+# for sources that were copied and patched under another folder.
 import re
 import sys
 
@@ -37,11 +38,15 @@ def read_accepted(path):
 
 def main(argv):
     closing = re.compile(CLOSING)
-    if len(argv) > 2 and argv[1] == '--closing':
-        closing = re.compile(argv[2])
+    strip = None
+    while len(argv) > 2 and argv[1] in ('--closing', '--strip'):
+        if argv[1] == '--closing':
+            closing = re.compile(argv[2])
+        else:
+            strip = argv[2]
         argv = argv[:1] + argv[3:]
     if len(argv) < 3:
-        sys.exit('usage: findings.py [--closing REGEX] ACCEPTED LOG [LIST ...]')
+        sys.exit('usage: findings.py [--closing REGEX] [--strip PREFIX] ACCEPTED LOG [LIST ...]')
     accepted = read_accepted(argv[1])
     failures = []
     try:
@@ -60,6 +65,8 @@ def main(argv):
                 continue
             kind, code, place, text = match.groups()
             place = place or '-'
+            if strip and place.startswith(strip):
+                place = place[len(strip):]
             if kind == 'ERROR' or not any(
                     code == c and (p == '*' or p == place) and t in text
                     for c, p, t in accepted):

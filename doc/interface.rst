@@ -56,8 +56,36 @@ dropped while rst_vin_n or the FIFO flush is active.
 
 Line starts, the first line of a frame included, must come at least
 LINE_CYCLES clk_core cycles apart, as in any video timing whose lines share
-one period. Closer line starts are accepted, but the size of the precincts
-around them can then differ from the budget (specification, section 7.2).
+one period. A receiver can still send closer lines, after a lost line, a
+change of source or a glitch on vin_valid. The block then behaves as
+follows (Ravenna-VENC specification, section 2.2).
+
+* A line start that leaves the FIFO LINE_CYCLES - 7 clk_core cycles or fewer
+  after the line start before it cuts the frame, in any line of the frame.
+  The precincts whose rows had left the transform are still coded, the rest
+  of the frame is dropped, and STATUS.CUT_FRAME is set. The core starts
+  again at the next frame start.
+* A frame start that comes that early after the last line of a frame cuts
+  that frame. Its last precinct is dropped, STATUS.CUT_FRAME is set, and the
+  new frame is encoded.
+* From the first frame start after the cut (the early frame start itself in
+  the second case), the coded stream and the write-back are those of a core
+  whose reference is invalid and whose slack is zero. Every band of that
+  frame is coded intra, and the frames that follow are coded as usual. No
+  reset is needed.
+
+The FIFO crossing moves a line start by up to two cycles, so line starts
+between LINE_CYCLES - 9 and LINE_CYCLES - 4 cycles apart at the west port
+can go either way. An input that keeps LINE_CYCLES is never cut. A cut by an
+early start of line 3, after the first precinct of the frame has left the
+transform, can leave the zero slack to that precinct, and the next frame then starts from
+the slack that it leaves (specification, section 2.2).
+
+LINE_CYCLES or LATENCY must be lowered only across a frame that is not
+encoded (ENABLE at 0 for that frame). A frame start that lowers them by more
+than the line period can otherwise lose a precinct start in the core, after
+which the core codes nothing until rst_core_n (Ravenna-VENC design review
+record, finding RF-8, open).
 
 .. table:: West ports
 
@@ -225,7 +253,7 @@ Each STATUS bit is sticky and is cleared by writing 1 to it.
    5     WB_DROPPED          write-back data was discarded because the buffer was full
    6     LATE_START          the coder started a precinct after its start time
    7     ZERO_REF            a group took a zero reference
-   8     CUT_FRAME           a frame was cut
+   8     CUT_FRAME           a frame was cut (section 2.2)
    9     CORE_IN_RESET       an access that needs clk_core found the core in reset
    ====  ==================  ====================================================
 

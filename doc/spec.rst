@@ -100,11 +100,28 @@ The core counts words and lines against the active W and H. The rules are:
 * Words of a line beyond W/4 are dropped. Lines of a frame beyond H are
   dropped until the next frame start.
 * A frame is cut when vin_frame_start or vin_line_start arrives before the
-  current frame or line is complete, when the FIFO overflows, or when either
-  FIFO side is reset. Precincts whose rows had left the transform completely
-  before the cut are still coded. The precinct whose rows are leaving is
-  aborted, and it and the rest of the frame are dropped, the reference becomes invalid (section 5.3), and the core starts
-  again at the next frame start.
+  current frame or line is complete, when a line start is early, when the
+  FIFO overflows, or when either FIFO side is reset. Precincts whose rows had
+  left the transform completely (the horizontal levels included) before the
+  cut are still coded. They stay decodable, but a band whose groups reach
+  temporal prediction after the cut takes a zero reference (section 5.2,
+  STATUS.ZERO_REF), so they can differ from the precincts of an uncut frame.
+  The precinct whose rows are leaving is aborted, and it and the rest of the frame are
+  dropped, the reference becomes invalid (section 5.3), STATUS.CUT_FRAME is
+  set, and the core starts again at the next frame start, with zero slack
+  (section 6.5). The slack is cleared at the next search of a precinct 0. A
+  cut that comes after pair 0 of its frame has left the transform and before
+  that precinct is searched (an early start of line 3 can do so) leaves the
+  zero slack to that precinct instead (Ravenna-VENC design review record,
+  finding RF-9).
+* A line start is early when its first column leaves the FIFO LC - 7 cycles
+  or fewer after the first column of the line before it. A frame start that
+  is early in the same sense after line H-1 of a complete frame cuts that
+  frame. Its last
+  precinct, whose rows wait in the line memories for the flush pass (section
+  3.2), is dropped, and the new frame is encoded. The tolerance of six cycles
+  covers the phase of the two clocks at the FIFO, so an input that keeps the
+  line period is never cut.
 * A frame is not encoded (it is skipped, with no output) while ENABLE is 0, or
   while the active LATENCY lies outside its legal range (section 7.2), in which
   case STATUS.LATENCY_REJECTED is set. A frame that starts before the flush
@@ -161,9 +178,9 @@ H-1 itself the precinct buffer would overflow. A next frame start ends the wait
 early because line 0 of the new frame writes the words that hold the stored
 rows. Each of those writes trails the flush read of the same word, and while
 the input keeps its line period the frame start comes no earlier than line H
-would have. A frame start that comes earlier, in the blanking of line H-1, starts
-the flush pass early, with the effect on the costing that section 7.2
-describes.
+would have. A frame start that comes up to six cycles earlier starts the flush pass
+early by as much. One that comes earlier still cuts the frame (section 2.2),
+and the flush pass does not run.
 
 3.3 Horizontal levels
 ---------------------
@@ -399,9 +416,11 @@ STATUS.FALLBACK is set.
 
 Let t0[n] be the cycle in which the first column of line 2n leaves the FIFO.
 The coder starts precinct n at t0[n] + LATENCY. cs_out holds the start times of
-the two precincts in flight in a queue of two entries. If the coder is still
-busy with precinct n-1 at that time, it starts as soon as it is free and
-STATUS.LATE_START is set.
+the two precincts in flight in a queue of two entries. The coder starts a
+precinct only when it is free and every count word of the precinct before
+has been written (section 6.2). If either comes after the start time, it
+starts as soon as both hold and STATUS.LATE_START is set. Under the rules of
+section 2.2 every start is on time (section 7.2).
 
 7.2 Legal LATENCY range
 -----------------------
@@ -459,15 +478,17 @@ D is at most LC - W - 128, which is less than the 2 LC - 2 W - 28 cycles that
 a precinct leaves free in its period of 2 LC (section 7.3). A precinct that
 spends D therefore still ends before the next precinct's start time, so no
 start is late and the start queue of cs_out never holds more than its two
-entries. An input whose lines come closer than LC, which the port's rules
-exclude (Ravenna-VENC interface, section 2.2), can still let the costing of precinct n+1 read count words that hold an earlier precinct's
-counts. Its truncation is then chosen from costs that rest partly on those
-counts, and its size can differ from its budget. The coder's own prediction
-reads each word after the coder has written it, so the coded stream stays
-consistent while precincts start on time. Starts that follow the last group
-of the precinct before by less than about 20 cycles, which only such an
-input can bring, can overflow the coder's queue of count writes (Ravenna-VENC
-design review record, finding RF-7, open).
+entries.
+
+Line starts that are accepted come at most six cycles early (section 2.2),
+which is 24 cycles over the four line periods of the bound on LATENCY and 12
+cycles over the period of a precinct. Both margins above cover that. An
+earlier line start cuts the frame, so no encoded precinct rests on lines
+that come closer. The coder also starts a precinct only once the count
+writes of the one before are complete (section 7.1). Its queue of two count
+writes therefore starts every precinct empty and never holds more than the
+last full word and the short last word of one precinct, whatever the
+spacing of the starts (Ravenna-VENC design review record, finding RF-7).
 
 7.3 Least line blanking
 -----------------------
@@ -477,7 +498,10 @@ the next start it needs about 10 cycles from its last group to the byte count
 (the pipeline and the flush of the packer), and the budget loop then needs at
 most 8 cycles to update the slack and search the next precinct's table. With a
 margin for the start decision, the least line blanking at the full input rate
-is 24 clk_core cycles per line pair. 4K60 has 1,120 at the full rate.
+is 24 clk_core cycles per line pair. 4K60 has 1,120 at the full rate. The
+next precinct also waits until the count words of the one before are written,
+about 42 cycles after its last group, which the legal LATENCY range covers,
+since it needs LC >= W + 128.
 
 8. Coded stream and frame store
 ===============================

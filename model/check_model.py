@@ -250,6 +250,61 @@ def check_decode(case, fault=False):
         "".join(f"{record.candidate:x}" for record in precincts)
 
 
+def same_precincts(found, expected):
+    """The first precinct of found that differs from expected, or None."""
+    for mine, theirs in zip(found, expected):
+        if (mine.frame, mine.index, mine.words, mine.reconstruction_crc) != \
+                (theirs.frame, theirs.index, theirs.words, theirs.reconstruction_crc):
+            return f"frame {mine.frame} precinct {mine.index}"
+    if len(found) != len(expected):
+        return f"{len(found)} precincts against {len(expected)}"
+    return None
+
+
+def check_cut(case, cut_frame, early_line, kept_by_fault, fault=False):
+    """A frame cut by an early line: the precincts whose rows had left are
+    those of the uncut frame, and the later frames are those of a fresh core,
+    whose reference is invalid and whose slack is zero. The wrong input is a
+    cut that keeps the slack or the reference flags."""
+    registers = case["registers"]
+    height = registers["FRAME_HEIGHT"]
+    planes = [vm.pattern_frame(frame, registers["LINE_WIDTH"], height, case["seed"], case["gx"],
+                               case["gy"], case["gf"], case["noise_bits"])
+              for frame in range(case["frames"])]
+
+    uncut = vm.Encoder(registers, case["profile"], case["bands"])
+    whole = [uncut.encode_frame(frame, planes[frame]) for frame in range(cut_frame + 1)]
+
+    encoder = vm.Encoder(registers, case["profile"], case["bands"])
+    for frame in range(cut_frame):
+        encoder.encode_frame(frame, planes[frame])
+    kept = encoder.encode_frame(cut_frame, planes[cut_frame], early_line)
+    if fault and kept_by_fault == "slack":
+        encoder.slack = kept[-1].slack
+    elif fault:
+        encoder.clean = [True] * vm.BAND_COUNT
+    after = [record for frame in range(cut_frame + 1, case["frames"])
+             for record in encoder.encode_frame(frame, planes[frame])]
+
+    fresh = vm.Encoder(registers, case["profile"], case["bands"])
+    expected = [record for frame in range(cut_frame + 1, case["frames"])
+                for record in fresh.encode_frame(frame, planes[frame])]
+
+    rows_left = (early_line - 1) // 2
+    where = f"cut at line {early_line} of frame {cut_frame}"
+    if len(kept) != rows_left:
+        return False, f"{where}: {len(kept)} precincts kept, the rows of {rows_left} had left"
+    if kept[-1].slack == 0:
+        return False, f"{where}: the slack is already 0 at the cut, so zero slack is not tested"
+    problem = same_precincts(kept, whole[cut_frame][:rows_left])
+    if problem:
+        return False, f"{where}: {problem} differs from the uncut frame"
+    problem = same_precincts(after, expected)
+    if problem:
+        return False, f"{where}: {problem} differs from a core with no reference and zero slack"
+    return True, f"{where}: {len(kept)} precincts kept, {len(after)} after it as from a fresh core"
+
+
 def linear_search(table, budget, candidates):
     for k in range(candidates):
         if table[k] <= budget:
@@ -310,6 +365,8 @@ def main():
         ("decode", lambda fault: check_decode(decode_case(256, 16, 3, True, varied), fault)),
         ("decode", lambda fault: check_decode(decode_case(3840, 8, 2, True, 2000), fault)),
         ("decode", lambda fault: check_decode(decode_case(64, 8, 2, False, 64), fault)),
+        ("cut", lambda fault: check_cut(decode_case(256, 16, 4, True, varied), 1, 9, "slack", fault)),
+        ("cut", lambda fault: check_cut(decode_case(64, 8, 3, True, 120), 0, 8, "reference", fault)),
         ("search", lambda fault: check_search(8, fault)),
         ("search", lambda fault: check_search(12, fault)),
         ("search", lambda fault: check_search(16, fault)),

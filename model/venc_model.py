@@ -431,9 +431,17 @@ def legal_latency(line_cycles, width):
     return 3 * line_cycles + 64, 4 * line_cycles - width - 64
 
 
+def rows_left(index, early_line):
+    """Whether the rows of pair index have left the transform when the start
+    of early_line cuts the frame. They leave during line 2n+2, and those of
+    the last pair in the flush pass, in the slot of line H."""
+    return 2 * index + 2 < early_line
+
+
 class Encoder:
     """The core from a reset on, with no reference errors. The configuration
-    may change between frames."""
+    may change between frames, and a frame may be cut by an early line
+    start."""
 
     def __init__(self, registers, profile, bands, candidates=None):
         self.candidates = candidates or default_candidates()
@@ -472,7 +480,10 @@ class Encoder:
         low, high = legal_latency(self.line_cycles, self.width)
         return self.enable and low <= self.latency <= high
 
-    def encode_frame(self, frame, planes):
+    def encode_frame(self, frame, planes, early_line=None):
+        """The precincts of one frame. With early_line, the start of that line
+        comes early and cuts the frame, and line H stands for an early frame
+        start after the last line."""
         # A frame start that applies a new width, height or base clears the
         # reference flags, whether or not the frame is then encoded.
         if self.geometry_changed:
@@ -495,10 +506,20 @@ class Encoder:
         previous = np.zeros(self.layout.groups, dtype=np.int64)
         precincts = []
         for index in range(self.height // 2):
+            if early_line is not None and not rows_left(index, early_line):
+                break
             record = self.encode_precinct(frame, index, coefficients[index], modes, previous)
             previous = record.written
             precincts.append(record)
+        if early_line is not None:
+            self.cut()
         return precincts
+
+    def cut(self):
+        """A cut frame. The reference becomes invalid, so every band of the
+        next frame is intra, and the next frame starts with zero slack."""
+        self.clean = [False] * BAND_COUNT
+        self.slack = 0
 
     def encode_precinct(self, frame, index, coefficients, modes, previous):
         layout = self.layout
@@ -542,7 +563,8 @@ class Encoder:
 def run_case(case, candidates=None, encoder=None):
     """Every precinct of a case from cases.json, in output order. Given the
     encoder of the case before it, the case goes on from that one's end with
-    its own configuration, as without a reset."""
+    its own configuration, as without a reset. The frames that the case
+    cuts by early lines give the precincts whose rows had left."""
     registers = case["registers"]
     width = registers["LINE_WIDTH"]
     height = registers["FRAME_HEIGHT"]
@@ -550,12 +572,23 @@ def run_case(case, candidates=None, encoder=None):
         encoder = Encoder(registers, case["profile"], case["bands"], candidates)
     else:
         encoder.configure(registers, case["profile"], case["bands"])
+    cuts = early_lines(case)
     precincts = []
     for frame in range(case["frames"]):
         planes = pattern_frame(frame, width, height, case["seed"], case["gx"], case["gy"],
                                case["gf"], case["noise_bits"])
-        precincts += encoder.encode_frame(frame, planes)
+        precincts += encoder.encode_frame(frame, planes, cuts.get(frame))
     return precincts
+
+
+def early_lines(case):
+    """The first early line of every cut frame of a case, by frame."""
+    cuts = {}
+    for frame, line in case.get("early_lines", []):
+        if frame in cuts or not 1 <= line <= case["registers"]["FRAME_HEIGHT"]:
+            raise ValueError(f"frame {frame}: one early line a frame, from 1 to H, not {line}")
+        cuts[frame] = line
+    return cuts
 
 
 if __name__ == "__main__":

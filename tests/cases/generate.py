@@ -121,6 +121,20 @@ def write_hex(path, values, digits=8):
     path.write_text("\n".join(lines) + "\n")
 
 
+def frame_records(case, precincts):
+    """Records in east-port order. A precinct that a cut drops keeps an
+    empty record, so that the records of every frame stay H/2 apart."""
+    cuts = vm.early_lines(case)
+    pairs = case["registers"]["FRAME_HEIGHT"] // 2
+    records = []
+    for frame in range(case["frames"]):
+        kept = [record for record in precincts if record.frame == frame]
+        records += [(frame, record.index, record) for record in kept]
+        if frame in cuts:
+            records += [(frame, index, None) for index in range(len(kept), pairs)]
+    return records
+
+
 def write_case(name, case, precincts, candidates):
     config = [len(register_writes(case))]
     for address, data in register_writes(case):
@@ -128,10 +142,14 @@ def write_case(name, case, precincts, candidates):
     config += [case[field] for field in STIMULUS_FIELDS] + [candidates]
     write_hex(HERE / f"{name}.cfg.hex", config)
 
-    expected = [len(precincts)]
-    for record in precincts:
-        expected += [(record.frame << 16) | record.index, len(record.words),
-                     record.words_crc, record.reconstruction_crc, record.candidate]
+    records = frame_records(case, precincts)
+    expected = [len(records)]
+    for frame, index, record in records:
+        if record is None:
+            expected += [(frame << 16) | index, 0, 0, 0, 0]
+        else:
+            expected += [(frame << 16) | index, len(record.words),
+                         record.words_crc, record.reconstruction_crc, record.candidate]
     write_hex(HERE / f"{name}.exp.hex", expected)
 
     words_path = HERE / f"{name}.words.hex"
@@ -175,6 +193,10 @@ def main():
         chain = [resolve(link, setup["cases"][link], setup.get("default_bands"))
                  for link in case_chain(name, setup["cases"])]
         case = chain[-1]
+        try:
+            vm.early_lines(case)
+        except ValueError as error:
+            raise SystemExit(f"{name}: {error}")
         for warning in case_warnings(case):
             print(f"{name}: warning: {warning}")
 
@@ -191,7 +213,9 @@ def main():
         words = write_case(name, case, precincts, candidates)
         seconds = time.time() - start
 
-        print(f"{name}: {len(precincts)} precincts, {words} words, {seconds:.1f} s")
+        dropped = len(frame_records(case, precincts)) - len(precincts)
+        print(f"{name}: {len(precincts)} precincts, {words} words, {seconds:.1f} s"
+              + (f", {dropped} dropped by cuts" if dropped else ""))
         for line in candidate_summary(precincts, case["frames"]):
             print(line)
 

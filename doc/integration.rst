@@ -442,9 +442,9 @@ of the length.
 
 The chains are stitched again by location in every layout. In the older
 layout signoff-8 three clk_core chains held 1,716 flops and eleven 1,715, so
-the lengths and polarities above hold for release-1.0 alone. The chain list is not part of the
-hand-off package, and the DEF has no SCANCHAINS section, so this table is the
-chip's only record of the chains until the package carries one.
+the lengths and polarities above hold for release-1.0 alone. The DEF has no
+SCANCHAINS section, and the chip's test tools take the chains from venc.stil
+of the hand-off package, which gives every cell in order (section 6.6).
 
 A chain never mixes clocks or edges, and every scan flop captures on the
 rising edge. In the shift mode delay cells ahead of the clk_vin and clk_reg
@@ -463,9 +463,10 @@ shift mode is +9.7 ps at FF (release-1.0).
 ---------
 
 ``make views`` writes the views of the final layout, and ``make handoff``
-gathers them with the offset table, the package notes and a manifest of
-checksums, commit and run. The views are listed in the following table.
-release-1.0 recorded the package of release 1.0.
+gathers them with the offset table, the scan chains in STIL, the package notes
+and a manifest of checksums, commit and run. The views are listed in the
+following table. release-1.0 recorded the package of release 1.0, which had
+no STIL file and the abstract without pin windows (section 6.3).
 
 .. table:: Hand-off views
 
@@ -475,7 +476,8 @@ release-1.0 recorded the package of release 1.0.
    venc.gds                     the merged layout, macros as empty cells
    venc.lef                     abstract of the die's size, signal pins on M4 and
                                 M5, VDD and VSS with the shapes of section 1.4,
-                                every layer in use blocked over the die
+                                every layer in use blocked over the die but for a
+                                window at each signal pin
    venc.v                       final netlist, without tap, fill and decap cells
    venc.spef                    parasitics of the final layout, for every corner
    venc_func.sdc,               the constraints of each mode as timed on the final
@@ -483,6 +485,8 @@ release-1.0 recorded the package of release 1.0.
    venc_MODE_CORNER.lib         timing view for each mode (func, shift) and corner
                                 (SS, TT, FF)
    offsets.rst                  the scheduled clock offsets (section 3.2)
+   venc.stil                    the 16 scan chains with the signals, timing and
+                                procedures of the shift mode, STIL (section 6.6)
    ===========================  ====================================================
 
 6.2 Timing views
@@ -528,10 +532,45 @@ path through a macro, which the block covers with a 10% derate on the macros.
 
 The abstract is a CLASS BLOCK macro of 384.156 um by 183.06 um. It obstructs
 each layer that the block uses (the six threshold-voltage implant layers and
-M1 to M7) with one rectangle over the whole block, from y = -0.023 um to
-183.083 um (release-1.0). The pins lie under that obstruction, so a top router
-must reach each pin through its own layer's obstruction from the die edge.
-Pin access from the top has not been tried with a top-level router.
+M1 to M7) over the whole block, from y = -0.023 um to 183.083 um, except for
+a window at each signal pin. A window runs from 0.072 um inward of the pin's
+inner end out to the end of the obstruction past the block edge, and is
+0.072 um wider than the pin on each side. That is the spacing that M4 and M5
+ask next to metal wider than 0.024 um, and a router takes an obstruction for
+such metal. The block's own shapes inside the windows are written as
+obstructions of their true size, less the pins, so that a top wire keeps the
+narrow spacing to a block wire on the track between two pins. In the routed
+layout of release-1.0 that gives 720 windows and 778 such shapes, 896
+obstruction rectangles in all. The supply pins stay under the M7
+obstruction.
+
+The abstract was tried in a test top in the layout tool (``make
+abstract-route-check``). The block is placed as a macro in a die 17.28 um
+larger on each side, a multiple of every track pitch so that the block's
+tracks lie on the top's, and each of the 720 signal pins is joined to a top
+pin on the facing die edge, 1 um further along it, by global and detailed
+routing on M2 to M7. The check passes only if every net reaches its block pin
+in metal, the router reports no violation and no obstruction lies over a pin
+or in front of it. The results on the routed layout of release-1.0 are given
+in the following table.
+
+.. table:: Abstract in a routed test top (release-1.0 layout)
+
+   ==============================  ========  ======================  ======================
+   Abstract                        Nets      Router violations       Pins under an
+                                                                     obstruction
+   ==============================  ========  ======================  ======================
+   whole-layer obstructions        720       505 shorts on M5        720
+   (package of release-1.0)
+   with pin windows                720       0                       0
+   ==============================  ========  ======================  ======================
+
+With the whole-layer obstructions every north and south pin ended in a short
+with the obstruction's 0.023 um reach past the die. The 215 M4 pins were
+routed without a violation because this router accepts a wire that overlaps
+an obstruction within a pin, which another router need not do. The test top
+does not try access to the supply pins from M8, nor any router but the layout
+tool's.
 
 The block's shapes reach past the die. In the DEF and GDS of release-1.0 the M5
 straps of the power grid run from y = -0.023 um to 183.083 um, 0.023 um past
@@ -555,28 +594,86 @@ model, because one SPEF a corner is needed then.
 6.5 Checks of the views
 -----------------------
 
-Two checks hold the views to the routed block. What each holds and what it
+Four checks hold the views to the routed block. What each holds and what it
 leaves out is given in the following table.
 
 .. table:: Checks of the views
 
-   ===================  ================================================  ================================================
-   Check                Holds                                             Leaves out
-   ===================  ================================================  ================================================
-   make views-check     each of the six timing views, timed as the one    paths inside the block, the ports budgeted
-                        cell of a top with the block's ports, against     without clock latency (their spread is printed),
-                        the routed block with its parasitics, one         the real port budgets and their reference pins,
-                        corner a session, under probe constraints that    the chip's drivers, exceptions with -through or
-                        set every port delay to 0, and requires every     -to, and the sign-off command's timing, because
-                        port's setup and hold slack to agree within 1.0   it compares with the layout tool's timing of the
-                        ps (the FF view against the SS block must fail)   block
-   make abstract-check  the abstract against the routed DEF, namely its   pin access by a router, the GDS, spacing to a
-                        size, class and origin against the die, every     neighbour, antenna data (the kit has no antenna
-                        pin's direction, use, layer and shapes (722       rules) and the layers that are not routing
-                        pins, 720 signal and 2 supply, with 1,990         layers, and it reports how far the layout
-                        shapes), and every shape of a routing layer in    reaches past the die without failing on it
-                        use inside an obstruction of its layer (M1 to
-                        M7, release-1.0), and a spoiled abstract must
-                        fail on its size, a moved pin and a missing
-                        obstruction
-   ===================  ================================================  ================================================
+   =========================  ================================================  ================================================
+   Check                      Holds                                             Leaves out
+   =========================  ================================================  ================================================
+   make views-check           each of the six timing views, timed as the one    paths inside the block, the ports budgeted
+                              cell of a top with the block's ports, against     without clock latency (their spread is printed),
+                              the routed block with its parasitics, one         the real port budgets and their reference pins,
+                              corner a session, under probe constraints that    the chip's drivers, exceptions with -through or
+                              set every port delay to 0, and requires every     -to, and the sign-off command's timing, because
+                              port's setup and hold slack to agree within 1.0   it compares with the layout tool's timing of the
+                              ps (the FF view against the SS block must fail)   block
+   make abstract-check        the abstract against the routed DEF, namely its   the GDS, spacing to a neighbour, antenna data
+                              size, class and origin against the die, every     (the kit has no antenna rules) and the layers
+                              pin's direction, use, layer and shapes (722       that are not routing layers, and it reports how
+                              pins, 720 signal and 2 supply, with 1,990         far the layout reaches past the die without
+                              shapes), and every shape of a routing layer in    failing on it
+                              use inside the obstructions and pins of its
+                              layer (M1 to M7, release-1.0), and a spoiled
+                              abstract must fail on its size, a moved pin and
+                              a missing obstruction
+   make abstract-route-check  the abstract in a test top (section 6.3): every   the supply pins, other routers, and a top whose
+                              signal pin routed from the die edge in metal,     wires cross the block above M7
+                              no router violation and no obstruction over a
+                              pin or in front of it, and a copy with one M4
+                              and one M5 pin covered must fail on both
+   make stil-check            venc.stil against the chains traced through the   the capture mode, ATPG patterns, and the timing
+                              routed database, chain by chain: scan-in,         of the shift on a tester
+                              scan-out, length, polarity, scan enable, clock
+                              and every cell in order, and the shift period,
+                              and a copy with two cells of a chain swapped
+                              must fail
+   =========================  ================================================  ================================================
+
+The obstruction rule of make abstract-check takes a layout shape as covered
+where the obstructions and pins of its layer cover it together, because the
+windows leave each signal pin, and the end of the wire that reaches it from
+inside, outside every obstruction.
+
+6.6 Scan chains
+---------------
+
+venc.stil (IEEE 1450, with the scan enable of IEEE 1450.1) holds the
+signals of the shift mode, one ScanChain a chain with its scan-in, scan-out,
+length, polarity (ScanInversion), scan enable, clock (scan_clk) and cells, a
+waveform table, the test setup and the load_unload procedure with its Shift
+vector. The cell names are the instance names of venc.v. A cell after "!"
+receives the inverse of what the element before it holds, which is every
+cell but the first of each chain in release-1.0, because the scan flops have
+only an inverted output. The chains are traced through the routed database
+from each scan_in to its scan_out, across the buffers and inverters that
+repair put on the links, and the file is written only if that order is the
+order of the chain list written at placement.
+
+The test setup holds the reset ports low while test_mode rises, as the
+interface description requires (section 2.1), and then for 1,024 scan_clk
+cycles, the longest minimum reset length (specification, section 10.3). scan_en
+stays low meanwhile, because the resets act through the D path. The shift holds the resets at 1, the functional clocks at 0 and
+test_mode and scan_en at 1. Its timing is derived in the following table from
+the shift constraints (period 10,000 ps, 3,000 ps at scan_in after the edge
+and 3,000 ps at scan_out before it).
+
+.. table:: Shift timing in venc.stil
+
+   ==============================  ==========  ============================================
+   Event                           Time (ps)   Derivation
+   ==============================  ==========  ============================================
+   scan_in and the held inputs     0           start of the period
+   applied
+   scan_out strobed                7,000       half the output window before the edge
+   scan_clk rises                  8,500       half the input window before the end of
+                                               the period
+   scan_clk falls                  10,000      start of the next period
+   ==============================  ==========  ============================================
+
+scan_in thus changes 1,500 ps after the edge before, and scan_out is read
+1,500 ps ahead of the edge, both in the middle of the tester's window. Both
+hold for any mean arrival of scan_clk at the flops up to 1,500 ps, which was
+not measured (section 2.3). The file has no capture procedure and no
+patterns, because the capture mode was not timed (section 5.2).

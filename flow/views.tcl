@@ -42,6 +42,8 @@ if {[info exists ::env(VIEW_SDC_OUT)]} {
   write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
 }
 
+# The abstract blocks every layer in use, with windows at the signal pins.
 if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  source [file join [file dirname [info script]] handoff pin_access.tcl]
+  write_open_abstract $::env(VIEW_LEF)
 }

@@ -308,10 +308,15 @@ def subtract(piece, hole):
 
 class Coverage:
     """Counts the layout's shapes on each routing layer and those that lie
-    outside the abstract's obstructions of that layer."""
+    outside the abstract's obstructions and pins of that layer. The
+    obstructions leave each signal pin open to the block edge, so a pin's own
+    shape, and the end of the wire that reaches it from inside, are covered
+    by the pin and not by an obstruction."""
 
-    def __init__(self, obstructions, routing_layers):
+    def __init__(self, obstructions, pins, routing_layers):
         self.obstructions = obstructions
+        self.covers = {layer: obstructions.get(layer, []) + pins.get(layer, [])
+                       for layer in set(obstructions) | set(pins)}
         self.routing = routing_layers
         self.routing_set = set(routing_layers)
         self.shapes = {}
@@ -330,7 +335,7 @@ class Coverage:
         else:
             self.extent[layer] = (min(extent[0], rect[0]), min(extent[1], rect[1]),
                                   max(extent[2], rect[2]), max(extent[3], rect[3]))
-        holes = self.obstructions.get(layer, [])
+        holes = self.covers.get(layer, [])
         last = self.last.get(layer)
         if last is not None and self.inside(rect, holes[last]):
             return
@@ -879,7 +884,7 @@ def check_obstructions(verdicts, layout, coverage, dbu):
             problems.append(f'{layer}: {coverage.shapes[layer]} shapes in the layout, no obstruction')
         elif coverage.outside.get(layer):
             problems.append(f'{layer}: {coverage.outside[layer]} of {coverage.shapes[layer]} shapes outside'
-                            f' the obstructions, such as {box_text(layer, coverage.examples[layer], dbu)}')
+                            f' the obstructions and pins, such as {box_text(layer, coverage.examples[layer], dbu)}')
     if not used:
         problems.append('the layout uses no routing layer')
     shapes = sum(coverage.shapes.values())
@@ -893,7 +898,8 @@ def check_obstructions(verdicts, layout, coverage, dbu):
                 f' ({", ".join(sorted(reach))}), the obstructions {microns(blocked, dbu)} um')
     verdicts.report('abstract:obstructions', not problems,
                     f'{len(used)} routing layers in use ({", ".join(used)}), {shapes} shapes'
-                    + (', each inside an obstruction of its layer' if not problems else '') + note, problems)
+                    + (', each inside the obstructions and pins of its layer' if not problems else '') + note,
+                    problems)
 
 
 def past_die(rect, die):
@@ -919,7 +925,11 @@ def main():
             if layer not in lef.layers:
                 raise Unparsed(f'{options.abstract}: obstruction on {layer}, which the LEF does not define')
             obstructions.setdefault(layer, []).append(rect)
-        coverage = Coverage(obstructions, routing)
+        pins = {}
+        for pin in macro['pins'].values():
+            for layer, rect in pin['shapes']:
+                pins.setdefault(layer, []).append(rect)
+        coverage = Coverage(obstructions, pins, routing)
         layout = Def(options.layout, lef, coverage)
         layout.read()
         if layout.dbu != dbu:

@@ -25,6 +25,7 @@ def expected_files(top, corners, modes):
         f'{top}.v': ('-', '-', 'netlist of the routed block, Verilog'),
         f'{top}.spef': (every_corner, every_mode, 'parasitics of the routed block, SPEF'),
         'offsets.rst': ('SS FF', 'func', 'scheduled clock offsets'),
+        f'{top}.stil': ('-', 'shift', 'scan chains and shift procedure, STIL'),
         'notes.rst': ('-', '-', 'notes on the package'),
     }
     for mode in modes:
@@ -71,7 +72,8 @@ def main():
     parser.add_argument('--modes', required=True)
     parser.add_argument('--rules', required=True, help='the extraction rules of the SPEF')
     parser.add_argument('--offsets', required=True, help='the committed offset table, from the top of the checkout')
-    parser.add_argument('--checks', required=True, help='log of the abstract check')
+    parser.add_argument('--check', nargs=2, action='append', required=True, metavar=('TITLE', 'LOG'),
+                        help='title and log of a check of the package, once for each check')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
 
@@ -104,14 +106,16 @@ def main():
     committed = git('show', f'HEAD:./{options.offsets}')
     offsets = 'is the same as' if packaged == committed else 'differs from'
 
-    # Abstract check
-    try:
-        check_lines = [line for line in open(options.checks).read().splitlines()
-                       if re.match(r'(PASS|FAIL) ', line)]
-    except OSError as error:
-        fail(error)
-    if not check_lines or any(line.startswith('FAIL') for line in check_lines):
-        fail(f'{options.checks} holds no passed check, or a failed one')
+    # Checks
+    checks = []
+    for title, log in options.check:
+        try:
+            check_lines = [line for line in open(log).read().splitlines() if re.match(r'(PASS|FAIL) ', line)]
+        except OSError as error:
+            fail(error)
+        if not check_lines or any(line.startswith('FAIL') for line in check_lines):
+            fail(f'{log} holds no passed check, or a failed one')
+        checks.append((title, check_lines))
 
     rows = []
     for name in present:
@@ -151,8 +155,9 @@ def main():
         line(['-' * width for width in widths]),
     ]
     text += [line(row) for row in rows]
-    text += ['', 'Abstract check against the routed layout']
-    text += [f'  {check}' for check in check_lines]
+    for title, check_lines in checks:
+        text += ['', title]
+        text += [f'  {check}' for check in check_lines]
     if changes:
         text += ['', 'Paths that differ from the commit']
         text += [f'  {change}' for change in changes]

@@ -80,6 +80,8 @@ check -assert
 # The make include writes the copies of the mutant and bad tasks to $FORMAL_COPY
 tests/formal/blackboxes.v
 tests/formal/count_hold.sv
+tests/formal/count_units.svh
+tests/formal/count_invariants.svh
 prove:  rtl/coder_counts.v
 mutant: ${FORMAL_COPY}/mutant/coder_counts.v
 bad:    ${FORMAL_COPY}/bad/coder_counts.v

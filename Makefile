@@ -140,6 +140,10 @@ synth: $(FLOW_DIR)/1_synth.v
 # -----------------------------------------------------------------------------
 # Floorplan, macros, pins, taps, power grid and scan swap
 # -----------------------------------------------------------------------------
+# With LAYOUT=eco the stages up to the routed database come from the
+# engineering change on the released database (eco/eco.mk), and the stages
+# from fill on are the same.
+ifneq ($(LAYOUT),eco)
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SDC_FUNC) $<,$(FLOORPLAN_VARS))
 
@@ -201,6 +205,7 @@ $(FLOW_DIR)/5_eco_shift.odb: $(FLOW_DIR)/5_eco_shift.stamp
 	$(call run_stage,5_eco_shift,env ECO_MODE=shift ECO_INPUT=5_eco ECO_OUTPUT=5_eco_shift $(PNR_RUN) flow/eco.tcl)
 
 eco: $(FLOW_DIR)/5_eco_shift.odb
+endif
 
 # -----------------------------------------------------------------------------
 # Fill, final views and GDS
@@ -414,7 +419,7 @@ MONITOR_FLAGS  := +count_monitor +reader_monitor
 # sign-off command's bench does: at the default -Os a single file took 20
 # minutes to compile and the runs twice as long.
 BENCH_VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb -Itb \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(THREADS) --top-module venc_tb $(addprefix -I,$(call json_bench,inc)) \
   --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
 
 CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -495,7 +500,8 @@ bench-reader-bad:
 # sign-off command on the sources (with coverage and mutants), the flow
 # to GDS with the placement check, equivalence of the final netlist back to
 # the RTL, the own layout checks and netlist simulations with their spoiled
-# inputs, and the sign-off command's early check on the placed DEF.
+# inputs, the engineering change held to its start by the frozen check, and
+# the sign-off command's early check on the placed DEF.
 # The command's source checks and the layout run side by side, each with
 # its own thread count; make keeps their lines whole.
 CI_JOBS ?= 6
@@ -510,37 +516,56 @@ ci-sources:
 ci-layout:
 	$(MAKE) -j 1 final check-placed check-placed-bad equiv
 	$(MAKE) -j 1 signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
+	$(MAKE) eco-final eco-formal
+	signoff run $(ECO_SIGNOFF) --only frozen,goals -j $(THREADS) --out build/signoff/ci-frozen
 
-# The whole sign-off: lint of the RTL with its spoiled input, the flow from a
-# clean checkout to GDS, the hand-off views and package, the project's own layout
-# checks and netlist simulations with their spoiled inputs, the offset table,
-# the proofs of the survivors' conditions, the testbench with the count-word monitor, the long carried-slack run, and
-# the sign-off command. Every part runs, and the target fails if any of them
-# fails. The command runs with --release: nothing may be open, the planted
-# faults are judged, and the record check compares runs/signoff.csv.
+# The whole sign-off of release 1.1: lint of the RTL with its spoiled input,
+# the flow from a clean checkout to release 1.0's routed database, the
+# engineering change on it with its own fill and GDS (eco/eco.mk), the
+# hand-off views and package, the project's own layout checks and netlist
+# simulations with their spoiled inputs, the offset table, the proofs of the
+# survivors' conditions and of the changed count queue, the testbench with
+# the count-word monitor, the long carried-slack run, and the sign-off
+# command on the change's configuration. Every part runs, and the target
+# fails if any of them fails. The command runs with --release: nothing may be
+# open, the planted faults are judged, and the record check compares
+# runs/signoff.csv. make signoff-1.0 signs off release 1.0's own database.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?= --release
-signoff:
+
+# $(1) make command of the layout, $(2) target that builds the final layout,
+# $(3) sign-off configuration, $(4) extra proofs, $(5) testbench folder
+define signoff_steps
 	@status=0; \
 	$(MAKE) lint lint-bad || status=1; \
-	$(MAKE) final picture unit-picture || exit 1; \
-	$(MAKE) -j 4 views || status=1; \
-	$(MAKE) -j 4 views-check views-check-bad abstract-check abstract-check-bad || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) signoff-checks || status=1; \
-	$(MAKE) signoff-checks-bad offset-table offset-table-bad || status=1; \
-	$(MAKE) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \
-	$(MAKE) formal formal-bad formal-mutants || status=1; \
-	$(MAKE) bench || status=1; \
-	$(MAKE) -k slack-run slack-run-bad SLACK_RUN_BIN=$(BENCH_DIR)/obj/bench || status=1; \
-	$(MAKE) -k -j 2 --output-sync=line signoff-command slack-run-budget-bad || status=1; \
+	$(MAKE) $(2) || exit 1; \
+	$(1) picture unit-picture || exit 1; \
+	$(1) -j 4 views || status=1; \
+	$(1) -j 4 views-check views-check-bad abstract-check abstract-check-bad || status=1; \
+	$(1) abstract-route-check abstract-route-check-bad stil-check stil-check-bad || status=1; \
+	$(1) handoff || status=1; \
+	$(1) signoff-checks || status=1; \
+	$(1) signoff-checks-bad offset-table offset-table-bad || status=1; \
+	$(1) scan-sim scan-sim-bad xcheck xcheck-bad || status=1; \
+	$(MAKE) formal formal-bad formal-mutants $(4) || status=1; \
+	$(1) bench || status=1; \
+	$(1) -k slack-run slack-run-bad SLACK_RUN_BIN=$(5)/obj/bench || status=1; \
+	$(1) -k -j 2 --output-sync=line signoff-command slack-run-budget-bad SIGNOFF_CONFIG=$(3) || status=1; \
 	exit $$status
+endef
+
+signoff:
+	$(call signoff_steps,$(ECO_MAKE),eco-final,$(ECO_SIGNOFF),eco-formal eco-formal-released,$(ECO_DIR)/bench)
+
+signoff-1.0:
+	$(call signoff_steps,$(MAKE),final,signoff/venc.toml,,$(BENCH_DIR))
 
 # The spoiled slack run builds its own testbench, beside the command's run.
+SIGNOFF_CONFIG ?= signoff/venc.toml
 signoff-command:
-	signoff run signoff/venc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/venc
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-.PHONY: bench bench-bad bench-counts-bad bench-wait-bad bench-reader-bad ci ci-sources ci-layout signoff signoff-command
+.PHONY: bench bench-bad bench-counts-bad bench-wait-bad bench-reader-bad ci ci-sources ci-layout signoff signoff-1.0 signoff-command
 
 # -----------------------------------------------------------------------------
 # Netlist simulations
@@ -553,3 +578,6 @@ include tb/slack_run.mk
 
 # Proofs of the conditions on which the surviving mutants rest
 include tests/formal/formal.mk
+
+# The engineering change on the released database
+include eco/eco.mk

@@ -160,13 +160,13 @@ listed with its fix and the run or check that covers it.
           lost, so the coder's count of beats to drop
           stayed a precinct ahead, and 18 bands stayed
           intra in every later frame
-   RF-7   a directed simulation of coder_counts,           open, no change yet. The specification (7.2)          the proof count_hold (tests/formal) covers starts at least 64
-          coder_datapath and rate_cost with a model of     now says that the coded stream stays consistent       cycles apart only; the simulation was not kept
-          the coder (W = 64) found that precinct starts    only while precincts start on time
-          9 to 17 cycles after the last group of the
-          precinct before let the count-write delay carry
-          over and grow: the queue of two count writes
-          reached three entries, after which word 3 of
+   RF-7   a directed simulation of coder_counts,             fixed in release 1.1 by an engineering change on      early_lines (eco/tb.patch; fails on the
+          coder_datapath and rate_cost with a model of       the released layout (section 5). A line start         released RTL); proof count_queue for any
+          the coder (W = 64) found that precinct starts      LC - 7 cycles or fewer after the one before cuts      spacing (eco/formal; fails on the released
+          9 to 17 cycles after the last group of the         the frame (specification 2.2), and the coder          RTL); planted fault rf7_fix_out
+          precinct before let the count-write delay carry    launches a precinct only once the count words of
+          over and grow: the queue of two count writes       the one before are written (7.1), so the queue
+          reached three entries, after which word 3 of       starts each precinct empty for any spacing
           every precinct was never written and word 2
           twice. Such starts are late starts, which legal
           input no longer brings (RF-5, RF-6)
@@ -187,6 +187,9 @@ copy of the project, and the named testbench run must fail on it.
    =======  ======================  =========================================================  ==============
    SR-2     sr2_flags_kept          a frame start that applies a changed width, height or      geometry
                                     base keeps the reference flags (tpred)
+   SR-3     sr3_plain_stages        the two plain flip-flops after each reset synchroniser     crossings,
+                                    are taken out, so its clearing stages reset the domain     unlisted/func
+                                    directly (reset_sync)
    SR-4     sr4_drop_silent         discarded write-back data raises no STATUS.WB_DROPPED      axi_faults
                                     and leaves the reference flags set (coder_writeback)
    SR-5     sr5_aresetn_ignored     axi_aresetn no longer clears the outstanding-burst and     resets_min
@@ -204,6 +207,91 @@ buffer fills, so the data is discarded for want of a record and the
 buffer-full term is never the one that decides. That term is therefore not
 tested by any run, and the fault was replaced by the one above.
 
-SR-3 has no planted fault. Its fix is the structure of the reset
-synchronisers, which only the crossings check of a synthesised netlist can
-see, and a fault there would need synthesis of the whole block in the copy.
+The fix of SR-3 is the structure of the reset synchronisers, so its fault
+can be seen only in a netlist, by the crossings check of the sign-off
+command. The fault is built without layout. tests/faults/netlist_build.sh
+synthesises the copy and writes its netlist as an unplaced DEF in place of
+the final layout's. The check does not follow an asynchronous clear to the
+output of its flop, so the reset scheme passes on the faulty netlist too.
+The fault shows instead as crossings with no entry in the functional mode,
+from the clearing stages into the synchronisers of the other domains,
+because the entries name the plain last stages. That item passed in a run of
+the check alone on the clean synthesised netlist and failed on the faulty
+one. The clean netlist fails the item of the shift mode, because synthesis
+has not swapped in the scan flops, so the fault names its item and not the
+whole check.
+
+5. Review of the change for finding RF-7
+========================================
+
+Release 1.1 changes the architecture in two places (specification 2.2, 3.2
+and 7.1). A line start that comes LC - 7 cycles or fewer after the line
+start before it cuts the frame, and a frame start that early after the last
+line of a frame cuts that frame. The coder launches a precinct only when
+every count word of the precinct before has been written. The change was
+reviewed by reading the requirements, the specification and the RTL patch
+alone, by a reviewer with no part in it, who worked the cases below through
+it cycle by cycle. No simulation was run for the review itself. The runs
+named in the last column cover the cases since then.
+
+.. table:: Cases of the change review
+
+   =====  ===============================================  =========  ====================================================  ==========================================
+   Item   Case                                             Severity   Result and fix                                        Covered by
+   =====  ===============================================  =========  ====================================================  ==========================================
+   RC-1   early line starts back to back, and an early     none       line 1 cuts with no pair done, later lines are         early_lines (back-to-back step)
+          line at line 1, an even and an odd middle line,             dropped; the abort index equals the pairs done at
+          H-2 and H-1                                                 every line, so the start queue keeps only the
+                                                                      surviving starts
+   RC-2   an early frame start during line H-1, just       minor      during H-1 the frame start cuts as before. Just        early_lines (frame-start step)
+          after it and during the flush pass                          after it the frame start was judged at stage 3,
+                                                                      where the line period counter is one higher, so a
+                                                                      frame start LC - 6 cycles after line H-1 was cut
+                                                                      against the rule. Fixed in the patch: the stage-3
+                                                                      compare is one higher. During the flush pass a
+                                                                      frame start is never early
+   RC-3   a frame start that lowers LINE_CYCLES and        serious    open (RF-8 below)                                     none
+          LATENCY, with legal lines
+   RC-4   an early line during or just after a reset of    none       a core reset clears the counter and sets the count    resets_min, reset_core (unchanged);
+          each domain                                                 queue empty; a clk_vin reset cuts by the lost-word    early_lines
+                                                                      mark; a clk_reg reset skips frames
+   RC-5   with the reconstruction wait bound of RF-5 and   none       accepted lines come at most six cycles early, so a    slack-run (slack_long, two runs)
+          RF-6 spent, and a refused fetch                             pair is at least 2 LC - 12 apart, inside the
+                                                                      margins of specification 7.2
+   RC-6   legal input moved by the clock crossing          none       legal line starts leave the FIFO at least LC - 2      every run of the testbench (no
+                                                                      cycles apart, against a threshold of LC - 7           CUT_FRAME on legal input)
+   RC-7   the launch condition with legal input (late      none       the last count word is written about 42 cycles        workload, full_rate (no LATE_START);
+          start, deadlock)                                            after the last group, against at least 216 free       proof count_queue (eco/formal)
+                                                                      cycles; no deadlock, because each launched
+                                                                      precinct ends its counts and a reset empties the
+                                                                      queue
+   RC-8   the count queue with early starts                none       the queue starts each precinct empty and holds at     proof count_queue for any spacing;
+                                                                      most the last full and the short last word            early_lines
+   RC-9   a cut by an early start of line 3, after pair    minor      open (RF-9 below)                                     none
+          0 has left the transform and before it is
+          searched
+   =====  ===============================================  =========  ====================================================  ==========================================
+
+Two findings of the change review stay open.
+
+.. table:: Open findings of the change review
+
+   =====  ===============================================  =========  ====================================================
+   Item   Failing case                                     Severity   Fix or reason for none
+   =====  ===============================================  =========  ====================================================
+   RF-8   frame A at LINE_CYCLES 8,333 and LATENCY 29,428  serious    present in release 1.0 and not changed by release
+          (W = 3,840), then frame B at LINE_CYCLES 4,400              1.1. Until a change, the interface (section 2.2)
+          and LATENCY 13,264, each legal and with legal               asks that LINE_CYCLES or LATENCY be lowered only
+          line spacing: the start of B's precinct 1                   across a frame that is not encoded (ENABLE at 0).
+          reaches cs_out while A's last start and B's                 The fix that the review proposes: a frame start
+          first are both queued, and is dropped with no               is skipped unless LATENCY >= 2 LC + W + 64 of the
+          flag. B's descriptor is then never started and              frame before, and a start that finds the queue
+          the coder stops until rst_core_n                            full cuts the frame instead of vanishing
+   RF-9   an early line start in line 3 of a frame, after  minor      the slack clear of a cut is taken by the next
+          pair 0 has left the transform: pair 0 is still              search of a precinct 0, which is then the cut
+          coded, and its search after the cut takes the               frame's own. The specification (2.2) and the
+          zero slack, so the next frame starts from the               interface state this exception; the model's cut
+          slack that it leaves instead of zero                        follows the rule without it, so the directed run
+                                                                      places no early line there
+   =====  ===============================================  =========  ====================================================
+

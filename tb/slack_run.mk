@@ -84,7 +84,7 @@ slack-run-budget-bad:
 	@if cmp -s rtl/coder_writeback.v $(SLACK_BUDGET_BAD_DIR)/coder_writeback.v; then \
 	  echo "slack-run-budget-bad: the spoiled line was not found in rtl/coder_writeback.v"; exit 1; fi
 	$(BENCH_VERILATE) \
-	  --Mdir $(SLACK_BUDGET_BAD_DIR)/obj -o bench $(filter-out rtl/coder_writeback.v,$(RTL_FILES)) \
+	  --Mdir $(SLACK_BUDGET_BAD_DIR)/obj -o bench $(filter-out %coder_writeback.v,$(RTL_FILES)) \
 	  $(SLACK_BUDGET_BAD_DIR)/coder_writeback.v macros/*.v $(CELL_MODELS) $(call json_bench,files) \
 	  $(COUNT_MONITOR) $(READER_MONITOR) > $(SLACK_BUDGET_BAD_DIR)/build.log 2>&1 \
 	  || { tail -20 $(SLACK_BUDGET_BAD_DIR)/build.log; exit 1; }

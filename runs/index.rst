@@ -55,6 +55,7 @@ detailed routing. The area is that of the cells and macros.
                            --only, PASS
    faults-1     6005012    bench, faults    --        --        --        --        --     --          see below
    release-1.0  bb2bae5    sign-off, PASS   +48.5     0         +9.7      --        0      38,378      release-1.0.rst
+   eco-1        cc90b44    change, checks   +28.7     0         +9.7      0         0      38,379      eco-1.rst
                            --release; make
                            exit 0
    ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
@@ -157,3 +158,10 @@ with the sign-off command under ``--release``: SIGNOFF PASS with 31 checks,
 the five planted faults caught and the record check within 2%, and every
 part of ``make signoff`` passing (exit 0). Its layout is byte for byte that
 of route-9. It is release 1.0 (release-1.0.rst).
+
+Run eco-1 is the engineering change for RF-7 on release 1.0's routed
+database (``make eco-final``), with the sign-off command's logic, timing,
+layout and goals checks on signoff/venc_eco.toml: 25 cells added, 7 removed,
+none moved, and every check passed but the throughput goal, which needs the
+testbench (eco-1.rst). The area is release 1.0's plus 1.3 um2 of cells.
+

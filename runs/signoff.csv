@@ -15,3 +15,16 @@ venc,setup_slack_ns,0.048464
 venc,synth_cells,62544
 venc,timed_endpoints,107593
 venc,wire_length_um,731702
+venc_eco,cell_area_um2,14487.7
+venc_eco,core_area_um2,70323.6
+venc_eco,die_area_um2,70323.6
+venc_eco,excepted_endpoints,7098
+venc_eco,exceptions,24
+venc_eco,hold_slack_ns,0.0097
+venc_eco,max_delays_ns,17.6228
+venc_eco,period_ns,0.8888
+venc_eco,power_mw,79.0281
+venc_eco,setup_slack_ns,0.02866
+venc_eco,synth_cells,62082
+venc_eco,timed_endpoints,107593
+venc_eco,wire_length_um,732533

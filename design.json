@@ -102,7 +102,9 @@
       "+test=axi_faults",
       "+test=geometry",
       "+test=overflow",
-      "+test=slack"
+      "+test=slack",
+      "+test=refusal",
+      "+test=buffer_full"
     ]
   },
   "spec": "doc/spec.rst",

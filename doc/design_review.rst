@@ -204,8 +204,12 @@ A first fault for SR-4, which stored write-back data over a full buffer
 (the buffer-full term taken out of the store condition), passed axi_faults:
 in the write stall of that run the two burst records run out before the
 buffer fills, so the data is discarded for want of a record and the
-buffer-full term is never the one that decides. That term is therefore not
-tested by any run, and the fault was replaced by the one above.
+buffer-full term is never the one that decides. The fault was replaced by
+the one above. The testbench run buffer_full now tests that term. It holds
+the write channel until the buffer is full while a precinct of 256 beats
+holds one record and the other is free, and it fails on that first fault:
+VALID stays set in the next frame, STATUS.WB_DROPPED is not set and every
+burst of the region is written.
 
 The fix of SR-3 is the structure of the reset synchronisers, so its fault
 can be seen only in a netlist, by the crossings check of the sign-off

@@ -1,7 +1,20 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 23:27:07.880294653 +0000
-+++ b/tb/README.rst	2026-12-26 00:15:48.674355320 +0000
-@@ -48,6 +48,7 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -25,6 +25,12 @@
+ addresses. The east port is split into precincts at cs_precinct_start and
+ compared with the model.
+ 
++Frames that are sent back to back have no blank lines between them, but the
++last line keeps its blanking, so the next frame starts one line period and one
++clk_vin cycle after the start of the last line. After a whole frame, that is
++in the first cycles of the flush pass. Frame starts that come earlier are the
++subject of the run early_lines (section 3.2).
++
+ Every input changes 50 ps after the clock edge, because Verilator turns a
+ nonblocking assignment in a process into a blocking one and would otherwise
+ race with the design at the edge.
+@@ -49,6 +55,7 @@
     venc_tb_axi.sv        frame-store subordinate model and the AXI manager checks
     venc_tb.sv            clocks, resets, design, port drivers, scoreboard
     venc_tb_runs.svh      the run sequences, included by venc_tb.sv
@@ -9,7 +22,33 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     slack_run.mk          make targets of the long slack runs (section 2.7)
     ====================  =======================================================
  
-@@ -561,6 +562,11 @@
+@@ -175,11 +182,9 @@
+ by the schedule margin (section 2.8), so a late beat does not break it. The
+ steps that break the input rule on purpose set a reason, and an early read
+ there is printed with the reason and counted apart instead of failing the
+-run. They are the overflow run, whose lines come faster than LINE_CYCLES or
+-are cut, and frame 1 of case resize_back in geometry, which ends without the
+-blanking of its last line. In that last step the costing of the last precinct
+-read the short last count word of precinct 4 before the coder had written
+-it, which the model-equal output of that frame does not show. The late
++run. Only the overflow run does so, because its lines come faster than
++LINE_CYCLES or are cut. The frames that geometry sends back to back keep the
++line period (section 1), so their reads are judged. The late
+ reconstruction beat of axi_faults has no reason set, so its reads are judged.
+ 
+ In the run slack_long the monitor also logs every costed precinct in order,
+@@ -668,8 +673,8 @@
+                 and from words at 1.67 GHz with an idle cycle after each, so
+                 that the overflow mark waits over idle cycles for the next
+                 word; a short line; a short frame cut by the next frame
+-                start; a frame of one line, sent right after the last line of
+-                the frame before, cut by the next frame start while the last
++                start; a frame of one line, sent with no blank lines after the
++                frame before, cut by the next frame start while the last
+                 precinct start of the frame before is still queued (that
+                 precinct must come); each followed by a model-equal frame
+    slack        slack held at +SLACK_LIMIT over flat precincts then spent on
+@@ -693,6 +698,11 @@
                  rule after frame 0, LATE_RECON and no other STATUS bit
                  (sections 2.7 and 2.8); ``make slack-run`` only, not in
                  design.json
@@ -21,10 +60,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     ===========  ==============================================================
  
  3.1 Design-review findings
-@@ -605,8 +611,82 @@
-    RF-6     two late reconstruction bursts in a row: every         slack_long
-             precinct on the east port, no late start, the          with
+@@ -741,8 +751,82 @@
              reconstruction stream caught up two frames later       +late_bursts=2
+    RF-6     a refused fetch, and a core or bridge reset right      refusal
+             after it
 +   RF-7     line starts closer than LINE_CYCLES cut the frame, so  early_lines
 +            no precinct starts on lines that come closer
     =======  =====================================================  ==============
@@ -105,9 +144,34 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ==========
  
 diff -ruN a/tb/venc_tb.sv b/tb/venc_tb.sv
---- a/tb/venc_tb.sv	2026-12-25 23:27:07.880488492 +0000
-+++ b/tb/venc_tb.sv	2026-12-25 23:35:34.316120400 +0000
-@@ -1802,6 +1802,7 @@
+--- a/tb/venc_tb.sv
++++ b/tb/venc_tb.sv
+@@ -575,7 +575,10 @@
+ 
+   // One frame. A line shorter than the case is cut there by the next line
+   // start, and a frame of fewer lines is cut by the next frame start. With
+-  // back_to_back the last line has no blanking and no blank lines follow.
++  // back_to_back no blank lines follow, and the next frame starts where line
++  // H would have started, at the flush pass. The last line keeps its
++  // blanking, because a frame start closer than LINE_CYCLES after it cuts
++  // the frame.
+   task automatic send_frame(input venc_case c, input int frame, input int lines = -1,
+                             input int short_line = -1, input int short_words = 0,
+                             input bit aligned = 0, input bit back_to_back = 0);
+@@ -588,11 +591,9 @@
+     /* verilator unroll_disable */
+     for (int y = 0; y < height && !video_stop; y++) begin
+       int words;
+-      int slots;
+       words = (y == short_line) ? short_words : c.active_words;
+-      slots = (back_to_back && y == height - 1) ? c.active_words : c.active_words + c.blanking_words;
+       /* verilator unroll_disable */
+-      for (int w = 0; w < slots && !video_stop; w++) begin
++      for (int w = 0; w < c.active_words + c.blanking_words && !video_stop; w++) begin
+         if (w < words)
+           video_word_out(c, frame, y, w);
+         else
+@@ -1808,6 +1809,7 @@
    endtask
  
    `include "venc_tb_runs.svh"
@@ -115,17 +179,17 @@ diff -ruN a/tb/venc_tb.sv b/tb/venc_tb.sv
  
    // ==========================================================================
    // Run selection
-@@ -1833,6 +1834,7 @@
-       "overflow":    run_overflow();
-       "slack":       run_slack();
+@@ -1841,6 +1843,7 @@
        "slack_long":  run_slack_long();
+       "refusal":     run_refusal();
+       "buffer_full": run_buffer_full();
 +      "early_lines": run_early_lines();
        default: begin
          clocks_started = 1;
          fail($sformatf("no run named %s", test_name));
 diff -ruN a/tb/venc_tb_early.svh b/tb/venc_tb_early.svh
---- a/tb/venc_tb_early.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/venc_tb_early.svh	2026-12-25 23:41:07.787967769 +0000
+--- a/tb/venc_tb_early.svh
++++ b/tb/venc_tb_early.svh
 @@ -0,0 +1,262 @@
 +// ============================================================================
 +// venc_tb_early.svh    Early line starts and the frames they cut
@@ -389,3 +453,84 @@ diff -ruN a/tb/venc_tb_early.svh b/tb/venc_tb_early.svh
 +    if (longint'(value) != bytes_seen)
 +      fail($sformatf("BYTES reads %0d, the east port carried %0d bytes", value, bytes_seen));
 +  endtask
+diff -ruN a/tb/venc_tb_runs.svh b/tb/venc_tb_runs.svh
+--- a/tb/venc_tb_runs.svh
++++ b/tb/venc_tb_runs.svh
+@@ -973,11 +973,11 @@
+     changed_frames(moved, unpredicted, "PRED_EN 0");
+     changed_frames(unpredicted, predicted, "PRED_EN 1");
+ 
+-    // 1,088 pixels take column counts past 1,023. Frame 1 ends without
+-    // blanking, the registers of case back are written during its line 2,
+-    // and a frame of case back follows at once. That frame starts in the
+-    // flush pass of frame 1 with another width, so it is skipped, and the
+-    // last precinct of frame 1 must keep the configuration of its own frame.
++    // 1,088 pixels take column counts past 1,023. The registers of case back
++    // are written during line 2 of frame 1, and a frame of case back follows
++    // it with no blank lines between. That frame starts in the flush pass of
++    // frame 1 with another width, so it is skipped, and the last precinct of
++    // frame 1 must keep the configuration of its own frame.
+     write_changes(predicted, broad);
+     follow_case(predicted, broad);
+     set_vin_period(real'(broad.vin_period_ps) / 1000.0);
+@@ -994,35 +994,26 @@
+     send_frame(back, 0);
+     video_busy = 0;
+ 
+-    // Back to 128 pixels. Frame 1 ends without blanking, so frame 2 starts
+-    // in the flush pass of frame 1, whose last precinct still takes its
+-    // prediction beats then.
++    // Back to 128 pixels. Frame 2 follows frame 1 with no blank lines, so it
++    // starts in the flush pass of frame 1, whose last precinct still takes
++    // its prediction beats then.
+     follow_case(broad, back);
+     set_vin_period(real'(back.vin_period_ps) / 1000.0);
+     expect_changed(back, "width");
+     video_busy = 1;
+     send_frame(back, 0);
+-    count_order_waiver = "frame 2 starts in the blanking of the last line of frame 1";
+     send_frame(back, 1, -1, -1, 0, 0, 1);
+ 
+-    // Frame 2 keeps the blanking of its last line but has no blank lines, and
+-    // FRAME_HEIGHT, FS_BASE and BAND_MODE of case resize_flush are written
+-    // during it. The first frame of resize_flush starts where line H would
+-    // have started, in the flush pass of frame 2 and with the same width, so
+-    // it is encoded, while the last precinct of frame 2 must still be coded,
+-    // predicted and written back with the values of its own frame. Write
+-    // bursts are matched to either frame store from then on.
++    // Frame 2 has no blank lines after it either, and FRAME_HEIGHT, FS_BASE
++    // and BAND_MODE of case resize_flush are written during it. The first
++    // frame of resize_flush starts in the flush pass of frame 2 and with the
++    // same width, so it is encoded, while the last precinct of frame 2 must
++    // still be coded, predicted and written back with the values of its own
++    // frame. Write bursts are matched to either frame store from then on.
+     fork
+-      begin
+-        int blank_lines;
+-        blank_lines = back.vblank_lines;
+-        back.vblank_lines = 0;
+-        send_frame(back, 2);
+-        back.vblank_lines = blank_lines;
+-      end
++      send_frame(back, 2, -1, -1, 0, 0, 1);
+       begin
+         wait_line(2, 2);
+-        count_order_waiver = "";
+         write_changes(back, flushed);
+       end
+     join
+@@ -1127,10 +1118,10 @@
+     status_expect(10'(1 << CUT_FRAME), 10'(1 << FIFO_OVERFLOW), "after the short frame");
+     clear_status();
+ 
+-    // Frame 1 ends without blanking, and frame 2 of one line is cut by the
+-    // next frame start while the start of the last precinct of frame 1 is
+-    // still queued. That start belongs to the frame before the cut and must
+-    // stay. Frame 3 is cut in its line 1, so the next segment starts clean.
++    // Frame 2 of one line follows frame 1 with no blank lines and is cut by the
++    // next frame start while the start of the last precinct of frame 1 is still
++    // queued. That start belongs to the frame before the cut and must stay.
++    // Frame 3 is cut in its line 1, so the next segment starts clean.
+     begin_segment(c);
+     expect_frame(c, 0);
+     expect_frame(c, 1);

@@ -955,6 +955,12 @@ module venc_tb;
         expected[i].check_recon = check;
   endfunction
 
+  function automatic void precinct_recon(input int frame, input int index, input bit check);
+    foreach (expected[i])
+      if (expected[i].frame == frame && expected[i].index == index)
+        expected[i].check_recon = check;
+  endfunction
+
   function automatic void frame_optional(input int frame);
     foreach (expected[i])
       if (expected[i].frame == frame)
@@ -1833,6 +1839,8 @@ module venc_tb;
       "overflow":    run_overflow();
       "slack":       run_slack();
       "slack_long":  run_slack_long();
+      "refusal":     run_refusal();
+      "buffer_full": run_buffer_full();
       default: begin
         clocks_started = 1;
         fail($sformatf("no run named %s", test_name));

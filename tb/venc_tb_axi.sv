@@ -94,6 +94,11 @@ module venc_tb_axi (
   int      read_errors_pending [2] = '{0, 0};
   int      write_errors_pending    = 0;
 
+  // Accepted burst addresses, kept while log_bursts is set
+  bit          log_bursts = 0;
+  logic [31:0] read_log [2][$];
+  logic [31:0] write_log [$];
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
@@ -222,6 +227,8 @@ module venc_tb_axi (
       if (awvalid && awready) begin
         address_queue.push_back(awaddr);
         write_bursts++;
+        if (log_bursts)
+          write_log.push_back(awaddr);
       end
       if (wvalid && wready)
         beat_queue.push_back('{data: wdata, strobe: wstrb});
@@ -280,6 +287,8 @@ module venc_tb_axi (
         end
         read_queue[id].push_back('{address: araddr, beat: 0, ready_at: cycle + latency,
                                    order: read_order, error: error});
+        if (log_bursts)
+          read_log[id].push_back(araddr);
         read_order++;
         read_bursts++;
       end

@@ -1419,3 +1419,222 @@
     late_status = (late_bursts > 0) ? 10'(1 << LATE_RECON) : 10'h000;
     status_expect(late_status, 10'h3FF & ~late_status, "after the long slack run");
   endtask
+
+  // ==========================================================================
+  // refusal: core and bridge resets right after a refused reconstruction
+  // fetch (RF-6)
+  // ==========================================================================
+  // A fetch is refused when the AXI manager's active and parked slots both
+  // hold regions of inter precincts. With lines LINE_CYCLES apart the coder
+  // gives up the bands of a precinct whose region is late before the next
+  // two precincts take their band modes, so these come intra and fetch
+  // nothing. Frame 1 of case small is therefore sent without line blanking,
+  // 121 cycles a line instead of 257, and precincts 1 and 2 take their modes
+  // before the coder starts precinct 0. The first two reconstruction bursts
+  // of region 0 return at the bridge limit, which keeps region 0 active and
+  // region 1 parked. The coder's queue takes precinct 2 when precinct 0
+  // starts, and its fetch is refused within 20 cycles of the first word of
+  // precinct 0, so the task returns 32 cycles after that word.
+  task automatic refuse_fetch(input venc_case c, input int frames);
+    begin_segment(c);
+    expect_frame(c, 0);
+    /* verilator unroll_disable */
+    for (int f = 1; f < frames; f++) begin
+      expect_frame(c, f, 0, 1);
+      frame_rules(f, 1, 0, 24'(c.band_mode));
+    end
+    count_order_waiver = "lines closer than LINE_CYCLES";
+    video_frame = -1;
+    video_stop  = 0;
+    video_busy  = 1;
+    fork
+      begin
+        int blanking;
+        send_frame(c, 0);
+        blanking = c.blanking_words;
+        c.blanking_words = 0;
+        send_frame(c, 1);
+        c.blanking_words = blanking;
+        /* verilator unroll_disable */
+        for (int f = 2; f < frames && !video_stop; f++)
+          send_frame(c, f);
+        video_busy = 0;
+      end
+    join_none
+
+    // Region 0 held at the bridge
+    wait_region_written(0, 1);
+    axi.read_log[1].delete();
+    axi.log_bursts  = 1;
+    axi.trap_id     = 1;
+    axi.trap_region = 32'(c.fs_base);
+    axi.trap_skip   = 0;
+    axi.trap_count  = 2;
+    axi.trap_delay  = LATE_BEAT_DELAY;
+    axi.trap_error  = 0;
+    axi.trap_armed  = 1;
+    while (!(precinct_open && precinct_expect.frame == 1))
+      @(posedge clk_core);
+    wait_cycles(32);
+  endtask
+
+  // Region 0 is still being requested, and region 1 waits behind it.
+  function automatic void expect_slots_taken(input venc_case c, input string what);
+    int bursts;
+    bit other;
+    bursts = (c.groups() + 31) / 32;
+    other  = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < axi.read_log[1].size(); i++)
+      if (axi.read_log[1][i] >> 15 != 32'(c.fs_base) >> 15)
+        other = 1;
+    if (other || axi.read_log[1].size() == 0 || axi.read_log[1].size() >= bursts)
+      fail($sformatf("%s: %0d reconstruction bursts read, so the fetch slots were no longer both taken", what,
+                     axi.read_log[1].size()));
+    $display("%s at %0.1f ns, %0d of the %0d bursts of region 0 read", what, $realtime, axi.read_log[1].size(),
+             bursts);
+  endfunction
+
+  task automatic run_refusal();
+    venc_case c;
+    expectation refused;
+    c = load_case("small");
+    start_run(c, 100000.0);
+    axi.interleave = 1;
+    program_case(c);
+    wait_config(20);
+
+    // The refusal itself: precinct 2 of frame 1 comes with its bands inter,
+    // and region 2 is never read. The close lines leave more precincts in
+    // flight than cs_out holds start times, so precinct 2 starts late, in
+    // frame 2.
+    refuse_fetch(c, 3);
+    refused = null;
+    foreach (expected[i])
+      if (expected[i].frame == 1 && expected[i].index == 2)
+        refused = expected[i];
+    precinct_modes(1, 2, 24'(c.band_mode));
+    wait_video();
+    end_segment();
+    count_order_waiver = "";
+    axi.trap_armed = 0;
+    if (refused == null || !refused.received)
+      fail("precinct 2 of frame 1 never came");
+    /* verilator unroll_disable */
+    for (int i = 0; i < axi.read_log[1].size(); i++)
+      if (axi.read_log[1][i] >> 15 == 32'(c.fs_base + 2 * REGION_BYTES) >> 15)
+        fail($sformatf("region 2 was read at %h, so its fetch was not refused", axi.read_log[1][i]));
+    status_expect(10'(1 << LATE_RECON), 10'((1 << AXI_ERROR) | (1 << WB_DROPPED)), "after the refused fetch");
+    core_reset_between_segments();
+
+    // Core reset. The two frames after it are the model's, the second
+    // predicted from the first.
+    refuse_fetch(c, 2);
+    expect_slots_taken(c, "core reset");
+    video_stop = 1;
+    pulse_core_reset();
+    end_segment(1);
+    wait_video();
+    count_order_waiver = "";
+    axi.trap_armed = 0;
+    wait_config();
+    clear_status();
+
+    begin_segment(c);
+    run_frames(c, 0, 2);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the core reset that followed a refused fetch");
+
+    // Bridge reset within a core reset. A bridge reset alone while
+    // reconstruction beats are owed leaves the coder's count of beats to
+    // drop ahead of the stream, and every later inter frame gives its bands
+    // up, so the frames return to the model's only after a core reset. The
+    // bridge reset comes once the manager drains. Before that, the manager
+    // goes on loading its fetch slots while axi_aresetn holds arvalid low,
+    // which would empty slots that the reset failed to clear.
+    core_reset_between_segments();
+    refuse_fetch(c, 2);
+    expect_slots_taken(c, "bridge reset");
+    video_stop = 1;
+    recon_tracking = 0;
+    rst_core_n <= #(SKEW) 0;
+    repeat (8) @(posedge clk_core);
+    axi_aresetn <= #(SKEW) 0;
+    repeat (axi_reset_cycles) @(posedge clk_core);
+    axi_aresetn <= #(SKEW) 1;
+    axi.trap_armed = 0;
+    repeat (core_reset_cycles - 8 - axi_reset_cycles) @(posedge clk_core);
+    rst_core_n <= #(SKEW) 1;
+    end_segment(1);
+    wait_video();
+    count_order_waiver = "";
+    wait_config();
+    clear_status();
+
+    begin_segment(c);
+    run_frames(c, 0, 2);
+    end_segment();
+    status_expect(10'h000, 10'h3FF, "after the bridge reset that followed a refused fetch");
+  endtask
+
+  // ==========================================================================
+  // buffer_full: write channel held until the write-back buffer is full
+  // (SR-4)
+  // ==========================================================================
+  // At W = 512 a precinct has 256 write-back beats, twice the buffer, so
+  // the buffer fills while the second burst record is still free and the
+  // drop is decided by the buffer alone. The coder makes a beat every fourth
+  // cycle and announces its first burst after 16 beats. The 128 beats of
+  // the buffer and the two at the port are full about 460 cycles later, and
+  // precinct 0 ends about 960 cycles later.
+  localparam int WRITE_HOLD_CYCLES = 640;
+
+  task automatic run_buffer_full();
+    venc_case c;
+    int bursts;
+    int sent;
+    c = load_case("workload");
+    start_run(c, 100000.0);
+    program_case(c);
+    wait_config(20);
+
+    // Frame 0 is the model's on the east port and in every region but 0.
+    // The drop clears the clean flags, so frame 1 is intra.
+    begin_segment(c);
+    expect_frame(c, 0);
+    precinct_recon(0, 0, 0);
+    expect_frame(c, 1, 0);
+    frame_rules(1, 0, 1, 24'h0);
+    start_frames(c, 0, 2);
+
+    // Write channel held from frame 0 on
+    wait_line(0, 0);
+    axi.write_log.delete();
+    axi.log_bursts       = 1;
+    axi.write_stall_from = axi.cycle;
+    axi.write_stall_to   = 64'h7FFF_FFFF_FFFF_FFFF;
+    while (axi_awvalid !== 1'b1)
+      @(posedge clk_core);
+    wait_cycles(WRITE_HOLD_CYCLES);
+    axi.write_stall_to = axi.cycle;
+    wait_line(1, 4);
+    reg_expect(VALID, 32'h0, 32'hFFFFFFFF, "in frame 1, after write-back was dropped in frame 0");
+    wait_video();
+    end_segment();
+    status_expect(10'(1 << WB_DROPPED), 10'h3FF & ~10'(1 << WB_DROPPED), "after the write-back buffer filled");
+
+    // Precinct 0 writes whole bursts from the start of its region, and none
+    // after the drop.
+    bursts = (c.groups() + 31) / 32;
+    sent = 0;
+    while (sent < axi.write_log.size() && axi.write_log[sent] >> 15 == 32'(c.fs_base) >> 15) begin
+      if (axi.write_log[sent] != 32'(c.fs_base + 256 * sent))
+        fail($sformatf("write burst %0d of region 0 at %h, expected %h", sent, axi.write_log[sent],
+                       c.fs_base + 256 * sent));
+      sent++;
+    end
+    $display("region 0 of frame 0: %0d of its %0d bursts written", sent, bursts);
+    if (sent == 0 || sent >= bursts)
+      fail($sformatf("region 0 of frame 0 got %0d of its %0d bursts, but the drop must keep the first and end the rest",
+                     sent, bursts));
+  endtask

@@ -15,6 +15,9 @@ venc,setup_slack_ns,0.048464
 venc,synth_cells,62544
 venc,timed_endpoints,107593
 venc,wire_length_um,731702
+venc_eco,bench_coefficients_per_cycle,2.002
+venc_eco,bench_traffic_end_ns,63888
+venc_eco,bench_traffic_start_ns,8848
 venc_eco,cell_area_um2,14487.7
 venc_eco,core_area_um2,70323.6
 venc_eco,die_area_um2,70323.6

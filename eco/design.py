@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument('--design', required=True, help='design description of the release')
 parser.add_argument('--src', required=True, help='folder of the patched rtl/ and tb/')
 parser.add_argument('--runs', nargs='*', default=[], help='testbench runs that the change adds')
+parser.add_argument('--drop', nargs='*', default=[], help='testbench runs that do not apply to the change')
 parser.add_argument('--out', required=True)
 args = parser.parse_args()
 
@@ -29,6 +30,11 @@ design['files'] = [moved(path) for path in design['files']]
 bench = design['bench']
 bench['files'] = [moved(path) for path in bench['files']]
 bench['inc'] = [moved(path) for path in bench['inc']]
+for run in args.drop:
+    plusarg = f'+test={run}'
+    if plusarg not in bench['plusargs']:
+        sys.exit(f'design.py: no run {run} to drop')
+    bench['plusargs'].remove(plusarg)
 for run in args.runs:
     plusarg = f'+test={run}'
     if plusarg not in bench['plusargs']:

@@ -8,6 +8,11 @@ ECO_FLOW     := $(ECO_DIR)/flow
 RELEASE_FLOW := build/flow
 ECO_PATCHES  := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_RUNS     := early_lines
+
+# The run refusal reaches a refused reconstruction fetch only with lines
+# closer than LC (testbench description, section 2.9), which the change cuts,
+# so it does not apply to the changed block.
+ECO_DROPPED  := refusal
 ECO_SIGNOFF  := signoff/venc_eco.toml
 
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=eco FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DIR)/design.json \
@@ -22,14 +27,14 @@ ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=eco FLOW_DIR=$(ECO_FLOW) DESIGN_J
 ECO_BASE := $(wildcard rtl/*.v tb/*.sv tb/*.svh) design.json
 
 $(ECO_DIR)/src.stamp: $(ECO_BASE) $(ECO_PATCHES) eco/design.py FORCE
-	$(call stamp,$(ECO_BASE) $(ECO_PATCHES) eco/design.py,ECO_RUNS)
+	$(call stamp,$(ECO_BASE) $(ECO_PATCHES) eco/design.py,ECO_RUNS ECO_DROPPED)
 
 $(ECO_DIR)/design.json: $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-	python3 eco/design.py --design design.json --src $(ECO_SRC) --runs $(ECO_RUNS) --out $@
+	python3 eco/design.py --design design.json --src $(ECO_SRC) --runs $(ECO_RUNS) --drop $(ECO_DROPPED) --out $@
 
 eco-src: $(ECO_DIR)/design.json
 

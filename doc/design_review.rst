@@ -276,7 +276,8 @@ named in the last column cover the cases since then.
           searched
    =====  ===============================================  =========  ====================================================  ==========================================
 
-Two findings of the change review stay open.
+Two findings of the change review stay open, and a third came from the
+testbench runs written for release 1.1.
 
 .. table:: Open findings of the change review
 
@@ -297,5 +298,22 @@ Two findings of the change review stay open.
           zero slack, so the next frame starts from the               interface state this exception; the model's cut
           slack that it leaves instead of zero                        follows the rule without it, so the directed run
                                                                       places no early line there
+   RF-10  axi_aresetn alone while reconstruction beats     serious    present in release 1.0 and not changed by release
+          are owed (one burst held 300 cycles, lines                  1.1. The specification gives no outcome for a
+          legal): the coder's count of beats to drop                  bridge reset alone in mid-stream. The run refusal
+          stays ahead of the stream for good, and every               asserts rst_core_n with it. Until a change, the
+          later inter frame gives its bands up                        interface's reset rules must be read as asking for
+                                                                      rst_core_n with every axi_aresetn in traffic
    =====  ===============================================  =========  ====================================================
+
+Two more observations come from the testbench runs written for release 1.1.
+A refused reconstruction fetch (RF-6) was reached only with lines closer
+than LC: a given-up beat makes the next two precincts intra, so they fetch
+nothing, and a long run with two late bursts in a row refused no fetch in
+3,200 precincts. The run refusal therefore breaks the line rule to reach it,
+and since release 1.1 cuts such lines, the run applies to release 1.0 only
+and the refusal logic of 1.1 is not reached by any run. In release 1.1 the
+overflow run's frames are cut by the early-line rule before the first word
+marked as lost leaves the FIFO, so no run of 1.1 shows a FIFO overflow
+itself cutting a frame.
 

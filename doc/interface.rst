@@ -164,6 +164,12 @@ beats (specification, section 12.4), so every beat is accepted when it arrives,
 whichever order the bridge returns the two IDs in. At most two write bursts and
 four read bursts (two of each ID) are outstanding.
 
+A reset of the bridge in traffic must come with rst_core_n. With
+axi_aresetn alone while reconstruction beats are owed, the coder's count of
+beats to drop stays ahead of the stream, and every later inter frame gives
+its bands up until a core reset (Ravenna-VENC design review record, finding
+RF-10, open).
+
 2.5 South: register port (clk_reg)
 ----------------------------------
 

@@ -19,10 +19,11 @@ sides follow the data flow: video in on the west edge, the coded stream on the
 east edge, the frame-store bridge on the north edge, and registers, clocks,
 resets and test on the south edge.
 
-Every figure below names the run that made it. The block is release 1.0,
-commit bb2bae5, signed off by run release-1.0, whose hand-off package
-(``make handoff``, run name release-1.0 in its manifest) is the one to
-integrate. Its layout is byte for byte that of route-9, the earlier layout of
+Every figure below names the run that made it. Sections 1 to 6 describe
+release 1.0, commit bb2bae5, signed off by run release-1.0, whose hand-off
+package (``make handoff``, run name release-1.0 in its manifest) the chip
+holds. Release 1.1 is a change on that layout, and section 7 gives what it
+changes for the chip. Its layout is byte for byte that of route-9, the earlier layout of
 the same RTL, constraints and flow, so figures read from route-9's layout
 hold for it. The layout tool places the signal pins again in every run from
 the placement, and 582 of the 720 signal pins of release-1.0 lie up to 44.6
@@ -677,3 +678,50 @@ scan_in thus changes 1,500 ps after the edge before, and scan_out is read
 hold for any mean arrival of scan_clk at the flops up to 1,500 ps, which was
 not measured (section 2.3). The file has no capture procedure and no
 patterns, because the capture mode was not timed (section 5.2).
+
+7. Release 1.1
+==============
+
+Release 1.1 is an engineering change on the routed database of release 1.0
+for finding RF-7 (Ravenna-VENC design review record): a line or frame start
+that comes LINE_CYCLES - 7 clk_core cycles or fewer after the line start
+before it now cuts the frame, and the coder starts a precinct only when the
+count words of the one before are written. It added 25 cells and removed 7
+(run eco-1), and the sign-off command's frozen check holds it to release
+1.0. The chip sees the differences in the following table.
+
+.. table:: What release 1.1 changes for the chip
+
+   ======================  ==================================================
+   Item                    Release 1.1 against release 1.0
+   ======================  ==================================================
+   Outline and pins        the same: no pin moved, and the pin order and the
+                           die and core outlines are those of release 1.0
+                           (frozen check, run eco-1)
+   Supply pins, feed       the same M7 straps and feed points
+   points
+   Behaviour               lines or frame starts closer than LINE_CYCLES - 7
+                           cycles cut the frame and set STATUS.CUT_FRAME;
+                           the stream is the model's again from the next
+                           frame start, with every band of that frame intra
+                           (interface, section 2.2)
+   Configuration rules     LINE_CYCLES or LATENCY lowered only across a
+                           frame that is not encoded (RF-8), and a bridge
+                           reset in traffic only with rst_core_n (RF-10);
+                           both hold for release 1.0 too
+   Port timing             within 0.9 ps of release 1.0 at every port in
+                           both modes at SS, TT and FF (block timing of the
+                           views check, worst at rst_core_n in the shift
+                           mode)
+   Scheduled offsets       the same offsets; the offset table differs by
+                           0.1 ps in four entries (runs/offsets_eco.rst)
+   Abstract                each signal pin has a window in the obstructions
+                           of its layer (section 6.3)
+   Scan chains             the same 16 chains, now also as a STIL file
+                           (section 6.6)
+   ======================  ==================================================
+
+The port timing was compared between the block timing of release-1.0's
+views check and that of the release run of 1.1 (release-1.1). The hand-off
+package of release 1.1 is built by ``make signoff`` from the change's
+database (build/eco/handoff), and its manifest names the run.

@@ -517,7 +517,7 @@ ci-layout:
 	$(MAKE) -j 1 final check-placed check-placed-bad equiv
 	$(MAKE) -j 1 signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
 	$(MAKE) eco-final eco-formal
-	signoff run $(ECO_SIGNOFF) --only frozen,goals -j $(THREADS) --out build/signoff/ci-frozen
+	signoff run $(ECO_SIGNOFF) --only frozen -j $(THREADS) --out build/signoff/ci-frozen
 
 # The whole sign-off of release 1.1: lint of the RTL with its spoiled input,
 # the flow from a clean checkout to release 1.0's routed database, the

@@ -56,6 +56,7 @@ detailed routing. The area is that of the cells and macros.
    faults-1     6005012    bench, faults    --        --        --        --        --     --          see below
    release-1.0  bb2bae5    sign-off, PASS   +48.5     0         +9.7      --        0      38,378      release-1.0.rst
    eco-1        cc90b44    change, checks   +28.7     0         +9.7      0         0      38,379      eco-1.rst
+   release-1.1  c908c84    own checks only  --        --        --        --        --     38,379      release-1.1.rst
                            --release; make
                            exit 0
    ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
@@ -164,4 +165,9 @@ database (``make eco-final``), with the sign-off command's logic, timing,
 layout and goals checks on signoff/venc_eco.toml: 25 cells added, 7 removed,
 none moved, and every check passed but the throughput goal, which needs the
 testbench (eco-1.rst). The area is release 1.0's plus 1.3 um2 of cells.
+
+Run release-1.1 is ``make signoff`` (release 1.1) from a clean clone of
+commit c908c84: every own step passed, the rebuilt release database is
+byte for byte release 1.0's and the change's is eco-1's, and the sign-off
+command had not ended when the work landed (release-1.1.rst).
 

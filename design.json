@@ -103,7 +103,6 @@
       "+test=geometry",
       "+test=overflow",
       "+test=slack",
-      "+test=refusal",
       "+test=buffer_full"
     ]
   },

@@ -30,7 +30,7 @@ design['files'] = [moved(path) for path in design['files']]
 bench = design['bench']
 bench['files'] = [moved(path) for path in bench['files']]
 bench['inc'] = [moved(path) for path in bench['inc']]
-for run in args.drop:
+for run in args.drop or []:
     plusarg = f'+test={run}'
     if plusarg not in bench['plusargs']:
         sys.exit(f'design.py: no run {run} to drop')

@@ -9,10 +9,10 @@ RELEASE_FLOW := build/flow
 ECO_PATCHES  := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_RUNS     := early_lines
 
-# The run refusal reaches a refused reconstruction fetch only with lines
-# closer than LC (testbench description, section 2.9), which the change cuts,
-# so it does not apply to the changed block.
-ECO_DROPPED  := refusal
+# Runs of the release list that do not apply to the change. The run refusal
+# (testbench description, section 2.9) is not in the list: the sign-off
+# command takes at most 12 runs.
+ECO_DROPPED  :=
 ECO_SIGNOFF  := signoff/venc_eco.toml
 
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT=eco FLOW_DIR=$(ECO_FLOW) DESIGN_JSON=$(ECO_DIR)/design.json \

@@ -140,10 +140,6 @@ synth: $(FLOW_DIR)/1_synth.v
 # -----------------------------------------------------------------------------
 # Floorplan, macros, pins, taps, power grid and scan swap
 # -----------------------------------------------------------------------------
-# With LAYOUT=eco the stages up to the routed database come from the
-# engineering change on the released database (eco/eco.mk), and the stages
-# from fill on are the same.
-ifneq ($(LAYOUT),eco)
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	$(call stamp,$(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SDC_FUNC) $<,$(FLOORPLAN_VARS))
 
@@ -205,7 +201,6 @@ $(FLOW_DIR)/5_eco_shift.odb: $(FLOW_DIR)/5_eco_shift.stamp
 	$(call run_stage,5_eco_shift,env ECO_MODE=shift ECO_INPUT=5_eco ECO_OUTPUT=5_eco_shift $(PNR_RUN) flow/eco.tcl)
 
 eco: $(FLOW_DIR)/5_eco_shift.odb
-endif
 
 # -----------------------------------------------------------------------------
 # Fill, final views and GDS
@@ -516,20 +511,17 @@ ci-sources:
 ci-layout:
 	$(MAKE) -j 1 final check-placed check-placed-bad equiv
 	$(MAKE) -j 1 signoff-checks signoff-checks-bad scan-sim scan-sim-bad xcheck xcheck-bad
-	$(MAKE) eco-final eco-formal
-	signoff run $(ECO_SIGNOFF) --only frozen -j $(THREADS) --out build/signoff/ci-frozen
+	$(MAKE) formal-queue
 
-# The whole sign-off of release 1.1: lint of the RTL with its spoiled input,
-# the flow from a clean checkout to release 1.0's routed database, the
-# engineering change on it with its own fill and GDS (eco/eco.mk), the
-# hand-off views and package, the project's own layout checks and netlist
-# simulations with their spoiled inputs, the offset table, the proofs of the
-# survivors' conditions and of the changed count queue, the testbench with
-# the count-word monitor, the long carried-slack run, and the sign-off
-# command on the change's configuration. Every part runs, and the target
-# fails if any of them fails. The command runs with --release: nothing may be
-# open, the planted faults are judged, and the record check compares
-# runs/signoff.csv. make signoff-1.0 signs off release 1.0's own database.
+# The whole sign-off: lint of the RTL with its spoiled input, the flow from
+# a clean checkout to the final layout, the hand-off views and package, the
+# project's own layout checks and netlist simulations with their spoiled
+# inputs, the offset table, the proofs of the survivors' conditions and of
+# the count write queue, the testbench with the count-word monitor, the long
+# carried-slack run, and the sign-off command. Every part runs, and the
+# target fails if any of them fails. The command runs with --release:
+# nothing may be open, the planted faults are judged, and the record check
+# compares runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?= --release
 
@@ -555,17 +547,14 @@ define signoff_steps
 endef
 
 signoff:
-	$(call signoff_steps,$(ECO_MAKE),eco-final,$(ECO_SIGNOFF),eco-formal eco-formal-released,$(ECO_DIR)/bench)
-
-signoff-1.0:
-	$(call signoff_steps,$(MAKE),final,signoff/venc.toml,,$(BENCH_DIR))
+	$(call signoff_steps,$(MAKE),final,signoff/venc.toml,formal-queue,$(BENCH_DIR))
 
 # The spoiled slack run builds its own testbench, beside the command's run.
 SIGNOFF_CONFIG ?= signoff/venc.toml
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
-.PHONY: bench bench-bad bench-counts-bad bench-wait-bad bench-reader-bad ci ci-sources ci-layout signoff signoff-1.0 signoff-command
+.PHONY: bench bench-bad bench-counts-bad bench-wait-bad bench-reader-bad ci ci-sources ci-layout signoff signoff-command
 
 # -----------------------------------------------------------------------------
 # Netlist simulations
@@ -578,6 +567,3 @@ include tb/slack_run.mk
 
 # Proofs of the conditions on which the surviving mutants rest
 include tests/formal/formal.mk
-
-# The engineering change on the released database
-include eco/eco.mk

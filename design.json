@@ -103,7 +103,8 @@
       "+test=geometry",
       "+test=overflow",
       "+test=slack",
-      "+test=buffer_full"
+      "+test=buffer_full",
+      "+test=early_lines"
     ]
   },
   "spec": "doc/spec.rst",

@@ -205,8 +205,9 @@ module coder #(
     // The coder is busy from a launch until the precinct's last word is out
     // and its last written-back beat has been placed.
     wire producer_idle;
+    wire counts_written;
 
-    assign launch = !busy && producer_idle && head_valid && head_started;
+    assign launch = !busy && producer_idle && counts_written && head_valid && head_started;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -410,7 +411,8 @@ module coder #(
         .previous_count      (previous_count),
         .count_valid         (count_valid),
         .count_last          (count_last),
-        .count_value         (count_value)
+        .count_value         (count_value),
+        .counts_written      (counts_written)
     );
 
     // ------------------------------------------------------------------------

@@ -28,7 +28,8 @@ module coder_counts (
 
     input  wire        count_valid,
     input  wire        count_last,
-    input  wire [3:0]  count_value
+    input  wire [3:0]  count_value,
+    output wire        counts_written
 );
 
     // rate_cost serves at most one read and one write in 32 cycles
@@ -237,6 +238,11 @@ module coder_counts (
     // written it: its counts must be complete and no longer queued.
     wire first_holds  = (queued != 2'd0) && (first_address == next_address);
     wire second_holds = (queued == 2'd2) && (second_address == next_address);
+
+    // The next precinct launches only after every count word of the one
+    // before has been written, so that the queue starts each precinct empty
+    // however closely the starts follow each other.
+    assign counts_written = gathered && (queued == 2'd0);
 
     assign written = !first_holds && !second_holds
                   && (!fetching_ahead || gathered || (next_address < gather_address));

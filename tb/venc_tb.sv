@@ -575,7 +575,10 @@ module venc_tb;
 
   // One frame. A line shorter than the case is cut there by the next line
   // start, and a frame of fewer lines is cut by the next frame start. With
-  // back_to_back the last line has no blanking and no blank lines follow.
+  // back_to_back no blank lines follow, and the next frame starts where line
+  // H would have started, at the flush pass. The last line keeps its
+  // blanking, because a frame start closer than LINE_CYCLES after it cuts
+  // the frame.
   task automatic send_frame(input venc_case c, input int frame, input int lines = -1,
                             input int short_line = -1, input int short_words = 0,
                             input bit aligned = 0, input bit back_to_back = 0);
@@ -588,11 +591,9 @@ module venc_tb;
     /* verilator unroll_disable */
     for (int y = 0; y < height && !video_stop; y++) begin
       int words;
-      int slots;
       words = (y == short_line) ? short_words : c.active_words;
-      slots = (back_to_back && y == height - 1) ? c.active_words : c.active_words + c.blanking_words;
       /* verilator unroll_disable */
-      for (int w = 0; w < slots && !video_stop; w++) begin
+      for (int w = 0; w < c.active_words + c.blanking_words && !video_stop; w++) begin
         if (w < words)
           video_word_out(c, frame, y, w);
         else
@@ -1808,6 +1809,7 @@ module venc_tb;
   endtask
 
   `include "venc_tb_runs.svh"
+  `include "venc_tb_early.svh"
 
   // ==========================================================================
   // Run selection
@@ -1841,6 +1843,7 @@ module venc_tb;
       "slack_long":  run_slack_long();
       "refusal":     run_refusal();
       "buffer_full": run_buffer_full();
+      "early_lines": run_early_lines();
       default: begin
         clocks_started = 1;
         fail($sformatf("no run named %s", test_name));

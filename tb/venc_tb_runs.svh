@@ -973,11 +973,11 @@
     changed_frames(moved, unpredicted, "PRED_EN 0");
     changed_frames(unpredicted, predicted, "PRED_EN 1");
 
-    // 1,088 pixels take column counts past 1,023. Frame 1 ends without
-    // blanking, the registers of case back are written during its line 2,
-    // and a frame of case back follows at once. That frame starts in the
-    // flush pass of frame 1 with another width, so it is skipped, and the
-    // last precinct of frame 1 must keep the configuration of its own frame.
+    // 1,088 pixels take column counts past 1,023. The registers of case back
+    // are written during line 2 of frame 1, and a frame of case back follows
+    // it with no blank lines between. That frame starts in the flush pass of
+    // frame 1 with another width, so it is skipped, and the last precinct of
+    // frame 1 must keep the configuration of its own frame.
     write_changes(predicted, broad);
     follow_case(predicted, broad);
     set_vin_period(real'(broad.vin_period_ps) / 1000.0);
@@ -994,35 +994,26 @@
     send_frame(back, 0);
     video_busy = 0;
 
-    // Back to 128 pixels. Frame 1 ends without blanking, so frame 2 starts
-    // in the flush pass of frame 1, whose last precinct still takes its
-    // prediction beats then.
+    // Back to 128 pixels. Frame 2 follows frame 1 with no blank lines, so it
+    // starts in the flush pass of frame 1, whose last precinct still takes
+    // its prediction beats then.
     follow_case(broad, back);
     set_vin_period(real'(back.vin_period_ps) / 1000.0);
     expect_changed(back, "width");
     video_busy = 1;
     send_frame(back, 0);
-    count_order_waiver = "frame 2 starts in the blanking of the last line of frame 1";
     send_frame(back, 1, -1, -1, 0, 0, 1);
 
-    // Frame 2 keeps the blanking of its last line but has no blank lines, and
-    // FRAME_HEIGHT, FS_BASE and BAND_MODE of case resize_flush are written
-    // during it. The first frame of resize_flush starts where line H would
-    // have started, in the flush pass of frame 2 and with the same width, so
-    // it is encoded, while the last precinct of frame 2 must still be coded,
-    // predicted and written back with the values of its own frame. Write
-    // bursts are matched to either frame store from then on.
+    // Frame 2 has no blank lines after it either, and FRAME_HEIGHT, FS_BASE
+    // and BAND_MODE of case resize_flush are written during it. The first
+    // frame of resize_flush starts in the flush pass of frame 2 and with the
+    // same width, so it is encoded, while the last precinct of frame 2 must
+    // still be coded, predicted and written back with the values of its own
+    // frame. Write bursts are matched to either frame store from then on.
     fork
-      begin
-        int blank_lines;
-        blank_lines = back.vblank_lines;
-        back.vblank_lines = 0;
-        send_frame(back, 2);
-        back.vblank_lines = blank_lines;
-      end
+      send_frame(back, 2, -1, -1, 0, 0, 1);
       begin
         wait_line(2, 2);
-        count_order_waiver = "";
         write_changes(back, flushed);
       end
     join
@@ -1127,10 +1118,10 @@
     status_expect(10'(1 << CUT_FRAME), 10'(1 << FIFO_OVERFLOW), "after the short frame");
     clear_status();
 
-    // Frame 1 ends without blanking, and frame 2 of one line is cut by the
-    // next frame start while the start of the last precinct of frame 1 is
-    // still queued. That start belongs to the frame before the cut and must
-    // stay. Frame 3 is cut in its line 1, so the next segment starts clean.
+    // Frame 2 of one line follows frame 1 with no blank lines and is cut by the
+    // next frame start while the start of the last precinct of frame 1 is still
+    // queued. That start belongs to the frame before the cut and must stay.
+    // Frame 3 is cut in its line 1, so the next segment starts clean.
     begin_segment(c);
     expect_frame(c, 0);
     expect_frame(c, 1);

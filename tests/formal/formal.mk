@@ -107,3 +107,41 @@ formal-mutants: $(FORMAL_COPIES)
 	  [ "$$status" = PASS ] || failed=$$((failed + 1));) \
 	echo "formal-mutants: $$(( $(words $(FORMAL_RUNS)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Count write queue for any start spacing
+# -----------------------------------------------------------------------------
+# The proof and a cover of a close start run on rtl/. The run launch_bad
+# models the coder's launch without the count-write term and must end on a
+# trace that breaks one of the labelled properties.
+# $(1) task. A run that leaves no status counts as an error.
+queue_task = start=$$(date +%s); \
+  $(FORMAL_SBY) -f -d $(FORMAL_DIR)/count_queue/$(1) $(FORMAL_HERE)/count_queue.sby $(1) \
+    > $(FORMAL_DIR)/count_queue/$(1).log 2>&1; \
+  seconds=$$(( $$(date +%s) - start )); \
+  status=$$(cut -d ' ' -f 1 $(FORMAL_DIR)/count_queue/$(1)/status 2>/dev/null || echo ERROR)
+
+.PHONY: formal-queue
+
+formal-queue:
+	@mkdir -p $(FORMAL_DIR)/count_queue
+	@failed=0; \
+	$(call queue_task,prove); \
+	printf 'formal-queue: %-12s %-8s %5d s\n' prove $$status $$seconds; \
+	[ "$$status" = PASS ] || failed=$$((failed + 1)); \
+	$(call queue_task,close_start); \
+	step=$$(sed -n 's/.*reached cover statement count_queue\.close_start .* step \([0-9]*\)$$/\1/p' $(FORMAL_DIR)/count_queue/close_start.log | head -1); \
+	if [ "$$status" = PASS ] && [ -n "$$step" ]; then \
+	  printf 'formal-queue: %-12s PASS     %5d s  (reached at step %d)\n' close_start $$seconds $$step; \
+	else \
+	  printf 'formal-queue: %-12s %-8s %5d s  (not reached)\n' close_start $$status $$seconds; \
+	  failed=$$((failed + 1)); fi; \
+	$(call queue_task,launch_bad); \
+	failure=$$(sed -n 's/.*failed assertion count_queue\.\([a-z_]*\) .* step \([0-9]*\)$$/\1 at step \2/p' $(FORMAL_DIR)/count_queue/launch_bad.log | head -1); \
+	if [ "$$status" = FAIL ] && [ -n "$$failure" ]; then \
+	  printf 'formal-queue: %-12s FAIL     %5d s  (%s, as it must)\n' launch_bad $$seconds "$$failure"; \
+	else \
+	  printf 'formal-queue: %-12s %-8s %5d s  (must fail)\n' launch_bad $$status $$seconds; \
+	  failed=$$((failed + 1)); fi; \
+	echo "formal-queue: $$(( 3 - failed )) of 3 as they must"; \
+	test $$failed -eq 0

@@ -4,27 +4,27 @@
 
 [tasks]
 prove
-released
+launch_bad
 close_start
 
 [options]
 prove:       mode prove
 prove:       depth 4
-released:    mode bmc
-released:    depth 640
+launch_bad:    mode bmc
+launch_bad:    depth 640
 close_start: mode cover
 close_start: depth 180
 
 [engines]
 prove:       smtbmc z3
-released:    abc bmc3
+launch_bad:    abc bmc3
 close_start: smtbmc yices
 
 [script]
 read_verilog -sv blackboxes.v
 read_verilog -sv coder_counts.v coder_sequencer.v coder_datapath.v rate_cost.v clock_gate.v sram_256x64.v
 prove:       read_verilog -formal -sv count_queue.sv
-released:    read_verilog -formal -sv -D RELEASED -D SCHEDULE count_queue.sv
+launch_bad:    read_verilog -formal -sv -D LAUNCH_BAD -D SCHEDULE count_queue.sv
 close_start: read_verilog -formal -sv -D SCHEDULE count_queue.sv
 hierarchy -top count_queue
 proc
@@ -71,28 +71,23 @@ opt_clean
 cutpoint t:ICGx1_ASAP7_75t_R %co2:+[GCLK,CLK] t:$dff %i
 cutpoint -blackbox
 prep -top count_queue
-# The released run keeps the three labelled properties alone. Both runs on
+# The run launch_bad keeps the three labelled properties alone. Both runs on
 # the schedule of the property file start from zeroed registers.
-released:    chformal -assert -remove t:$check n:count_hold n:queue_depth n:write_order %u %u %d
-released:    setundef -zero -init
+launch_bad:    chformal -assert -remove t:$check n:count_hold n:queue_depth n:write_order %u %u %d
+launch_bad:    setundef -zero -init
 close_start: setundef -zero -init
 check -assert
 
 [files]
-# ECO_RTL is the RTL folder of the changed copy, and the released run reads rtl/
+# launch_bad reads the same RTL with the coder's launch modelled without the
+# count-write term (LAUNCH_BAD in the property file), and must fail.
 tests/formal/blackboxes.v
-eco/formal/count_queue.sv
+tests/formal/count_queue.sv
 tests/formal/count_units.svh
 tests/formal/count_invariants.svh
-~released:   ${ECO_RTL}/coder_counts.v
-~released:   ${ECO_RTL}/coder_sequencer.v
-~released:   ${ECO_RTL}/coder_datapath.v
-~released:   ${ECO_RTL}/rate_cost.v
-~released:   ${ECO_RTL}/clock_gate.v
-~released:   ${ECO_RTL}/sram_256x64.v
-released:    rtl/coder_counts.v
-released:    rtl/coder_sequencer.v
-released:    rtl/coder_datapath.v
-released:    rtl/rate_cost.v
-released:    rtl/clock_gate.v
-released:    rtl/sram_256x64.v
+rtl/coder_counts.v
+rtl/coder_sequencer.v
+rtl/coder_datapath.v
+rtl/rate_cost.v
+rtl/clock_gate.v
+rtl/sram_256x64.v

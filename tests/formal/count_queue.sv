@@ -44,8 +44,8 @@ module count_queue (
     // ------------------------------------------------------------------------
     // Count words
     // ------------------------------------------------------------------------
-    // The released coder_counts has no launch gate of its own
-`ifdef RELEASED
+    // LAUNCH_BAD models the launch without the count-write term
+`ifdef LAUNCH_BAD
     wire        counts_written = 1'b1;
 `else
     wire        counts_written;
@@ -74,7 +74,7 @@ module count_queue (
         .count_valid         (count_valid),
         .count_last          (count_last),
         .count_value         (count_value)
-`ifndef RELEASED
+`ifndef LAUNCH_BAD
        ,.counts_written      (counts_written)
 `endif
     );

@@ -492,21 +492,22 @@ bench-reader-bad:
 	$(call spoiled_run,bench-reader-bad,rtl/coder_reader.v,s/wire room = (reserved != 2.d2) || pop;/wire room = 1'"'"'b1;/,slack,ERROR at .* reader: the precinct from word .* ends in core clock cycle)
 
 # The checks of every landing: lint of the RTL with its spoiled input, the
-# sign-off command on the sources (with coverage and mutants), the flow
-# to GDS with the placement check, equivalence of the final netlist back to
-# the RTL, the own layout checks and netlist simulations with their spoiled
-# inputs, the engineering change held to its start by the frozen check, and
-# the sign-off command's early check on the placed DEF.
-# The command's source checks and the layout run side by side, each with
-# its own thread count; make keeps their lines whole.
+# flow to GDS, then side by side the sign-off command on the sources (with
+# coverage and mutants) and on the placed layout's goals, and the own layout
+# checks (placement, equivalence, netlist simulations with their spoiled
+# inputs, the count queue proof), and last the sign-off command's early
+# check on the placed DEF. The command's goals check needs the bench for the
+# throughput figure and the placement check for the die area, so both run
+# in one call after the flow. make keeps the lines whole.
 CI_JOBS ?= 6
 ci:
 	$(MAKE) lint lint-bad
+	$(MAKE) final
 	$(MAKE) -j 2 --output-sync=line ci-sources ci-layout
 	signoff run signoff/venc.toml --early $(FLOW_DIR)/3_place.def -j $(THREADS) --out build/signoff/ci-early
 
 ci-sources:
-	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci-bench
+	signoff run signoff/venc.toml --only lock,design,bench,coverage,mutants,placement,goals -j $(CI_JOBS) --out build/signoff/ci-bench
 
 ci-layout:
 	$(MAKE) -j 1 final check-placed check-placed-bad equiv

@@ -25,7 +25,7 @@ set pins [dict create]
 set times {}
 foreach sink $sinks {
   lassign $sink name pin edge kind
-  dict set pins $name [list $pin $edge]
+  dict set pins $name [list $pin $edge $kind]
   if {$kind eq "flop" && ![dict exists $scheduled $name]} {
     lappend times [arrival $pin $edge max]
   }
@@ -154,7 +154,7 @@ proc difference {with without} {
 # whose offset gains OFFSET_GAIN_MIN_PS on neither side has no reason to be
 # scheduled, which stops the table.
 set header {Group Sinks Planned {Offset SS} {Setup with} {Setup without} {Setup gain} \
-            {Offset FF} {Hold with} {Hold without} {Hold gain} Serves {Buffers (um2)}}
+            {Offset FF} {Hold with} {Hold without} {Hold gain} Serves {Buffers (um2)} Basis}
 set rows {}
 set idle {}
 foreach group $groups {
@@ -174,11 +174,19 @@ foreach group $groups {
   if {![llength $sides]} {
     lappend idle $name
   }
+
+  # Paths through an SRAM macro rest on its typical-only view
+  set basis library
+  foreach member $names {
+    if {[dict exists $pins $member] && [lindex [dict get $pins $member] 2] eq "macro"} {
+      set basis estimate
+    }
+  }
   lappend rows [list $name [llength $names] [number $nominal] [number $setup_offset] \
     [number $setup_with] [number $setup_without] [number $setup_gain] \
     [number $hold_offset] [number $hold_with] [number $hold_without] [number $hold_gain] \
     [expr {[llength $sides] ? [join $sides { and }] : "nothing"}] \
-    [format %.2f [dict get $buffer_area $name]]]
+    [format %.2f [dict get $buffer_area $name]] $basis]
 }
 
 set widths [lmap title $header { string length $title }]
@@ -225,6 +233,12 @@ if {![llength $groups]} {
     "hold at the macro's inputs, which would otherwise take hold buffers, and" \
     "costs setup on them. The buffers are the hold buffers in the fan-in of the" \
     "group's data pins, by Liberty area. Times are in ps." \
+    "" \
+    "The basis is estimate for a group at an SRAM macro's clock pin. The" \
+    "macros' timing views are characterised at 0.7 V and 25 C only and are" \
+    "timed at SS and FF with a 10% derate, so every slack and gain of such a" \
+    "group is an estimate. The basis library marks figures from the kit's" \
+    "corner libraries alone." \
     "" \
     "The following table gives each group's offsets, gains and the side it serves." "" \
     ".. table:: Scheduled offsets" "" $rule [table_line $widths $header] $rule

@@ -226,7 +226,7 @@ read data 0 and no effect.
    0x0024    PROFILE_SHIFT    C     rw      5         3:0
    0x0028    BAND_MODE        C     rw      0         23:0 one bit a band, 1 inter
    0x002C    VALID            K     r       0         23:0 reference-valid flags
-   0x0030    FRAMES           K     r       0         15:0 frames encoded
+   0x0030    FRAMES           K     r       0         15:0 frames, last precinct coded
    0x0034    COEFFICIENTS     K     r       0         31:0 coefficients coded
    0x0038    CODER_CYCLES     K     r       0         31:0 cycles from first to last group
    0x003C    SLACK            K     r       0         17:0 slack, two's complement
@@ -236,7 +236,8 @@ read data 0 and no effect.
    ========  ===============  ====  ======  ========  ====================================
 
 The table entries are kept in the rate and band table macro, which is not
-reset. COEFFICIENTS and CODER_CYCLES count, for every precinct, its 4G
+reset. FRAMES counts the frames whose last precinct was coded, so a cut
+frame is not counted. COEFFICIENTS and CODER_CYCLES count, for every precinct, its 4G
 positions and the cycles from the cycle in which the coder takes its first
 group to the cycle in which it takes its last group, inclusive. Their ratio is
 the coder's throughput in coefficients a cycle.

@@ -103,9 +103,11 @@ The core counts words and lines against the active W and H. The rules are:
   current frame or line is complete, when a line start is early, when the
   FIFO overflows, or when either FIFO side is reset. Precincts whose rows had
   left the transform completely (the horizontal levels included) before the
-  cut are still coded. They stay decodable, but a band whose groups reach
-  temporal prediction after the cut takes a zero reference (section 5.2,
-  STATUS.ZERO_REF), so they can differ from the precincts of an uncut frame.
+  cut are still coded. They stay decodable, but every group that reaches
+  temporal prediction after the cut takes a zero reference, those of the
+  previous frame's last precinct included (section 5.2, STATUS.ZERO_REF,
+  and z[b] of the header), so they can differ from the precincts of an uncut
+  frame.
   The precinct whose rows are leaving is aborted, and it and the rest of the frame are
   dropped, the reference becomes invalid (section 5.3), STATUS.CUT_FRAME is
   set, and the core starts again at the next frame start, with zero slack
@@ -398,8 +400,8 @@ slack becomes
    slack = clamp(slack + profile[min(n >> PROFILE_SHIFT, 63)] - bytes[n],
                  -SLACK_LIMIT, SLACK_LIMIT)
 
-The slack is 0 after a core reset and at the first frame after a cut frame, and
-otherwise carries across frames.
+The slack is 0 after a core reset and at the first frame after a cut frame
+(section 2.2 gives the exception), and otherwise carries across frames.
 
 6.6 Fallback
 ------------
@@ -830,7 +832,8 @@ The paired decoder starts to decode precinct n a fixed time after its input,
 which LATENCY sets, so its buffer must hold what arrives in that time beyond
 what it consumes. With a constant budget P bytes per precinct, the coded bytes
 up to precinct n never exceed the budget sum by more than SLACK_LIMIT plus one
-word, because the slack is clamped. The decoder buffer must therefore hold
+word while every precinct fits R[n] at some candidate, because the slack is
+clamped. The decoder buffer must therefore hold
 
 .. code-block:: text
 

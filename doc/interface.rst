@@ -81,11 +81,12 @@ early start of line 3, after the first precinct of the frame has left the
 transform, can leave the zero slack to that precinct, and the next frame then starts from
 the slack that it leaves (specification, section 2.2).
 
-LINE_CYCLES or LATENCY must be lowered only across a frame that is not
-encoded (ENABLE at 0 for that frame). A frame start that lowers them by more
-than the line period can otherwise lose a precinct start in the core, after
-which the core codes nothing until rst_core_n (Ravenna-VENC design review
-record, finding RF-8, open).
+A frame start that lowers LINE_CYCLES or LATENCY below the values of the last
+encoded frame is skipped, and STATUS.LATENCY_REJECTED is set, while a precinct
+still waits for its start time or is being coded. The first frame start after
+that precinct has been coded is encoded. A frame that is skipped for a change
+of width during the flush pass (specification, section 2.2) does not set the
+bit.
 
 .. table:: West ports
 
@@ -255,7 +256,7 @@ Each STATUS bit is sticky and is cleared by writing 1 to it.
    1     FALLBACK            a precinct was coded at K-1 because no choice was ready
    2     LATE_RECON          a band was given up for a late reconstruction beat
    3     AXI_ERROR           a read or write response was not OKAY
-   4     LATENCY_REJECTED    a frame was skipped because LATENCY was out of range
+   4     LATENCY_REJECTED    a frame was skipped for its LATENCY or LINE_CYCLES
    5     WB_DROPPED          write-back data was discarded because the buffer was full
    6     LATE_START          the coder started a precinct after its start time
    7     ZERO_REF            a group took a zero reference

@@ -124,11 +124,16 @@ The core counts words and lines against the active W and H. The rules are:
   line period is never cut.
 * A frame is not encoded (it is skipped, with no output) while ENABLE is 0, or
   while the active LATENCY lies outside its legal range (section 7.2), in which
-  case STATUS.LATENCY_REJECTED is set. A frame that starts before the flush
-  pass of the previous frame (section 3.2) has ended and that changes
-  LINE_WIDTH is skipped too, because its line 1 would meet the flush pass in
-  the line memories. Only back-to-back frames that change width lose a frame,
-  and such a change makes the reference invalid anyway.
+  case STATUS.LATENCY_REJECTED is set. A frame whose LINE_CYCLES or LATENCY is
+  lower than that of the last encoded frame is skipped, and
+  STATUS.LATENCY_REJECTED is set, while a precinct is still queued for its
+  start time or being coded, because its starts would overtake that precinct
+  (section 7.1). The first frame start after that precinct has been coded is
+  encoded. A frame that starts before the flush pass of the previous frame
+  (section 3.2) has ended and that changes LINE_WIDTH is skipped too, with no
+  status bit, because its line 1 would meet the flush pass in the line
+  memories. Only back-to-back frames that change width lose a frame, and such
+  a change makes the reference invalid anyway.
 
 W must be a multiple of 64 from 64 to 3,840, and H must be even from 8 to
 2,160. Other values give undefined output.

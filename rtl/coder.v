@@ -74,6 +74,7 @@ module coder #(
     output wire         word_first,
     output wire         coder_done,
     output wire [10:0]  coder_done_pair,
+    output wire         coder_pending,
     output wire [16:0]  coder_bytes,
 
     // Write-back to axi_master
@@ -105,6 +106,7 @@ module coder #(
     wire         descriptor_taken;
     wire         descriptor_predict;
     wire         head_valid;
+    wire         queue_occupied;
     wire         head_started;
     wire         head_overdue;
     wire [10:0]  head_pair;
@@ -152,6 +154,7 @@ module coder #(
         .descriptor_taken      (descriptor_taken),
         .descriptor_predict    (descriptor_predict),
         .head_valid            (head_valid),
+        .queue_occupied        (queue_occupied),
         .head_started          (head_started),
         .head_overdue          (head_overdue),
         .head_pair             (head_pair),
@@ -208,6 +211,8 @@ module coder #(
     wire counts_written;
 
     assign launch = !busy && producer_idle && counts_written && head_valid && head_started;
+
+    assign coder_pending = busy || queue_occupied;
 
     always @(posedge clk) begin
         if (reset) begin

@@ -33,6 +33,7 @@ module coder_queue (
     output wire         descriptor_taken,
     output wire         descriptor_predict,
     output wire         head_valid,
+    output wire         queue_occupied,
     output wire         head_started,
     output wire         head_overdue,
     output wire [10:0]  head_pair,
@@ -135,6 +136,7 @@ module coder_queue (
     wire       start_incoming = start_pulse && (start_pair == descriptor_pair);
 
     assign descriptor_taken = push;
+    assign queue_occupied   = entry_valid != 2'b00;
     assign load_entry[0] = push && !tail;
     assign load_entry[1] = push && tail;
     assign pop_entry[0]  = launch && !head;

@@ -8,10 +8,12 @@ module cs_out (
     input  wire         scan_enable,
 
     input  wire [15:0]  cfg_latency,
+    input  wire [15:0]  cfg_line_cycles,
     input  wire         line_pair_start,
     input  wire [10:0]  pair_start_index,
     input  wire         start_abort,
     input  wire [10:0]  start_abort_index,
+    input  wire         coder_pending,
 
     input  wire         word_valid,
     input  wire [127:0] word_data,
@@ -22,7 +24,8 @@ module cs_out (
     output reg          cs_precinct_start,
 
     output reg          start_pulse,
-    output reg  [10:0]  start_pair
+    output reg  [10:0]  start_pair,
+    output reg          frame_blocked
 );
 
     // ------------------------------------------------------------------------
@@ -107,6 +110,32 @@ module cs_out (
             start_pair <= entry_pair[0];
         end else if (entry_fire[1] && !entry_drop[1]) begin
             start_pair <= entry_pair[1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame start check
+    // ------------------------------------------------------------------------
+    // A frame start that lowers LINE_CYCLES or LATENCY below those of the
+    // last encoded frame is skipped while a precinct still waits here, waits
+    // in the coder or is being coded, because the new starts would overtake
+    // it. The decision in dwt_vert comes four cycles after the new values.
+    reg [15:0] held_latency;
+    reg [15:0] held_line_cycles;
+
+    always @(posedge clk) begin
+        if (line_pair_start && pair_start_index == 11'd0) begin
+            held_latency     <= cfg_latency;
+            held_line_cycles <= cfg_line_cycles;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            frame_blocked <= 1'b0;
+        end else begin
+            frame_blocked <= (entry_valid != 2'b00 || coder_pending)
+                          && (cfg_latency < held_latency || cfg_line_cycles < held_line_cycles);
         end
     end
 

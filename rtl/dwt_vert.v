@@ -19,6 +19,7 @@ module dwt_vert (
     input  wire [15:0] cfg_line_cycles,
     input  wire [15:0] cfg_latency,
     input  wire        config_loaded,
+    input  wire        frame_blocked,
 
     output reg         frame_apply,
     output reg         step_enable,
@@ -151,9 +152,11 @@ module dwt_vert (
         end
     end
 
-    wire frame_allowed = cfg_enable & config_loaded & latency_legal & (~flush_active | width_same);
+    wire width_allowed = ~flush_active | width_same;
+    wire frame_allowed = cfg_enable & config_loaded & latency_legal & ~frame_blocked & width_allowed;
     wire start_frame       = track_frame_start & frame_allowed;
-    wire reject_frame      = track_frame_start & cfg_enable & config_loaded & ~latency_legal;
+    wire reject_frame      = track_frame_start & cfg_enable & config_loaded
+                           & (~latency_legal | (frame_blocked & width_allowed));
 
     wire start_line    = in_frame & line_complete & track_line_start & ~line_early
                        & ~track_frame_start & ~track_error;

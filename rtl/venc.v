@@ -209,6 +209,7 @@ module venc #(
     wire [10:0] start_abort_index;
     wire        event_cut_frame;
     wire        event_latency_rejected;
+    wire        frame_blocked;
 
     dwt_vert u_dwt_vert (
         .clk                    (core_clock),
@@ -225,6 +226,7 @@ module venc #(
         .cfg_line_cycles        (cfg_line_cycles),
         .cfg_latency            (cfg_latency),
         .config_loaded          (config_loaded),
+        .frame_blocked          (frame_blocked),
         .frame_apply            (frame_apply),
         .step_enable            (step_enable),
         .step_column            (step_column),
@@ -476,6 +478,7 @@ module venc #(
     wire [10:0]  start_pair;
     wire         coder_done;
     wire [10:0]  coder_done_pair;
+    wire         coder_pending;
     wire [16:0]  coder_bytes;
 
     wire         table_request;
@@ -610,6 +613,7 @@ module venc #(
         .word_first            (word_first),
         .coder_done            (coder_done),
         .coder_done_pair       (coder_done_pair),
+        .coder_pending         (coder_pending),
         .coder_bytes           (coder_bytes),
         .write_burst           (write_burst),
         .write_burst_address   (write_burst_address),
@@ -633,10 +637,12 @@ module venc #(
         .reset             (core_reset),
         .scan_enable       (scan_en),
         .cfg_latency       (cfg_latency),
+        .cfg_line_cycles   (cfg_line_cycles),
         .line_pair_start   (line_pair_start),
         .pair_start_index  (pair_start_index),
         .start_abort       (start_abort),
         .start_abort_index (start_abort_index),
+        .coder_pending     (coder_pending),
         .word_valid        (word_valid),
         .word_data         (word_data),
         .word_first        (word_first),
@@ -644,7 +650,8 @@ module venc #(
         .cs_valid          (cs_valid),
         .cs_precinct_start (cs_precinct_start),
         .start_pulse       (start_pulse),
-        .start_pair        (start_pair)
+        .start_pair        (start_pair),
+        .frame_blocked     (frame_blocked)
     );
 
     // ========================================================================

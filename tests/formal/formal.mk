@@ -28,7 +28,7 @@ reader_end_bad_file    := rtl/coder_reader.v
 reader_end_bad         := s/wire room = (reserved != 2'd2) || pop;/wire room = 1'b1;/
 
 high_hold_mutant_file  := rtl/dwt_vert.v
-high_hold_mutant       := 661s/else if (normal_step)/else if (1'b1)/
+high_hold_mutant       := 674s/else if (normal_step)/else if (1'b1)/
 high_hold_bad_file     := rtl/dwt_horz.v
 high_hold_bad          := s/{in_column \&\& step_odd, in_column \&\& !step_odd}/{in_step \&\& step_odd, in_step \&\& !step_odd}/
 

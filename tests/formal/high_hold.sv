@@ -18,7 +18,8 @@ module high_hold (
     input  wire [11:0] cfg_frame_height,
     input  wire [15:0] cfg_line_cycles,
     input  wire [15:0] cfg_latency,
-    input  wire        config_loaded
+    input  wire        config_loaded,
+    input  wire        frame_blocked
 );
 
     // ------------------------------------------------------------------------
@@ -53,6 +54,7 @@ module high_hold (
         .cfg_line_cycles        (cfg_line_cycles),
         .cfg_latency            (cfg_latency),
         .config_loaded          (config_loaded),
+        .frame_blocked          (frame_blocked),
         .frame_apply            (),
         .step_enable            (step_enable),
         .step_column            (step_column),

@@ -588,9 +588,13 @@ each pair from the vertical level.
 The band gains and priorities of precinct n are copied into flops at t0[n] and
 travel with the precinct to the coder. PROFILE_SHIFT and SLACK_LIMIT are copied
 with them, and the chosen candidate keeps its SLACK_LIMIT until the slack has
-been updated. A table write that has been acknowledged before t0[n] applies to
-precinct n. The budget profile entry is read when the precinct's candidate is
-chosen.
+been updated. Successive t0 copy into two slots in turn, across frame starts and
+cuts, and precinct n is costed, queued, searched and its slack updated with the
+slot of t0[n], for odd and even H/2. No precinct reads a slot while it is being
+copied. A write of a band entry acknowledged before t0[n] applies to precinct n,
+one acknowledged more than 128 clk_core cycles after t0[n] applies from
+precinct n+1, and one in between to either. The budget profile entry is read
+when the precinct's candidate is chosen.
 
 10. Resets
 ==========
@@ -630,7 +634,9 @@ The following table gives the effect of each reset alone.
                  configuration to be sent again and for the next frame start.
    rst_vin_n     The west port drops words. Both FIFO sides are flushed and stay
                  flushed until each side has seen the other out of reset. The
-                 frame in progress is cut.
+                 frame in progress is cut when the flush reaches the core, after
+                 the rows of the words that had left the FIFO before it. A frame
+                 whose last word had left the FIFO is not cut.
    rst_reg_n     The register file returns to its reset values, reg_ack stays
                  low, and the handshake is cleared on both sides. After the
                  reset, the reset values are sent to the core, and become active

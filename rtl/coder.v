@@ -12,6 +12,7 @@ module coder #(
     // Descriptors from rate_cost
     input  wire         descriptor_valid,
     input  wire [10:0]  descriptor_pair,
+    input  wire         descriptor_odd,
     input  wire         descriptor_first,
     input  wire         descriptor_last,
     input  wire [11:0]  descriptor_base,
@@ -131,6 +132,7 @@ module coder #(
         .scan_enable           (scan_enable),
         .descriptor_valid      (descriptor_valid),
         .descriptor_pair       (descriptor_pair),
+        .descriptor_odd        (descriptor_odd),
         .descriptor_first      (descriptor_first),
         .descriptor_last       (descriptor_last),
         .descriptor_base       (descriptor_base),

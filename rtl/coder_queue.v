@@ -9,6 +9,7 @@ module coder_queue (
 
     input  wire         descriptor_valid,
     input  wire [10:0]  descriptor_pair,
+    input  wire         descriptor_odd,
     input  wire         descriptor_first,
     input  wire         descriptor_last,
     input  wire [11:0]  descriptor_base,
@@ -115,7 +116,7 @@ module coder_queue (
     wire [WIDTH-1:0] incoming  = {recon_budget, recon_wait, descriptor_pair, descriptor_first, descriptor_last, descriptor_base,
                                   descriptor_groups, reference, predict, fs_base, descriptor_mode,
                                   descriptor_zero_start,
-                                  descriptor_pair[0] ? band_params_odd : band_params_even};
+                                  descriptor_odd ? band_params_odd : band_params_even};
 
     // ------------------------------------------------------------------------
     // Queue control
@@ -193,7 +194,7 @@ module coder_queue (
     // ------------------------------------------------------------------------
     // Each entry loads only when a descriptor arrives, so its bank is gated.
     // The band parameters are copied here because rate_select reuses the
-    // parity slot two precincts later, which can fall inside this coding.
+    // slot two copies later, which can fall inside this coding.
     genvar e;
     generate
         for (e = 0; e < 2; e = e + 1) begin : bank

@@ -22,7 +22,8 @@ module cs_out (
     output reg          cs_precinct_start,
 
     output reg          start_pulse,
-    output reg  [10:0]  start_pair
+    output reg  [10:0]  start_pair,
+    output reg  [1:0]   start_taken_back
 );
 
     // ------------------------------------------------------------------------
@@ -102,11 +103,39 @@ module cs_out (
         end
     end
 
+    reg start_frame;
+
     always @(posedge clk) begin
         if (entry_fire[0] && !entry_drop[0]) begin
-            start_pair <= entry_pair[0];
+            start_pair  <= entry_pair[0];
+            start_frame <= entry_frame[0];
         end else if (entry_fire[1] && !entry_drop[1]) begin
-            start_pair <= entry_pair[1];
+            start_pair  <= entry_pair[1];
+            start_frame <= entry_frame[1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Starts taken back
+    // ------------------------------------------------------------------------
+    // A start fires before a cut aborts its precinct when a line stalls for
+    // longer than LATENCY. Starts fire in pair order, the cut aborts the
+    // pairs from start_abort_index up, and only that pair and the next can
+    // have reached their start, so the last start of the frame gives the
+    // number of starts that the rate selection takes back.
+    reg  fired_valid;
+    wire new_frame     = line_pair_start && pair_start_index == 11'd0;
+    wire fired_aborted = start_abort && (fired_valid || start_pulse) && start_frame == current_frame &&
+                         start_pair >= start_abort_index;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            fired_valid      <= 1'b0;
+            start_taken_back <= 2'd0;
+        end else begin
+            fired_valid      <= (fired_valid || start_pulse) && !fired_aborted && !new_frame;
+            start_taken_back <= !fired_aborted                      ? 2'd0
+                              : (start_pair == start_abort_index) ? 2'd1 : 2'd2;
         end
     end
 

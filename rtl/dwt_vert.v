@@ -12,6 +12,7 @@ module dwt_vert (
     input  wire        column_line_start,
     input  wire        column_frame_start,
     input  wire        column_error,
+    input  wire        column_flush,
 
     input  wire        cfg_enable,
     input  wire [11:0] cfg_line_width,
@@ -67,15 +68,18 @@ module dwt_vert (
     // frame_apply cycle. The column waits four stages, by which time the
     // LATENCY check below has seen the new values too.
     reg [4:1]  stage_valid;
+    reg [4:1]  stage_flush;
     reg [22:0] stage_column [1:4];
 
     always @(posedge clk) begin
         if (reset) begin
             frame_apply <= 1'b0;
             stage_valid <= 4'd0;
+            stage_flush <= 4'd0;
         end else begin
             frame_apply <= column_valid & column_frame_start;
             stage_valid <= {stage_valid[3:1], column_valid};
+            stage_flush <= {stage_flush[3:1], column_flush};
         end
         stage_column[1] <= {column_error, column_frame_start, column_line_start, column_c, column_y};
         stage_column[2] <= stage_column[1];
@@ -131,8 +135,10 @@ module dwt_vert (
     wire line_early = (flush_wait[15:3] != 13'd0);
 
     // Cut: a frame or line start before the frame or line is complete, a
-    // line start too early, or a column that follows lost words
-    wire cut_frame = in_frame & (track_frame_start | track_error
+    // line start too early, a column that follows lost words, or a FIFO
+    // reset
+    wire fifo_reset_cut;
+    wire cut_frame = in_frame & (track_frame_start | track_error | fifo_reset_cut
                                | (track_line_start & (~line_complete | line_early)));
 
     // A frame that starts during the flush pass of the previous one must
@@ -604,6 +610,22 @@ module dwt_vert (
     reg        output_flush;
     reg        normal_open;
     reg [10:0] pairs_done;
+
+    // A FIFO reset between lines waits until the pair of the complete line
+    // has left, because every word of that line left the FIFO before it.
+    reg  fifo_reset_wait;
+    wire fifo_reset_now  = stage_flush[4] | fifo_reset_wait;
+    wire pair_in_flight  = normal_open | (|pipe_emit);
+
+    assign fifo_reset_cut = fifo_reset_now & ~(line_complete & pair_in_flight);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            fifo_reset_wait <= 1'b0;
+        end else begin
+            fifo_reset_wait <= fifo_reset_now & in_frame & ~cut_frame;
+        end
+    end
 
     wire normal_step = pipe_valid[8] & pipe_emit[8] & ~cut_frame;
     wire flush_step  = flush_valid[7];

@@ -28,6 +28,7 @@ module rate_cost #(
 
     input  wire [191:0] band_params_even,
     input  wire [191:0] band_params_odd,
+    input  wire [10:0]  params_odd_pair,
 
     input  wire         count_read_request,
     input  wire [7:0]   count_read_address,
@@ -49,6 +50,7 @@ module rate_cost #(
 
     output reg          descriptor_valid,
     output reg  [10:0]  descriptor_pair,
+    output reg          descriptor_odd,
     output reg          descriptor_first,
     output reg          descriptor_last,
     output reg  [11:0]  descriptor_base,
@@ -73,6 +75,7 @@ module rate_cost #(
     wire        finish    = accept && residual_last;
     wire [11:0] group     = residual_first ? 12'd0 : group_count;
     wire [11:0] base_now  = residual_first ? write_pointer : base_pointer;
+    wire        odd_now   = residual_pair == params_odd_pair;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -117,7 +120,7 @@ module rate_cost #(
         first_1              <= residual_first;
         last_1               <= residual_last;
         zero_1               <= residual_pair_first;
-        parity_1             <= residual_pair[0];
+        parity_1             <= odd_now;
         band_1               <= residual_band;
         slot_1               <= group[3:0];
     end
@@ -437,6 +440,7 @@ module rate_cost #(
 
     always @(posedge descriptor_clock) begin
         descriptor_pair       <= residual_pair;
+        descriptor_odd        <= odd_now;
         descriptor_first      <= residual_pair_first;
         descriptor_last       <= residual_pair_last;
         descriptor_base       <= base_now;

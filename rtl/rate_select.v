@@ -10,17 +10,16 @@ module rate_select #(
     input  wire         scan_enable,
 
     input  wire         line_pair_start,
-    /* verilator lint_off UNUSEDSIGNAL */
-    // Only the parity of the index picks the copy
     input  wire [10:0]  pair_start_index,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     input  wire         costs_valid,
     input  wire [10:0]  costs_pair,
+    input  wire         costs_odd,
     input  wire [255:0] costs,
 
     input  wire         start_pulse,
     input  wire [10:0]  start_pair,
+    input  wire [1:0]   start_taken_back,
     input  wire         coder_done,
     input  wire [10:0]  coder_done_pair,
     input  wire [16:0]  coder_bytes,
@@ -38,6 +37,7 @@ module rate_select #(
 
     output reg  [191:0] band_params_even,
     output reg  [191:0] band_params_odd,
+    output reg  [10:0]  params_odd_pair,
 
     output reg          choice_valid,
     output reg  [10:0]  choice_pair,
@@ -96,17 +96,23 @@ module rate_select #(
     // Precincts in the coder
     // ------------------------------------------------------------------------
     // Every start is answered by one coder_done, in order, so the count says
-    // how many started precincts are still to finish.
+    // how many started precincts are still to finish. A cut takes back the
+    // starts of its aborted precincts, which no coder_done will answer.
     reg  [1:0]  outstanding;
     reg  [10:0] started_pair;
+
+    wire [2:0] outstanding_raised = {1'b0, outstanding} + {2'd0, start_pulse};
+    wire [2:0] outstanding_spent  = {2'd0, coder_done} + {1'b0, start_taken_back};
 
     always @(posedge clk) begin
         if (reset) begin
             outstanding <= 2'd0;
-        end else if (start_pulse && !coder_done && outstanding != 2'd3) begin
-            outstanding <= outstanding + 2'd1;
-        end else if (coder_done && !start_pulse && outstanding != 2'd0) begin
-            outstanding <= outstanding - 2'd1;
+        end else if (outstanding_raised <= outstanding_spent) begin
+            outstanding <= 2'd0;
+        end else if (outstanding_raised - outstanding_spent > 3'd3) begin
+            outstanding <= 2'd3;
+        end else begin
+            outstanding <= outstanding_raised[1:0] - outstanding_spent[1:0];
         end
     end
 
@@ -211,11 +217,13 @@ module rate_select #(
     // ------------------------------------------------------------------------
     // Precinct configuration
     // ------------------------------------------------------------------------
-    // The shift and the limit are copied at t0 into the slot of the pair's
-    // parity, as the band entries are, because the last precinct of a frame
-    // is searched and coded after the next frame start has applied new
-    // values. A choice keeps the limit of its search, since its coder_done
-    // can come after the slot has been taken by the next pair of that parity.
+    // Each t0 copies the shift, the limit and the band entries into the other
+    // slot from the t0 before (even and odd name slots 0 and 1), frame starts
+    // and cuts included, so the last precinct of a frame keeps its copies
+    // while the next frame's precinct 0 is copied. Readers find their slot by
+    // the pair index in params_odd_pair, and of two equal indices the newer
+    // is the live one. A choice keeps the limit of its search, since its
+    // coder_done can come after its slot has been taken again.
     reg  [3:0]  shift_even;
     reg  [3:0]  shift_odd;
     reg  [15:0] limit_even;
@@ -227,7 +235,7 @@ module rate_select #(
             shift_odd  <= 4'd0;
             limit_even <= 16'd0;
             limit_odd  <= 16'd0;
-        end else if (line_pair_start & pair_start_index[0]) begin
+        end else if (line_pair_start & !copy_parity) begin
             shift_odd <= cfg_profile_shift;
             limit_odd <= cfg_slack_limit;
         end else if (line_pair_start) begin
@@ -236,10 +244,38 @@ module rate_select #(
         end
     end
 
-    wire [3:0]  search_shift = search_pair[0] ? shift_odd : shift_even;
-    wire [15:0] search_limit = search_pair[0] ? limit_odd : limit_even;
-    wire [3:0]  done_shift   = done_pair[0] ? shift_odd : shift_even;
-    wire [15:0] done_limit   = done_pair[0] ? limit_odd : limit_even;
+    always @(posedge clk) begin
+        if (reset) begin
+            params_odd_pair <= 11'h7FF;
+        end else if (line_pair_start & !copy_parity) begin
+            params_odd_pair <= pair_start_index;
+        end else if (line_pair_start && params_odd_pair == pair_start_index) begin
+            params_odd_pair <= 11'h7FF;
+        end
+    end
+
+    // A precinct coded without a choice takes the shift and the limit kept
+    // from its start, for the same reason.
+    reg  [3:0]  started_shift;
+    reg  [15:0] started_limit;
+    wire        start_odd = start_pair == params_odd_pair;
+
+    always @(posedge clk) begin
+        if (start_pulse) begin
+            started_shift <= start_odd ? shift_odd : shift_even;
+            started_limit <= start_odd ? limit_odd : limit_even;
+        end
+    end
+
+    reg         fill_odd;
+    reg         search_odd;
+    reg         done_odd;
+    reg         done_started;
+
+    wire [3:0]  search_shift = search_odd ? shift_odd : shift_even;
+    wire [15:0] search_limit = search_odd ? limit_odd : limit_even;
+    wire [3:0]  done_shift   = done_started ? started_shift : done_odd ? shift_odd : shift_even;
+    wire [15:0] done_limit   = done_started ? started_limit : done_odd ? limit_odd : limit_even;
 
     // ------------------------------------------------------------------------
     // Search loop
@@ -284,7 +320,7 @@ module rate_select #(
         end else if (loop_step_3) begin
             table_address_held <= {table_address_held[6:3], above, 2'b00};
         end else if (grant_search) begin
-            table_address_held <= {2'b11, search_pair[0], 4'd7};
+            table_address_held <= {2'b11, search_odd, 4'd7};
         end else if (grant_profile) begin
             table_address_held <= profile_entry(search_pair, search_shift);
         end else if (grant_reread) begin
@@ -292,7 +328,7 @@ module rate_select #(
         end else if (grant_regs) begin
             table_address_held <= table_address;
         end else if (grant_fill) begin
-            table_address_held <= {2'b11, fill_pair[0], fill_index};
+            table_address_held <= {2'b11, fill_odd, fill_index};
         end else begin
             table_address_held <= {2'b10, copy_index};
         end
@@ -373,6 +409,7 @@ module rate_select #(
     always @(posedge clk) begin
         if (search_request && search_state != SEARCH_FETCH && search_state != SEARCH_LOOP) begin
             search_pair <= fill_pair;
+            search_odd  <= fill_odd;
         end
         if (tag_2 == TAG_PROFILE) begin
             search_profile <= table_value;
@@ -434,6 +471,7 @@ module rate_select #(
             fill_index <= 4'd15;
             fill_max   <= 16'd0;
             fill_pair  <= costs_pair;
+            fill_odd   <= costs_odd;
         end else if (grant_fill) begin
             fill_index <= fill_index - 4'd1;
             fill_max   <= fill_value;
@@ -501,8 +539,10 @@ module rate_select #(
 
     always @(posedge clk) begin
         if (coder_done) begin
-            done_pair  <= coder_done_pair;
-            done_bytes <= coder_bytes;
+            done_pair    <= coder_done_pair;
+            done_odd     <= coder_done_pair == params_odd_pair;
+            done_started <= coder_done_pair == started_pair;
+            done_bytes   <= coder_bytes;
         end
         if (tag_2 == TAG_REREAD) begin
             reread_profile <= table_value;
@@ -529,9 +569,16 @@ module rate_select #(
     end
 
     always @(posedge clk) begin
+        if (reset) begin
+            copy_parity <= 1'b0;
+        end else if (line_pair_start) begin
+            copy_parity <= !copy_parity;
+        end
+    end
+
+    always @(posedge clk) begin
         if (line_pair_start) begin
-            copy_index  <= 5'd0;
-            copy_parity <= pair_start_index[0];
+            copy_index <= 5'd0;
         end else if (grant_copy) begin
             copy_index <= copy_index + 5'd1;
         end

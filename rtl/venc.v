@@ -167,6 +167,7 @@ module venc #(
     wire       column_line_start;
     wire       column_frame_start;
     wire       column_error;
+    wire       column_flush;
     wire       event_overflow;
 
     vin_fifo u_vin_fifo (
@@ -182,6 +183,7 @@ module venc #(
         .column_line_start  (column_line_start),
         .column_frame_start (column_frame_start),
         .column_error       (column_error),
+        .column_flush       (column_flush),
         .event_overflow     (event_overflow)
     );
 
@@ -219,6 +221,7 @@ module venc #(
         .column_line_start      (column_line_start),
         .column_frame_start     (column_frame_start),
         .column_error           (column_error),
+        .column_flush           (column_flush),
         .cfg_enable             (cfg_enable),
         .cfg_line_width         (cfg_line_width),
         .cfg_frame_height       (cfg_frame_height),
@@ -374,6 +377,7 @@ module venc #(
 
     wire [191:0] band_params_even;
     wire [191:0] band_params_odd;
+    wire [10:0]  params_odd_pair;
 
     wire         count_read_request;
     wire [7:0]   count_read_address;
@@ -395,6 +399,7 @@ module venc #(
 
     wire         descriptor_valid;
     wire [10:0]  descriptor_pair;
+    wire         descriptor_odd;
     wire         descriptor_first;
     wire         descriptor_last;
     wire [11:0]  descriptor_base;
@@ -422,6 +427,7 @@ module venc #(
         .residual_zero_start   (residual_zero_start),
         .band_params_even      (band_params_even),
         .band_params_odd       (band_params_odd),
+        .params_odd_pair       (params_odd_pair),
         .count_read_request    (count_read_request),
         .count_read_address    (count_read_address),
         .count_read_valid      (count_read_valid),
@@ -439,6 +445,7 @@ module venc #(
         .costs                 (costs),
         .descriptor_valid      (descriptor_valid),
         .descriptor_pair       (descriptor_pair),
+        .descriptor_odd        (descriptor_odd),
         .descriptor_first      (descriptor_first),
         .descriptor_last       (descriptor_last),
         .descriptor_base       (descriptor_base),
@@ -474,6 +481,7 @@ module venc #(
 
     wire         start_pulse;
     wire [10:0]  start_pair;
+    wire [1:0]   start_taken_back;
     wire         coder_done;
     wire [10:0]  coder_done_pair;
     wire [16:0]  coder_bytes;
@@ -500,9 +508,11 @@ module venc #(
         .pair_start_index  (pair_start_index),
         .costs_valid       (costs_valid),
         .costs_pair        (costs_pair),
+        .costs_odd         (descriptor_odd),
         .costs             (costs),
         .start_pulse       (start_pulse),
         .start_pair        (start_pair),
+        .start_taken_back  (start_taken_back),
         .coder_done        (coder_done),
         .coder_done_pair   (coder_done_pair),
         .coder_bytes       (coder_bytes),
@@ -517,6 +527,7 @@ module venc #(
         .table_read_data   (table_read_data),
         .band_params_even  (band_params_even),
         .band_params_odd   (band_params_odd),
+        .params_odd_pair   (params_odd_pair),
         .choice_valid      (choice_valid),
         .choice_pair       (choice_pair),
         .choice_candidate  (choice_candidate),
@@ -565,6 +576,7 @@ module venc #(
         .scan_enable           (scan_en),
         .descriptor_valid      (descriptor_valid),
         .descriptor_pair       (descriptor_pair),
+        .descriptor_odd        (descriptor_odd),
         .descriptor_first      (descriptor_first),
         .descriptor_last       (descriptor_last),
         .descriptor_base       (descriptor_base),
@@ -644,7 +656,8 @@ module venc #(
         .cs_valid          (cs_valid),
         .cs_precinct_start (cs_precinct_start),
         .start_pulse       (start_pulse),
-        .start_pair        (start_pair)
+        .start_pair        (start_pair),
+        .start_taken_back  (start_taken_back)
     );
 
     // ========================================================================

@@ -16,6 +16,7 @@ module vin_fifo (
     output reg         column_line_start,
     output reg         column_frame_start,
     output reg         column_error,
+    output reg         column_flush,
     output reg         event_overflow
 );
 
@@ -202,6 +203,13 @@ module vin_fifo (
     reg  [19:0] column_samples;
     wire        word_start = word_valid & (column_index == 2'd0);
 
+    // Mark of a clk_vin reset, after the last column read before it
+    reg  vin_flush_held;
+
+    always @(posedge clk) begin
+        vin_flush_held <= vin_reset_seen;
+    end
+
     always @(*) begin
         case (column_index)
             2'd0:    column_samples = word[19:0];
@@ -217,12 +225,14 @@ module vin_fifo (
             column_line_start  <= 1'b0;
             column_frame_start <= 1'b0;
             column_error       <= 1'b0;
+            column_flush       <= vin_reset_seen & ~vin_flush_held & ~reset;
             event_overflow     <= 1'b0;
         end else begin
             column_valid       <= word_valid;
             column_line_start  <= word_start & word[80];
             column_frame_start <= word_start & word[81];
             column_error       <= word_start & word[LOST];
+            column_flush       <= 1'b0;
             event_overflow     <= word_start & word[OVERFLOW];
         end
         column_y <= {~column_samples[19], column_samples[18:10]};

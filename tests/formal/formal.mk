@@ -28,7 +28,7 @@ reader_end_bad_file    := rtl/coder_reader.v
 reader_end_bad         := s/wire room = (reserved != 2'd2) || pop;/wire room = 1'b1;/
 
 high_hold_mutant_file  := rtl/dwt_vert.v
-high_hold_mutant       := 661s/else if (normal_step)/else if (1'b1)/
+high_hold_mutant       := 693s/else if (normal_step)/else if (1'b1)/
 high_hold_bad_file     := rtl/dwt_horz.v
 high_hold_bad          := s/{in_column \&\& step_odd, in_column \&\& !step_odd}/{in_step \&\& step_odd, in_step \&\& !step_odd}/
 
@@ -40,7 +40,7 @@ store_wrap_bad_file    := rtl/band_schedule.v
 store_wrap_bad         := s/(component == 1) ? level - 2/(component == 1 || level == 4) ? level - 2/
 
 count_hold_mutant_file := rtl/coder_counts.v
-count_hold_mutant      := 239s/(queued == 2'd2)/1'b0/
+count_hold_mutant      := 240s/(queued == 2'd2)/1'b0/
 count_hold_bad_file    := rtl/coder_counts.v
 count_hold_bad         := s/(write_gap == 5'd0);/(write_gap == 5'd0) \&\& !(queued == 2'd1 \&\& gather_address == 8'd0);/
 

@@ -21,14 +21,15 @@ FORMAL_RUNS := reader_end high_hold store_wrap count_hold
 # -----------------------------------------------------------------------------
 # Each run has a mutant copy, the survivor as the sign-off command drew it,
 # and a bad copy, which breaks the condition that the run proves. Each sed
-# expression must change exactly one line.
+# expression must change exactly one line, so a mutant is addressed by a
+# pattern of its own line where the condition occurs more than once.
 reader_end_mutant_file := rtl/coder_reader.v
-reader_end_mutant      := 41s/(words_left != 11'd0)/1'b1/
+reader_end_mutant      := /wire issue = fetching/s/(words_left != 11'd0)/1'b1/
 reader_end_bad_file    := rtl/coder_reader.v
 reader_end_bad         := s/wire room = (reserved != 2'd2) || pop;/wire room = 1'b1;/
 
 high_hold_mutant_file  := rtl/dwt_vert.v
-high_hold_mutant       := 674s/else if (normal_step)/else if (1'b1)/
+high_hold_mutant       := /end else if (normal_step) begin/s/else if (normal_step)/else if (1'b1)/
 high_hold_bad_file     := rtl/dwt_horz.v
 high_hold_bad          := s/{in_column \&\& step_odd, in_column \&\& !step_odd}/{in_step \&\& step_odd, in_step \&\& !step_odd}/
 
@@ -40,7 +41,7 @@ store_wrap_bad_file    := rtl/band_schedule.v
 store_wrap_bad         := s/(component == 1) ? level - 2/(component == 1 || level == 4) ? level - 2/
 
 count_hold_mutant_file := rtl/coder_counts.v
-count_hold_mutant      := 239s/(queued == 2'd2)/1'b0/
+count_hold_mutant      := /wire second_holds/s/(queued == 2'd2)/1'b0/
 count_hold_bad_file    := rtl/coder_counts.v
 count_hold_bad         := s/(write_gap == 5'd0);/(write_gap == 5'd0) \&\& !(queued == 2'd1 \&\& gather_address == 8'd0);/
 

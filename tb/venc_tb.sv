@@ -1810,6 +1810,7 @@ module venc_tb;
 
   `include "venc_tb_runs.svh"
   `include "venc_tb_early.svh"
+  `include "venc_tb_memory.svh"
 
   // ==========================================================================
   // Run selection
@@ -1844,6 +1845,9 @@ module venc_tb;
       "refusal":     run_refusal();
       "buffer_full": run_buffer_full();
       "early_lines": run_early_lines();
+      "pred_order":  run_pred_order();
+      "wb_drain":    run_wb_drain();
+      "aresetn_alone": run_aresetn_alone();
       default: begin
         clocks_started = 1;
         fail($sformatf("no run named %s", test_name));

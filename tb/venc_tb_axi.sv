@@ -71,6 +71,8 @@ module venc_tb_axi (
   bit      interleave            = 0;
   longint  write_stall_from      = -1;
   longint  write_stall_to        = -1;
+  longint  address_stall_from    = -1;
+  longint  address_stall_to      = -1;
   bit      checking              = 0;
   bit      trace                 = 0;
   int      interleave_override   = -1;
@@ -189,6 +191,10 @@ module venc_tb_axi (
     return cycle >= write_stall_from && cycle < write_stall_to;
   endfunction
 
+  function automatic bit address_stalled();
+    return cycle >= address_stall_from && cycle < address_stall_to;
+  endfunction
+
   function automatic int idle();
     return writes_outstanding == 0 && reads_outstanding[0] == 0 && reads_outstanding[1] == 0
            && beats_owed == 0 && !awvalid && !arvalid && !wvalid;
@@ -249,7 +255,7 @@ module venc_tb_axi (
         end
       end
 
-      awready <= !write_stalled() && chance(address_ready_percent);
+      awready <= !write_stalled() && !address_stalled() && chance(address_ready_percent);
       wready  <= !write_stalled() && chance(write_ready_percent);
 
       // Write response

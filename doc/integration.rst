@@ -139,7 +139,12 @@ chip that breaks one of them must time the block again.
                            within 25 ps of it (section 2.3)
    Bridge                  returns every read beat and write response within 512
                            clk_core cycles of its request, and asserts axi_aresetn at
-                           power-up and with its own reset, synchronously to clk_core
+                           power-up and with its own reset, synchronously to clk_core.
+                           While a precinct is coded it accepts each write beat within
+                           3 cycles of its offer, and each write address and write
+                           response within 32 cycles. Longer stalls fill the 128-beat
+                           write-back buffer and then discard write-back data
+                           (STATUS.WB_DROPPED)
    Read latency            at the full input rate, the first beat of a read burst within
                            12 clk_core cycles of its address handshake and the beats of a
                            burst in consecutive cycles (a longer latency lowers the

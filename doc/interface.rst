@@ -164,11 +164,9 @@ beats (specification, section 12.4), so every beat is accepted when it arrives,
 whichever order the bridge returns the two IDs in. At most two write bursts and
 four read bursts (two of each ID) are outstanding.
 
-A reset of the bridge in traffic must come with rst_core_n. With
-axi_aresetn alone while reconstruction beats are owed, the coder's count of
-beats to drop stays ahead of the stream, and every later inter frame gives
-its bands up until a core reset (Ravenna-VENC design review record, finding
-RF-10, open).
+axi_aresetn alone in traffic drops the bursts and beats owed to the bridge
+and clears every reference-valid flag. The next frame is coded intra, and
+prediction works again from the frame after (specification, section 10.2).
 
 2.5 South: register port (clk_reg)
 ----------------------------------
@@ -296,9 +294,11 @@ below.
    reconstruction read and write-back of the   The write of a group is issued only after the
    same region                                 group's reconstruction beat has been used, so
                                                reads always see the previous frame.
-   prediction read and write-back              The prediction stream reads precinct n+1 while
-                                               precinct n is written back; they never share a
-                                               region for frames of 8 lines or more.
+   prediction read and write-back              The prediction read of a region is issued only
+                                               after every write burst of the previous frame's
+                                               write-back of that region has had its response.
+                                               A read delayed past its groups is handled as a
+                                               late reference (specification, 5.2).
    west word and a reset of either FIFO side   The word is dropped while either side is in reset
                                                or flushed. Words written before the reset are
                                                discarded.

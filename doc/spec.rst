@@ -278,9 +278,9 @@ beats that arrive after their groups have passed tpred are dropped.
 ----------------------
 
 Each band has one reference-valid flag. The flags are cleared by a core reset,
-by a cut frame, by a frame start that applies a changed LINE_WIDTH,
-FRAME_HEIGHT or FS_BASE, by a frame start with PRED_EN 0, and by the reference
-errors below. At each other frame start they are set to the clean flags of the
+by a bridge reset (section 10.2), by a cut frame, by a frame start that applies
+a changed LINE_WIDTH, FRAME_HEIGHT or FS_BASE, by a frame start with PRED_EN 0,
+and by the reference errors below. At each other frame start they are set to the clean flags of the
 previous frame.
 
 A second set of flags, the clean flags, follows the write-back. At each frame
@@ -304,10 +304,10 @@ touches. The reference errors are:
 The frame start here is the moment at which the first group of precinct 0
 reaches tpred. A changed LINE_WIDTH, FRAME_HEIGHT or FS_BASE applied by a frame
 start that is then skipped clears the flags at the next frame that is encoded.
-The frame store region of a precinct is read for frame f+1 a whole frame after
-frame f wrote it, so the flags only need to follow whole frames. Note that the
-valid flags for frame f+1 are taken before the write-back of frame f's last
-precincts has ended. This is safe because an error in that write-back clears
+The frame store region of a precinct is read for frame f+1 only after frame f
+has written it (section 8.3), so the flags only need to follow whole frames.
+Note that the valid flags for frame f+1 are taken before the write-back of
+frame f's last precincts has ended. This is safe because an error in that write-back clears
 the valid flags before the precinct that reads the region is costed. An error
 in the write-back of frame f+1 itself also clears the valid flags of frame f+1,
 which only makes its later precincts intra.
@@ -554,7 +554,8 @@ each. Beat i of the region (128 bits) holds positions 8i to 8i+7, position 8i in
 bits 15:0. Both read streams and the write-back move whole 16-beat bursts
 (128 positions). Beats beyond position 4G-1 are dropped on reads and written
 with axi_wstrb 0. The region is written in place: the write of a group always
-follows both reads of it, and the next frame reads it a frame later.
+follows both reads of it. The prediction stream of the next frame reads a
+region only after every write burst of that region has had its response.
 
 9. Configuration and control
 ============================
@@ -636,7 +637,14 @@ The following table gives the effect of each reset alone.
                  reset, the reset values are sent to the core, and become active
                  at the next frame start.
    axi_aresetn   Clears the AXI drain state and holds every AXI valid output and
-                 axi_rready low.
+                 axi_rready low. Bursts and beats owed to the bridge are dropped,
+                 and so are the write-back and reconstruction beats that the coder
+                 holds. Every reference-valid and clean flag is cleared, so the
+                 next frame is coded intra (section 5.3) and prediction works
+                 again from the frame after. The write-back and the
+                 reconstruction stream start again with the precincts queued
+                 after the reset, and the prediction stream at the next frame
+                 start. The slack is kept.
    ============  ===============================================================
 
 10.3 Minimum reset length

@@ -63,10 +63,14 @@ module axi_master (
 
   input  wire          write_burst,
   input  wire [31:0]   write_burst_address,
+  input  wire [1:0]    write_burst_frame,
   input  wire          writeback_valid,
   input  wire [127:0]  writeback_data,
   input  wire          writeback_keep,
   output wire          writeback_ready,
+  input  wire [1:0]    writeback_frame,
+  input  wire [18:0]   writeback_position,
+  output wire          writeback_reset,
 
   output reg           error_all,
   output reg           event_axi_error
@@ -191,13 +195,15 @@ module axi_master (
   wire read_fault  = beat_in & (rresp_port != 2'b00) & ~drain_mode;
   wire write_fault = response_in & (bresp_port != 2'b00) & ~drain_mode;
 
+  // A bridge reset also clears every reference flag, since the write-back
+  // that it cuts off leaves regions of the frame store unwritten.
   always @(posedge clk) begin
-    if (stream_reset) begin
+    if (reset) begin
       error_all       <= 1'b0;
       event_axi_error <= 1'b0;
     end else begin
-      error_all       <= read_fault | write_fault;
-      event_axi_error <= read_fault | write_fault;
+      error_all       <= read_fault | write_fault | axi_reset;
+      event_axi_error <= (read_fault | write_fault) & ~axi_reset;
     end
   end
 
@@ -317,10 +323,12 @@ module axi_master (
   reg  [10:0] pred_pairs;
   reg  [8:0]  pred_credit;
   reg  [5:0]  pred_room;
+  reg  [1:0]  pred_reference;
+  reg         pred_clear;
 
   wire pred_load       = ar_load & ar_pred;
   wire pred_last_burst = (pred_burst == pred_bursts);
-  wire pred_request    = pred_active & ~pred_draining & (pred_credit[8:4] != 5'd0)
+  wire pred_request    = pred_active & ~pred_draining & pred_clear & (pred_credit[8:4] != 5'd0)
                        & (pred_room[5:4] != 2'd0) & (reads_pred != 2'd2);
   wire [3:0] pred_burst_keep = pred_last_burst ? pred_keep : FULL_BURST;
 
@@ -336,9 +344,10 @@ module axi_master (
 
   always @(posedge clk) begin
     if (pred_start) begin
-      pred_pair   <= 11'd0;
-      pred_burst  <= 7'd0;
-      pred_region <= cfg_fs_base;
+      pred_pair      <= 11'd0;
+      pred_burst     <= 7'd0;
+      pred_region    <= cfg_fs_base;
+      pred_reference <= writeback_frame;
       pred_bursts <= geometry_bursts;
       pred_keep   <= geometry_keep;
       pred_pairs  <= geometry_pairs;
@@ -670,7 +679,7 @@ module axi_master (
   // --------------------------------------------------------------------------
   // The coder announces a burst once its 16 beats are buffered. Eight
   // announcements fill its write-back half, so the list never overflows.
-  reg  [23:0] burst_list [0:7];
+  reg  [25:0] burst_list [0:7];
   reg  [2:0]  burst_head;
   reg  [2:0]  burst_tail;
   reg  [3:0]  burst_count;
@@ -678,6 +687,7 @@ module axi_master (
   assign aw_load = ~axi_awvalid & ~drain_mode & (burst_count != 4'd0) & (writes_open != 2'd2);
   assign w_load  = ~axi_wvalid & (write_bursts_owed != 2'd0) & (drain_mode | writeback_valid);
   assign writeback_ready = ~axi_wvalid & (write_bursts_owed != 2'd0) & ~drain_mode;
+  assign writeback_reset = axi_reset;
 
   always @(posedge clk) begin
     if (stream_reset) begin
@@ -695,9 +705,54 @@ module axi_master (
 
   always @(posedge clk) begin
     if (write_burst)
-      burst_list[burst_tail] <= write_burst_address[31:8];
+      burst_list[burst_tail] <= {write_burst_frame, write_burst_address[31:8]};
     if (aw_load)
-      axi_awaddr <= {burst_list[burst_head], 8'd0};
+      axi_awaddr <= {burst_list[burst_head][23:0], 8'd0};
+  end
+
+  // --------------------------------------------------------------------------
+  // Prediction reads behind the write-back
+  // --------------------------------------------------------------------------
+  // Write-back regions are owed in order: bursts waiting for a response,
+  // announced bursts, then the coder's position. A prediction read of
+  // region r waits while the oldest region owed is r or below in the
+  // reference frame (the coder's frame at the stream's start) or lies in an
+  // earlier frame.
+  reg  [18:0] open_list [0:1];
+  reg         open_head;
+  reg         open_tail;
+
+  always @(posedge clk) begin
+    if (axi_reset) begin
+      open_head <= 1'b0;
+      open_tail <= 1'b0;
+    end else begin
+      if (aw_load)
+        open_tail <= ~open_tail;
+      if (response_in)
+        open_head <= ~open_head;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (aw_load)
+      open_list[open_tail] <= {burst_list[burst_head][25:24], burst_list[burst_head][23:7]};
+  end
+
+  wire [18:0] owed         = (writes_open != 2'd0) ? open_list[open_head]
+                           : (burst_count != 4'd0) ? {burst_list[burst_head][25:24], burst_list[burst_head][23:7]}
+                           : writeback_position;
+  wire [1:0]  owed_frame   = owed[18:17] - pred_reference;
+  wire        owed_before  = (owed_frame == 2'd3);
+  wire        owed_here    = (owed_frame == 2'd0) & (owed[16:0] <= pred_region);
+
+  // Cleared for a cycle whenever the region changes, so that the registered
+  // decision always belongs to the region being read.
+  always @(posedge clk) begin
+    if (stream_reset | flush_now)
+      pred_clear <= 1'b0;
+    else
+      pred_clear <= ~owed_before & ~owed_here & ~pred_start & ~(pred_load & pred_last_burst);
   end
 
   // Drain beats go out with strobes 0, whatever the data.

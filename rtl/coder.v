@@ -79,10 +79,14 @@ module coder #(
     // Write-back to axi_master
     output wire         write_burst,
     output wire [31:0]  write_burst_address,
+    output wire [1:0]   write_burst_frame,
     output wire         writeback_valid,
     output wire [127:0] writeback_data,
     output wire         writeback_keep,
     input  wire         writeback_ready,
+    output wire [1:0]   writeback_frame,
+    output wire [18:0]  writeback_position,
+    input  wire         writeback_reset,
     output wire         frame_coded,
 
     // Events and statistics
@@ -186,6 +190,30 @@ module coder #(
     always @(posedge clk) begin
         if (descriptor_taken)
             recon_fetch_pair <= descriptor_pair;
+    end
+
+    // Streams lost to a bridge reset
+    // A fetch made up to the last cycle of a bridge reset is forgotten by
+    // axi_master, so the working precinct and every queued one take no beat.
+    reg  [1:0] queued;
+    reg  [1:0] lost_count;
+    reg        stream_lost;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            queued      <= 2'd0;
+            lost_count  <= 2'd0;
+            stream_lost <= 1'b0;
+        end else begin
+            queued <= queued + {1'b0, descriptor_taken} - {1'b0, launch};
+            if (writeback_reset) begin
+                lost_count  <= queued - {1'b0, launch};
+                stream_lost <= 1'b1;
+            end else if (launch) begin
+                lost_count  <= lost_count - {1'b0, lost_count != 2'd0};
+                stream_lost <= (lost_count != 2'd0);
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -563,6 +591,7 @@ module coder #(
         .reference_zero      (reference_zero),
         .reference_data      (reference_data),
         .launched            (launched),
+        .work_first          (work_first),
         .work_fs_base        (work_fs_base),
         .work_pair           (work_pair),
         .work_groups         (work_groups),
@@ -570,12 +599,17 @@ module coder #(
         .rebuilt_last        (rebuilt_last),
         .rebuilt_odd         (rebuilt_odd),
         .rebuilt_data        (rebuilt_data),
+        .stream_lost         (stream_lost),
+        .writeback_reset     (writeback_reset),
         .write_burst         (write_burst),
         .write_burst_address (write_burst_address),
+        .write_burst_frame   (write_burst_frame),
         .writeback_valid     (writeback_valid),
         .writeback_data      (writeback_data),
         .writeback_keep      (writeback_keep),
         .writeback_ready     (writeback_ready),
+        .writeback_frame     (writeback_frame),
+        .writeback_position  (writeback_position),
         .memory_enable       (memory_enable),
         .memory_write        (memory_write),
         .memory_address      (memory_address),

@@ -26,6 +26,7 @@ module coder_writeback (
     output wire [63:0]  reference_data,
 
     input  wire         launched,
+    input  wire         work_first,
     input  wire [16:0]  work_fs_base,
     input  wire [10:0]  work_pair,
     input  wire [11:0]  work_groups,
@@ -35,12 +36,18 @@ module coder_writeback (
     input  wire         rebuilt_odd,
     input  wire [63:0]  rebuilt_data,
 
+    input  wire         stream_lost,
+    input  wire         writeback_reset,
+
     output reg          write_burst,
     output reg  [31:0]  write_burst_address,
+    output reg  [1:0]   write_burst_frame,
     output reg          writeback_valid,
     output reg  [127:0] writeback_data,
     output reg          writeback_keep,
     input  wire         writeback_ready,
+    output reg  [1:0]   writeback_frame,
+    output reg  [18:0]  writeback_position,
 
     output reg          memory_enable,
     output reg          memory_write,
@@ -98,7 +105,7 @@ module coder_writeback (
 
     // A precinct whose stream was refused takes no beat. Each of its groups
     // gives its band up at once, and no beat is owed for it.
-    wire streamed      = reference && !stream_refused;
+    wire streamed      = reference && !stream_refused && !stream_lost;
     wire refused_take  = take && reference && stream_refused;
 
     wire accept        = recon_valid && !inbound_full;
@@ -145,7 +152,7 @@ module coder_writeback (
     assign reference_data      = entry_data[use_pointer][64*take_half +: 64];
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset || writeback_reset) begin
             inbound_full        <= 1'b0;
             inbound_store       <= 1'b0;
             inbound_drop        <= 1'b0;
@@ -239,6 +246,7 @@ module coder_writeback (
     reg  [10:0] beats_total;
 
     reg         record_valid         [0:1];
+    reg  [1:0]  record_frame         [0:1];
     reg  [16:0] record_region        [0:1];
     reg  [10:0] record_beats         [0:1];
     reg         record_abandoned     [0:1];
@@ -255,10 +263,11 @@ module coder_writeback (
     wire beat_ready  = odd_beat || tail_beat;
     wire hold_busy   = hold_full || beat_ready;
     wire area_full   = wb_count[7];
-    wire store_plan  = plan_store && hold_busy && !abandon && has_record && !area_full;
+    wire store_plan  = plan_store && hold_busy && !abandon && has_record && !area_full && !writeback_reset;
     wire discard     = hold_discard && !abandon;
-    wire record_push = launched && predict && !(record_valid[0] && record_valid[1]);
+    wire record_push = launched && predict && !(record_valid[0] && record_valid[1]) && !writeback_reset;
     wire [10:0] beats_of_precinct = work_groups[11:1] + {10'd0, work_groups[0]};
+    wire [1:0]  launch_frame      = work_first ? writeback_frame + 2'd1 : writeback_frame;
 
     assign producer_idle = !producing;
 
@@ -296,9 +305,14 @@ module coder_writeback (
             hold_discard <= plan_store && hold_busy && !store_plan;
             if (hold_store)
                 wb_write_pointer <= wb_write_pointer + 7'd1;
+            // The rest of the precinct is given up without a status bit
+            if (writeback_reset) begin
+                abandon    <= 1'b1;
+                has_record <= 1'b0;
+            end
             if (launched) begin
                 producing    <= predict;
-                abandon      <= 1'b0;
+                abandon      <= writeback_reset;
                 has_record   <= record_push;
                 record_index <= record_tail;
                 produced     <= 11'd0;
@@ -337,12 +351,12 @@ module coder_writeback (
     wire        out_free       = !writeback_valid || writeback_ready;
     wire        read_plan      = plan_send && sending && (issued < real_beats) && !wb_pending && out_free;
     wire        pad            = sending && (issued >= real_beats) && (issued != 5'd16) && !wb_pending && out_free;
-    wire        burst_done     = sending && (issued == 5'd16) && !wb_pending;
+    wire        burst_done     = sending && (issued == 5'd16);
     wire        record_done    = skip || (burst_done && last_burst);
     wire        wb_landing     = wb_pending && (slot == 2'd0);
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset || writeback_reset) begin
             record_valid[0]  <= 1'b0;
             record_valid[1]  <= 1'b0;
             record_head      <= 1'b0;
@@ -351,7 +365,7 @@ module coder_writeback (
             burst            <= 7'd0;
             issued           <= 5'd0;
             wb_pending       <= 1'b0;
-            wb_read_pointer  <= 7'd0;
+            wb_read_pointer  <= reset ? 7'd0 : wb_write_pointer + {6'd0, hold_store};
             wb_count         <= 8'd0;
             write_burst      <= 1'b0;
             writeback_valid  <= 1'b0;
@@ -392,6 +406,7 @@ module coder_writeback (
 
     always @(posedge clk) begin
         if (record_push) begin
+            record_frame[record_tail]     <= launch_frame;
             record_region[record_tail]    <= work_fs_base + {6'd0, work_pair};
             record_beats[record_tail]     <= beats_of_precinct;
             record_abandoned[record_tail] <= 1'b0;
@@ -403,6 +418,7 @@ module coder_writeback (
         end
         if (open_burst) begin
             write_burst_address <= {record_region[record_head], burst, 8'd0};
+            write_burst_frame   <= record_frame[record_head];
             real_beats          <= (remaining > 12'd16) ? 5'd16 : remaining[4:0];
         end
         if (wb_landing) begin
@@ -411,6 +427,30 @@ module coder_writeback (
         end else if (pad) begin
             writeback_data <= 128'd0;
             writeback_keep <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Write-back position
+    // ------------------------------------------------------------------------
+    // Frames are numbered modulo 4 at the launch of their first precinct.
+    // The position is the oldest precinct whose bursts are not all announced:
+    // the head record, or else the region after the last launch. After a
+    // reset no region is owed.
+    reg  [16:0] launch_next;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            writeback_frame    <= 2'd0;
+            launch_next        <= 17'h1FFFF;
+            writeback_position <= {2'd0, 17'h1FFFF};
+        end else begin
+            if (launched) begin
+                writeback_frame <= launch_frame;
+                launch_next     <= work_fs_base + {6'd0, work_pair} + 17'd1;
+            end
+            writeback_position <= head_valid ? {record_frame[record_head], record_region[record_head]}
+                                             : {writeback_frame, launch_next};
         end
     end
 

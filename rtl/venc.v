@@ -546,6 +546,10 @@ module venc #(
     wire [127:0] writeback_data;
     wire         writeback_keep;
     wire         writeback_ready;
+    wire [1:0]   write_burst_frame;
+    wire [1:0]   writeback_frame;
+    wire [18:0]  writeback_position;
+    wire         writeback_reset;
     wire         frame_coded;
 
     wire         event_fallback;
@@ -613,10 +617,14 @@ module venc #(
         .coder_bytes           (coder_bytes),
         .write_burst           (write_burst),
         .write_burst_address   (write_burst_address),
+        .write_burst_frame     (write_burst_frame),
         .writeback_valid       (writeback_valid),
         .writeback_data        (writeback_data),
         .writeback_keep        (writeback_keep),
         .writeback_ready       (writeback_ready),
+        .writeback_frame       (writeback_frame),
+        .writeback_position    (writeback_position),
+        .writeback_reset       (writeback_reset),
         .frame_coded           (frame_coded),
         .event_fallback        (event_fallback),
         .event_late_recon      (event_late_recon),
@@ -709,10 +717,14 @@ module venc #(
         .recon_refused          (recon_refused),
         .write_burst            (write_burst),
         .write_burst_address    (write_burst_address),
+        .write_burst_frame      (write_burst_frame),
         .writeback_valid        (writeback_valid),
         .writeback_data         (writeback_data),
         .writeback_keep         (writeback_keep),
         .writeback_ready        (writeback_ready),
+        .writeback_frame        (writeback_frame),
+        .writeback_position     (writeback_position),
+        .writeback_reset        (writeback_reset),
         .error_all              (error_all),
         .event_axi_error        (event_axi_error)
     );

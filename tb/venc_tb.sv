@@ -1810,6 +1810,7 @@ module venc_tb;
 
   `include "venc_tb_runs.svh"
   `include "venc_tb_early.svh"
+  `include "venc_tb_config.svh"
 
   // ==========================================================================
   // Run selection
@@ -1844,6 +1845,9 @@ module venc_tb;
       "refusal":     run_refusal();
       "buffer_full": run_buffer_full();
       "early_lines": run_early_lines();
+      "rate_lowered":  run_rate_lowered();
+      "odd_pairs":     run_odd_pairs();
+      "vin_reset_cut": run_vin_reset_cut();
       default: begin
         clocks_started = 1;
         fail($sformatf("no run named %s", test_name));

@@ -1811,6 +1811,7 @@ module venc_tb;
   `include "venc_tb_runs.svh"
   `include "venc_tb_early.svh"
   `include "venc_tb_memory.svh"
+  `include "venc_tb_config.svh"
 
   // ==========================================================================
   // Run selection
@@ -1848,6 +1849,9 @@ module venc_tb;
       "pred_order":  run_pred_order();
       "wb_drain":    run_wb_drain();
       "aresetn_alone": run_aresetn_alone();
+      "rate_lowered":  run_rate_lowered();
+      "odd_pairs":     run_odd_pairs();
+      "vin_reset_cut": run_vin_reset_cut();
       default: begin
         clocks_started = 1;
         fail($sformatf("no run named %s", test_name));

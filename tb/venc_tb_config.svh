@@ -433,7 +433,9 @@
 
     // Reset after the last word of line 2 of frame 1, while pair 0 is
     // leaving. Whether pair 0 has left when the core takes the cut depends
-    // on the reset's crossing, so precinct 0 of frame 1 may come. The first
+    // on the reset's crossing, so precinct 0 of frame 1 may come. Its groups
+    // that reach temporal prediction after the cut take a zero reference,
+    // which the model does not place, so it is judged by rule. The first
     // precinct coded after the reset takes the zero slack, and SLACK is
     // read right after it, before the limit hides the difference.
     program_case(late);
@@ -442,6 +444,7 @@
     begin_segment(late);
     expect_frame(late, 0);
     expect_frame(kept, 1, 1, 1, 0, 0);
+    frame_rules(1, 1, 1, 24'(late.band_mode));
     precinct_recon(1, 0, 0);
     optional_until(1, 0, 1, 5);
     expect_frame(late, 2);

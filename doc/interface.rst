@@ -56,7 +56,10 @@ dropped while rst_vin_n or the FIFO flush is active.
 
 Line starts, the first line of a frame included, must come at least
 LINE_CYCLES clk_core cycles apart, as in any video timing whose lines share
-one period. A receiver can still send closer lines, after a lost line, a
+one period. Within a frame, line starts come LINE_CYCLES apart and at most
+6 cycles later, with the last word of a line at least 12 clk_core cycles
+before the next line start (specification, section 7.2). Later line starts
+give undefined output. The gap before a frame start may be longer. A receiver can still send closer lines, after a lost line, a
 change of source or a glitch on vin_valid. The block then behaves as
 follows (Ravenna-VENC specification, section 2.2).
 
@@ -300,7 +303,9 @@ below.
                                                after every write burst of the previous frame's
                                                write-back of that region has had its response.
                                                A read delayed past its groups is handled as a
-                                               late reference (specification, 5.2).
+                                               late reference (specification, 5.2). Such a read
+                                               can still be owed when the same frame writes the
+                                               region back, and its beats are then dropped.
    west word and a reset of either FIFO side   The word is dropped while either side is in reset
                                                or flushed. Words written before the reset are
                                                discarded.

@@ -456,6 +456,14 @@ check is
 
    LATENCY <= 4 LC - W - 64
 
+The bound takes lines 2n+1 and 2n+2 to come LC apart and the columns of line
+2n+2 to leave by t0[n] + 3 LC. A line start up to 6 cycles late moves those
+columns by up to 12 cycles, which a line blanking of at least 12 clk_core
+cycles covers. Later line starts within a frame give undefined output
+(interface description, section 2.2). At the bottom of the range, with
+LC = W + 128, W = 64 and lines exactly LC apart, the choice was ready 123
+to 125 cycles before the start time in the testbench run pred_order.
+
 The precinct buffer condition is 512 cycles weaker, because the buffer holds
 16,384 positions and a precinct at most 15,360. At the full input rate
 (LC = 4,400, W = 3,840) the legal range is 13,264 to 13,696. At 4K60

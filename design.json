@@ -94,16 +94,13 @@
     "plusargs": [
       "+test=workload",
       "+test=full_rate",
-      "+test=reset_core",
-      "+test=reset_vin",
-      "+test=reset_reg",
+      "+test=reset_core,reset_vin,reset_reg",
       "+test=resets_min",
       "+test=registers",
-      "+test=axi_faults",
+      "+test=axi_faults,buffer_full",
       "+test=geometry",
       "+test=overflow",
       "+test=slack",
-      "+test=buffer_full",
       "+test=early_lines"
     ]
   },

@@ -42,7 +42,7 @@ release = true
 [[fault]]
 name    = "sr4_drop_silent"
 patch   = "tests/faults/sr4_drop_silent.patch"
-fails   = "bench:run/test=axi_faults"
+fails   = "bench:run/test=axi_faults,buffer_full"
 release = true
 
 [[fault]]

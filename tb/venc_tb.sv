@@ -212,14 +212,15 @@ module venc_tb;
 
   function automatic void fail(input string text);
     errors++;
-    $display("ERROR at %0.1f ns: %s", $realtime, text);
+    $display("ERROR at %0.1f ns%s: %s", $realtime, part_tag, text);
   endfunction
 
   function automatic int error_total();
     return errors + axi.errors + count_monitor_errors + reader_monitor_errors;
   endfunction
 
-  task automatic finish_run();
+  // Monitor counts of the run, or of one part of a joined run
+  function automatic void monitor_summary();
     if (count_monitor_bound)
       $display("count words: %0d costing reads, %0d coder reads and %0d coder writes checked, %0d early reads not judged%s",
                count_costing_reads, count_coder_reads, count_writes, count_waived,
@@ -238,10 +239,16 @@ module venc_tb;
       $display("reader: the reader monitor is not built in, so the reader's last request was not checked");
     if (slack_run)
       slack_figures();
+  endfunction
+
+  task automatic finish_run();
+    close_part();
     if (error_total() == 0) begin
       $display("run %s ended at %0.1f us after %0d clk_core cycles", test_name, $realtime / 1000.0, core_cycle);
       $display("BENCH PASS");
-    end else
+    end else if (joined())
+      $display("BENCH FAIL: %0d errors in run %s, failed in part %s", error_total(), test_name, failed_list());
+    else
       $display("BENCH FAIL: %0d errors in run %s", error_total(), test_name);
     $finish;
   endtask
@@ -262,14 +269,25 @@ module venc_tb;
     end
   end
 
-  real watchdog_ns = 1.0e6;
+  // A timer of an earlier part runs out harmlessly, since only the latest
+  // one may end the run.
+  real watchdog_ns    = 1.0e6;
+  int  watchdog_count = 0;
 
-  initial begin
-    wait (clocks_started);
-    #(watchdog_ns);
-    fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
-    finish_run();
-  end
+  task automatic start_watchdog();
+    int current;
+    watchdog_count++;
+    current = watchdog_count;
+    fork
+      begin
+        #(watchdog_ns);
+        if (current == watchdog_count) begin
+          fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+          finish_run();
+        end
+      end
+    join_none
+  endtask
 
   // ==========================================================================
   // Port rules
@@ -1812,23 +1830,215 @@ module venc_tb;
   `include "venc_tb_early.svh"
 
   // ==========================================================================
-  // Run selection
+  // Joined runs
   // ==========================================================================
-  initial begin
-    int seed;
-    real period;
-    if ($value$plusargs("period_ns=%f", period))
-      core_period = period;
-    keep_going = $test$plusargs("keep_going");
-    axi.trace = $test$plusargs("trace_axi");
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    $display("run %s, clk_core %0.4f ns, seed %0d", test_name, core_period, seed);
+  string  run_parts [$];
+  string  failed_parts [$];
+  int     part_number       = 0;
+  bit     part_open         = 0;
+  int     part_first_error  = 0;
+  longint part_first_cycle  = 0;
 
-    case (test_name)
+  function automatic bit joined();
+    return run_parts.size() > 1;
+  endfunction
+
+  function automatic void open_part();
+    part_open        = 1;
+    part_first_error = error_total();
+    part_first_cycle = core_cycle;
+    if (joined()) begin
+      part_tag = $sformatf(" in part %s", run_parts[part_number]);
+      $display("part %0d of %0d: %s", part_number + 1, run_parts.size(), run_parts[part_number]);
+    end
+  endfunction
+
+  function automatic void close_part();
+    int part_errors;
+    if (!part_open)
+      return;
+    monitor_summary();
+    part_errors = error_total() - part_first_error;
+    if (part_errors > 0)
+      failed_parts.push_back(run_parts[part_number]);
+    if (joined())
+      $display("part %0d of %0d: %s %s at %0.1f us after %0d clk_core cycles", part_number + 1,
+               run_parts.size(), run_parts[part_number],
+               part_errors == 0 ? "passed" : $sformatf("failed with %0d errors", part_errors),
+               $realtime / 1000.0, core_cycle - part_first_cycle);
+    part_open = 0;
+    part_tag  = "";
+  endfunction
+
+  // Every reset is asserted again and the testbench returns to its state of
+  // time zero. The part's start_run then releases the resets in power_up.
+  // The macro models keep their contents, as memories do through a reset.
+  task automatic restart_bench();
+    int waited;
+
+    // Checks and drivers stopped
+    core_watch   = 0;
+    reg_watch    = 0;
+    east_watch   = 0;
+    axi.checking = 0;
+    video_stop   = 1;
+    video_gate   = 1;
+    if (test_mode)
+      leave_test_mode();
+    functional_hold = 0;
+
+    @(posedge clk_core);
+    rst_core_n  <= #(SKEW) 0;
+    rst_vin_n   <= #(SKEW) 0;
+    rst_reg_n   <= #(SKEW) 0;
+    axi_aresetn <= #(SKEW) 0;
+    waited = 0;
+    while ((video_busy || reg_busy) && waited < 1000) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (video_busy || reg_busy)
+      fail("the video or register driver of the part before did not stop at the restart");
+    repeat (8) @(posedge clk_reg);
+
+    // Inputs
+    test_mode <= #(SKEW) 0;
+    scan_en   <= #(SKEW) 0;
+    scan_in   <= #(SKEW) '0;
+    video_idle();
+    reg_req   <= #(SKEW) 0;
+    reg_we    <= #(SKEW) 0;
+    reg_addr  <= #(SKEW) '0;
+    reg_wdata <= #(SKEW) '0;
+
+    // Register and video drivers
+    reg_busy         = 0;
+    reg_free_time    = -1.0;
+    reg_cycles       = 0;
+    reg_limit        = 400;
+    video_case       = null;
+    video_busy       = 0;
+    video_stop       = 0;
+    video_frame      = -1;
+    video_line       = -1;
+    video_word       = -1;
+    video_line_cycle = 0;
+
+    // Scoreboard
+    expected.delete();
+    recon_expected.delete();
+    segment_case   = null;
+    store_before   = null;
+    segment_open   = 0;
+    first_frame    = -1;
+    recon_tracking = 0;
+    region_bursts.delete();
+    for (int r = 0; r < 2048; r++)
+      region_writes[r] = 0;
+    precinct_open        = 0;
+    precinct_expect      = null;
+    precinct_words.delete();
+    precinct_first_cycle = 0;
+    precinct_last_cycle  = 0;
+    slack_tracked        = 0;
+    precincts_seen       = 0;
+    precincts_checked    = 0;
+    positions_coded      = 0;
+    east_cycles          = 0;
+    timed_precincts      = 0;
+    worst_excess         = -1000000;
+    span_margin          = 64;
+    stall_frame          = -1;
+    stall_index          = -1;
+    stall_excess         = 0;
+    stall_where          = -1;
+    stall_held           = 0;
+    zero_ref_precincts   = 0;
+    recon_checked        = 0;
+    last_east_cycle      = 0;
+    bytes_seen           = 0;
+    decoded_index        = -1;
+
+    // Carried slack
+    slack_run         = 0;
+    model_left        = 0;
+    late_region.delete();
+    slack_steps.delete();
+    window_sum        = 0;
+    window_low        = 0;
+    window_low_after  = "the start of the segment";
+    windows_checked   = 0;
+    worst_margin      = 1000000;
+    worst_window      = "";
+    run_precincts     = 0;
+    double_precinct   = -1;
+    slack_low.delete();
+    slack_high.delete();
+    stale_count       = '{0, 0, 0};
+    high_clamps       = 0;
+    fallback_clamps   = 0;
+    slack_updates     = 0;
+    line_starts.delete();
+    earliest_start    = 1000000;
+    before_frame      = -1;
+    before_index      = -1;
+    before_late       = 0;
+    before_lag        = 0;
+    before_spread     = 0;
+    worst_spread      = -1000000;
+    worst_spread_at   = "";
+    late_bursts       = 1;
+    late_valid.delete();
+    seen_modes.delete();
+    intra_frames      = 0;
+    first_intra_frame = -1;
+    clear_early();
+
+    // Reset lengths
+    core_reset_cycles = 1024;
+    vin_reset_cycles  = 16;
+    reg_reset_cycles  = 16;
+    axi_reset_cycles  = 4;
+
+    // Monitor counts. Their state clears with the core reset, and their
+    // error counts stay with the joined run.
+    count_costing_reads = 0;
+    count_coder_reads   = 0;
+    count_writes        = 0;
+    count_waived        = 0;
+    count_stale         = 0;
+    count_order_waiver  = "";
+    count_costing_log   = 0;
+    costing_log.delete();
+    costs_log.delete();
+    slack_log.delete();
+    reader_finishes     = 0;
+
+    axi.restart();
+    void'($urandom(run_seed));
+  endtask
+
+  function automatic string failed_list();
+    string names;
+    names = "";
+    foreach (failed_parts[i])
+      names = {names, i == 0 ? "" : ",", failed_parts[i]};
+    return names;
+  endfunction
+
+  function automatic void split_parts(input string list);
+    int from;
+    from = 0;
+    run_parts.delete();
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        run_parts.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  task automatic run_part(input string name);
+    case (name)
       "workload":    run_workload();
       "full_rate":   run_full_rate();
       "reset_core":  run_reset_core();
@@ -1846,9 +2056,45 @@ module venc_tb;
       "early_lines": run_early_lines();
       default: begin
         clocks_started = 1;
-        fail($sformatf("no run named %s", test_name));
+        fail($sformatf("no run named %s", name));
       end
     endcase
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  // +test=a,b,c runs a, b and c in that order in one simulation, with a
+  // restart before each part after the first.
+  int run_seed = 1;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    keep_going = $test$plusargs("keep_going");
+    axi.trace = $test$plusargs("trace_axi");
+    if (!$value$plusargs("seed=%d", run_seed))
+      run_seed = 1;
+    void'($urandom(run_seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("run %s, clk_core %0.4f ns, seed %0d", test_name, core_period, run_seed);
+
+    // After a failed check only +keep_going starts another part, since the
+    // end of the run would otherwise fall into it.
+    split_parts(test_name);
+    for (part_number = 0; part_number < run_parts.size(); part_number++) begin
+      if (error_total() > 0 && !keep_going) begin
+        $display("part %0d of %0d: %s not run", part_number + 1, run_parts.size(), run_parts[part_number]);
+        continue;
+      end
+      open_part();
+      if (part_number > 0)
+        restart_bench();
+      run_part(run_parts[part_number]);
+      close_part();
+    end
     finish_run();
   end
 

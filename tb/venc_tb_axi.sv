@@ -152,7 +152,7 @@ module venc_tb_axi (
 
   function automatic void fail(input string text);
     errors++;
-    $display("ERROR at %0.1f ns, frame store: %s", $realtime, text);
+    $display("ERROR at %0.1f ns%s, frame store: %s", $realtime, venc_tb_pkg::part_tag, text);
   endfunction
 
   function automatic logic [127:0] read_beat(input logic [31:0] address);
@@ -206,6 +206,48 @@ module venc_tb_axi (
     reads_outstanding[1] = 0;
     beats_owed = 0;
     beats_sent = 0;
+  endfunction
+
+  // Settings, memory, queues and counts as at time zero, for the next part
+  // of a joined run. errors and the plusarg settings are kept.
+  function automatic void restart();
+    address_ready_percent = 100;
+    write_ready_percent   = 100;
+    read_gap_percent      = 0;
+    read_latency_min      = 8;
+    read_latency_max      = 16;
+    write_latency_min     = 8;
+    write_latency_max     = 16;
+    interleave            = 0;
+    write_stall_from      = -1;
+    write_stall_to        = -1;
+    checking              = 0;
+
+    trap_armed  = 0;
+    trap_error  = 0;
+    trap_id     = 0;
+    trap_region = 0;
+    trap_skip   = 0;
+    trap_count  = 0;
+    trap_delay  = 0;
+    read_errors_pending[0] = 0;
+    read_errors_pending[1] = 0;
+    write_errors_pending   = 0;
+
+    log_bursts = 0;
+    read_log[0].delete();
+    read_log[1].delete();
+    write_log.delete();
+
+    clear_memory();
+    drop_all();
+    completed.delete();
+    read_order      = 0;
+    current_id      = 0;
+    read_bursts     = 0;
+    write_bursts    = 0;
+    error_responses = 0;
+    core_reset_seen = 0;
   endfunction
 
   // --------------------------------------------------------------------------

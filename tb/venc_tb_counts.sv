@@ -61,7 +61,7 @@ module venc_tb_counts (
 
   function automatic void fail(input string text);
     count_monitor_errors++;
-    $display("ERROR at %0.1f ns: count words: %s", $realtime, text);
+    $display("ERROR at %0.1f ns%s: count words: %s", $realtime, part_tag, text);
   endfunction
 
   function automatic void clear();

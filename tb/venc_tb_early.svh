@@ -33,6 +33,16 @@
   int          early_starts    = 0;
   int          legal_starts    = 0;
 
+  function automatic void clear_early();
+    early_steps.delete();
+    early_slots    = 0;
+    last_line_time = -1.0;
+    legal_least    = 1.0e9;
+    early_most     = 0.0;
+    early_starts   = 0;
+    legal_starts   = 0;
+  endfunction
+
   function automatic int early_step(input int frame);
     foreach (early_steps[i])
       if (early_steps[i].frame == frame)

@@ -73,6 +73,13 @@ package venc_tb_pkg;
   longint reader_finishes       = 0;
 
   // --------------------------------------------------------------------------
+  // Joined runs
+  // --------------------------------------------------------------------------
+  // " in part NAME" during part NAME of a joined run, empty in a single run.
+  // The monitors print it in their error messages too.
+  string  part_tag = "";
+
+  // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
   localparam logic [15:0] CTRL          = 16'h0000;

@@ -43,8 +43,8 @@ module venc_tb_reader (
         reader_finishes++;
         if (request_free && room) begin
           reader_monitor_errors++;
-          $display("ERROR at %0.1f ns: reader: the precinct from word %0d ends in core clock cycle %0d with a free request and room, so a reader that skipped the words_left test would read word %0d past it",
-                   $realtime, first_word, cycle, next_address);
+          $display("ERROR at %0.1f ns%s: reader: the precinct from word %0d ends in core clock cycle %0d with a free request and room, so a reader that skipped the words_left test would read word %0d past it",
+                   $realtime, part_tag, first_word, cycle, next_address);
         end
       end
     end

@@ -23,6 +23,7 @@
   task automatic start_run(input venc_case c, input real watchdog, input bit minimum = 0);
     setup_clocks(c);
     watchdog_ns = watchdog;
+    start_watchdog();
     axi_fast();
     power_up(minimum);
   endtask

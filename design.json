@@ -94,17 +94,16 @@
     "plusargs": [
       "+test=workload",
       "+test=full_rate",
-      "+test=reset_core",
-      "+test=reset_vin",
-      "+test=reset_reg",
+      "+test=reset_core,reset_vin,reset_reg",
       "+test=resets_min",
       "+test=registers",
-      "+test=axi_faults",
+      "+test=axi_faults,buffer_full",
       "+test=geometry",
       "+test=overflow",
       "+test=slack",
-      "+test=buffer_full",
-      "+test=early_lines"
+      "+test=early_lines",
+      "+test=pred_order,wb_drain,aresetn_alone",
+      "+test=rate_lowered,odd_pairs,vin_reset_cut"
     ]
   },
   "spec": "doc/spec.rst",

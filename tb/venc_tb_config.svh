@@ -20,6 +20,14 @@
       line_start_cycle = core_cycle;
     end
 
+  function automatic void clear_config();
+    frame_start_cycles.delete();
+    line_start_cycle       = 0;
+    frame_start_after_line = 0;
+    rate_watch             = 0;
+    rate_open_cycle        = 0;
+  endfunction
+
   // The next frame starts `offset` cycles after the flush pass of this
   // frame has ended, LC + W after its last line start. clk_vin runs at
   // another rate in the blanking of the last line to place the start to a

@@ -116,6 +116,18 @@
     if (beat_watch && axi_aresetn && axi_wvalid && axi_wready && axi_wstrb != 16'h0000)
       beats_stored <= beats_stored + 1;
 
+  function automatic void clear_memory();
+    order_watch   = 0;
+    order_counted = 0;
+    order_frame   = -1;
+    order_writes.delete();
+    order_issued.delete();
+    order_written.delete();
+    order_response.delete();
+    beat_watch    = 0;
+    beats_stored  = 0;
+  endfunction
+
   localparam logic [9:0] REFERENCE_BITS = 10'((1 << ZERO_REF) | (1 << LATE_RECON));
 
   // ==========================================================================

@@ -595,13 +595,15 @@ each pair from the vertical level.
 The band gains and priorities of precinct n are copied into flops at t0[n] and
 travel with the precinct to the coder. PROFILE_SHIFT and SLACK_LIMIT are copied
 with them, and the chosen candidate keeps its SLACK_LIMIT until the slack has
-been updated. Successive t0 copy into two slots in turn, across frame starts and
-cuts, and precinct n is costed, queued, searched and its slack updated with the
-slot of t0[n], for odd and even H/2. No precinct reads a slot while it is being
-copied. A write of a band entry acknowledged before t0[n] applies to precinct n,
-one acknowledged more than 128 clk_core cycles after t0[n] applies from
-precinct n+1, and one in between to either. The budget profile entry is read
-when the precinct's candidate is chosen.
+been updated. Successive t0 copy into two slots in turn, across frame starts.
+After a cut, the next t0 takes the slot other than that of the last precinct the
+cut keeps. Precinct n is costed, queued, searched and its slack updated with the
+slot of its own t0[n], for odd and even H/2, even while a precinct of the same
+index from the next frame is in flight. No precinct reads a slot while it is
+being copied. A write of a band entry acknowledged before t0[n] applies to
+precinct n, one acknowledged more than 128 clk_core cycles after t0[n] applies
+from precinct n+1, and one in between to either. The budget profile entry is
+read when the precinct's candidate is chosen.
 
 10. Resets
 ==========

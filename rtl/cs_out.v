@@ -11,6 +11,7 @@ module cs_out (
     input  wire [15:0]  cfg_line_cycles,
     input  wire         line_pair_start,
     input  wire [10:0]  pair_start_index,
+    input  wire         pair_start_slot,
     input  wire         start_abort,
     input  wire [10:0]  start_abort_index,
     input  wire         coder_pending,
@@ -25,6 +26,7 @@ module cs_out (
 
     output reg          start_pulse,
     output reg  [10:0]  start_pair,
+    output reg          start_slot,
     output reg          frame_blocked,
     output reg  [1:0]   start_taken_back
 );
@@ -38,6 +40,7 @@ module cs_out (
     reg  [1:0]  entry_valid;
     reg  [10:0] entry_pair  [0:1];
     reg  [15:0] entry_count [0:1];
+    reg  [1:0]  entry_slot;
 
     wire [1:0] entry_fire;
     wire [1:0] entry_drop;
@@ -91,6 +94,7 @@ module cs_out (
             if (entry_new[e]) begin
                 entry_frame[e] <= arrival_frame;
                 entry_pair[e]  <= pair_start_index;
+                entry_slot[e]  <= pair_start_slot;
                 entry_count[e] <= cfg_latency - 16'd1;
             end else if (entry_count[e] != 16'd0) begin
                 entry_count[e] <= entry_count[e] - 16'd1;
@@ -111,9 +115,11 @@ module cs_out (
     always @(posedge clk) begin
         if (entry_fire[0] && !entry_drop[0]) begin
             start_pair  <= entry_pair[0];
+            start_slot  <= entry_slot[0];
             start_frame <= entry_frame[0];
         end else if (entry_fire[1] && !entry_drop[1]) begin
             start_pair  <= entry_pair[1];
+            start_slot  <= entry_slot[1];
             start_frame <= entry_frame[1];
         end
     end

@@ -28,7 +28,6 @@ module rate_cost #(
 
     input  wire [191:0] band_params_even,
     input  wire [191:0] band_params_odd,
-    input  wire [10:0]  params_odd_pair,
 
     input  wire         count_read_request,
     input  wire [7:0]   count_read_address,
@@ -75,7 +74,19 @@ module rate_cost #(
     wire        finish    = accept && residual_last;
     wire [11:0] group     = residual_first ? 12'd0 : group_count;
     wire [11:0] base_now  = residual_first ? write_pointer : base_pointer;
-    wire        odd_now   = residual_pair == params_odd_pair;
+
+    // Slot of the precinct in costing. The precincts that complete costing
+    // are exactly those whose t0 survived, in t0 order, and rate_select gives
+    // them alternate slots from odd on. An aborted costing keeps the slot.
+    reg         costing_odd;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            costing_odd <= 1'b1;
+        end else if (finish) begin
+            costing_odd <= !costing_odd;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset) begin
@@ -120,7 +131,7 @@ module rate_cost #(
         first_1              <= residual_first;
         last_1               <= residual_last;
         zero_1               <= residual_pair_first;
-        parity_1             <= odd_now;
+        parity_1             <= costing_odd;
         band_1               <= residual_band;
         slot_1               <= group[3:0];
     end
@@ -440,7 +451,7 @@ module rate_cost #(
 
     always @(posedge descriptor_clock) begin
         descriptor_pair       <= residual_pair;
-        descriptor_odd        <= odd_now;
+        descriptor_odd        <= costing_odd;
         descriptor_first      <= residual_pair_first;
         descriptor_last       <= residual_pair_last;
         descriptor_base       <= base_now;

@@ -11,6 +11,9 @@ module rate_select #(
 
     input  wire         line_pair_start,
     input  wire [10:0]  pair_start_index,
+    input  wire         start_abort,
+    input  wire [10:0]  start_abort_index,
+    output wire         pair_start_slot,
 
     input  wire         costs_valid,
     input  wire [10:0]  costs_pair,
@@ -19,6 +22,7 @@ module rate_select #(
 
     input  wire         start_pulse,
     input  wire [10:0]  start_pair,
+    input  wire         start_slot,
     input  wire [1:0]   start_taken_back,
     input  wire         coder_done,
     input  wire [10:0]  coder_done_pair,
@@ -37,7 +41,6 @@ module rate_select #(
 
     output reg  [191:0] band_params_even,
     output reg  [191:0] band_params_odd,
-    output reg  [10:0]  params_odd_pair,
 
     output reg          choice_valid,
     output reg  [10:0]  choice_pair,
@@ -217,17 +220,28 @@ module rate_select #(
     // ------------------------------------------------------------------------
     // Precinct configuration
     // ------------------------------------------------------------------------
-    // Each t0 copies the shift, the limit and the band entries into the other
-    // slot from the t0 before (even and odd name slots 0 and 1), frame starts
-    // and cuts included, so the last precinct of a frame keeps its copies
-    // while the next frame's precinct 0 is copied. Readers find their slot by
-    // the pair index in params_odd_pair, and of two equal indices the newer
-    // is the live one. A choice keeps the limit of its search, since its
-    // coder_done can come after its slot has been taken again.
+    // Each t0 copies the shift, the limit and the band entries into a slot
+    // (even and odd name slots 0 and 1). The slot goes to cs_out with the
+    // start, and rate_cost follows it in costing order. A t0 whose precinct a
+    // cut aborts copies nothing, and after a cut the next t0 takes the slot
+    // other than that of the last precinct kept, so no copy lands in a slot
+    // that a kept precinct still reads.
     reg  [3:0]  shift_even;
     reg  [3:0]  shift_odd;
     reg  [15:0] limit_even;
     reg  [15:0] limit_odd;
+    reg         slot_reuse;
+    reg  [10:0] copied_pair;
+
+    wire take_pair    = line_pair_start && !(start_abort && pair_start_index >= start_abort_index);
+
+    // With an odd number of aborted copies the last precinct kept holds the
+    // other slot than the latest copy, which the next t0 then takes again.
+    // An abort in the cycle of a frame's first t0 concerns that frame alone.
+    wire abort_latest = start_abort && !(line_pair_start && pair_start_index == 11'd0) &&
+                        copied_pair >= start_abort_index && copied_pair[0] == start_abort_index[0];
+
+    assign pair_start_slot = slot_reuse ? copy_parity : !copy_parity;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -235,10 +249,10 @@ module rate_select #(
             shift_odd  <= 4'd0;
             limit_even <= 16'd0;
             limit_odd  <= 16'd0;
-        end else if (line_pair_start & !copy_parity) begin
+        end else if (take_pair & pair_start_slot) begin
             shift_odd <= cfg_profile_shift;
             limit_odd <= cfg_slack_limit;
-        end else if (line_pair_start) begin
+        end else if (take_pair) begin
             shift_even <= cfg_profile_shift;
             limit_even <= cfg_slack_limit;
         end
@@ -246,36 +260,42 @@ module rate_select #(
 
     always @(posedge clk) begin
         if (reset) begin
-            params_odd_pair <= 11'h7FF;
-        end else if (line_pair_start & !copy_parity) begin
-            params_odd_pair <= pair_start_index;
-        end else if (line_pair_start && params_odd_pair == pair_start_index) begin
-            params_odd_pair <= 11'h7FF;
+            slot_reuse  <= 1'b0;
+            copied_pair <= 11'd0;
+        end else if (take_pair) begin
+            slot_reuse  <= 1'b0;
+            copied_pair <= pair_start_index;
+        end else if (abort_latest) begin
+            slot_reuse  <= 1'b1;
         end
     end
 
     // A precinct coded without a choice takes the shift and the limit kept
-    // from its start, for the same reason.
+    // from its start, because its slot can have been taken again by then.
+    // The start before is kept too, for a precinct whose coding outlasts the
+    // next start or whose next start a cut took back.
     reg  [3:0]  started_shift;
     reg  [15:0] started_limit;
-    wire        start_odd = start_pair == params_odd_pair;
+    reg  [3:0]  previous_shift;
+    reg  [15:0] previous_limit;
 
     always @(posedge clk) begin
         if (start_pulse) begin
-            started_shift <= start_odd ? shift_odd : shift_even;
-            started_limit <= start_odd ? limit_odd : limit_even;
+            started_shift  <= start_slot ? shift_odd : shift_even;
+            started_limit  <= start_slot ? limit_odd : limit_even;
+            previous_shift <= started_shift;
+            previous_limit <= started_limit;
         end
     end
 
     reg         fill_odd;
     reg         search_odd;
-    reg         done_odd;
     reg         done_started;
 
     wire [3:0]  search_shift = search_odd ? shift_odd : shift_even;
     wire [15:0] search_limit = search_odd ? limit_odd : limit_even;
-    wire [3:0]  done_shift   = done_started ? started_shift : done_odd ? shift_odd : shift_even;
-    wire [15:0] done_limit   = done_started ? started_limit : done_odd ? limit_odd : limit_even;
+    wire [3:0]  done_shift   = done_started ? started_shift : previous_shift;
+    wire [15:0] done_limit   = done_started ? started_limit : previous_limit;
 
     // ------------------------------------------------------------------------
     // Search loop
@@ -540,7 +560,6 @@ module rate_select #(
     always @(posedge clk) begin
         if (coder_done) begin
             done_pair    <= coder_done_pair;
-            done_odd     <= coder_done_pair == params_odd_pair;
             done_started <= coder_done_pair == started_pair;
             done_bytes   <= coder_bytes;
         end
@@ -561,7 +580,7 @@ module rate_select #(
     always @(posedge clk) begin
         if (reset) begin
             copy_active <= 1'b0;
-        end else if (line_pair_start) begin
+        end else if (take_pair) begin
             copy_active <= 1'b1;
         end else if (grant_copy && copy_index == 5'd23) begin
             copy_active <= 1'b0;
@@ -571,13 +590,13 @@ module rate_select #(
     always @(posedge clk) begin
         if (reset) begin
             copy_parity <= 1'b0;
-        end else if (line_pair_start) begin
-            copy_parity <= !copy_parity;
+        end else if (take_pair) begin
+            copy_parity <= pair_start_slot;
         end
     end
 
     always @(posedge clk) begin
-        if (line_pair_start) begin
+        if (take_pair) begin
             copy_index <= 5'd0;
         end else if (grant_copy) begin
             copy_index <= copy_index + 5'd1;

@@ -379,7 +379,7 @@ module venc #(
 
     wire [191:0] band_params_even;
     wire [191:0] band_params_odd;
-    wire [10:0]  params_odd_pair;
+    wire         pair_start_slot;
 
     wire         count_read_request;
     wire [7:0]   count_read_address;
@@ -429,7 +429,6 @@ module venc #(
         .residual_zero_start   (residual_zero_start),
         .band_params_even      (band_params_even),
         .band_params_odd       (band_params_odd),
-        .params_odd_pair       (params_odd_pair),
         .count_read_request    (count_read_request),
         .count_read_address    (count_read_address),
         .count_read_valid      (count_read_valid),
@@ -483,6 +482,7 @@ module venc #(
 
     wire         start_pulse;
     wire [10:0]  start_pair;
+    wire         start_slot;
     wire [1:0]   start_taken_back;
     wire         coder_done;
     wire [10:0]  coder_done_pair;
@@ -509,12 +509,16 @@ module venc #(
         .scan_enable       (scan_en),
         .line_pair_start   (line_pair_start),
         .pair_start_index  (pair_start_index),
+        .start_abort       (start_abort),
+        .start_abort_index (start_abort_index),
+        .pair_start_slot   (pair_start_slot),
         .costs_valid       (costs_valid),
         .costs_pair        (costs_pair),
         .costs_odd         (descriptor_odd),
         .costs             (costs),
         .start_pulse       (start_pulse),
         .start_pair        (start_pair),
+        .start_slot        (start_slot),
         .start_taken_back  (start_taken_back),
         .coder_done        (coder_done),
         .coder_done_pair   (coder_done_pair),
@@ -530,7 +534,6 @@ module venc #(
         .table_read_data   (table_read_data),
         .band_params_even  (band_params_even),
         .band_params_odd   (band_params_odd),
-        .params_odd_pair   (params_odd_pair),
         .choice_valid      (choice_valid),
         .choice_pair       (choice_pair),
         .choice_candidate  (choice_candidate),
@@ -652,6 +655,7 @@ module venc #(
         .cfg_line_cycles   (cfg_line_cycles),
         .line_pair_start   (line_pair_start),
         .pair_start_index  (pair_start_index),
+        .pair_start_slot   (pair_start_slot),
         .start_abort       (start_abort),
         .start_abort_index (start_abort_index),
         .coder_pending     (coder_pending),
@@ -663,6 +667,7 @@ module venc #(
         .cs_precinct_start (cs_precinct_start),
         .start_pulse       (start_pulse),
         .start_pair        (start_pair),
+        .start_slot        (start_slot),
         .frame_blocked     (frame_blocked),
         .start_taken_back  (start_taken_back)
     );

@@ -32,8 +32,13 @@ SDC_SHIFT := constraints/venc_shift.sdc
 SYNTH_SDC               := $(SDC_FUNC)
 
 # Floorplan: core height over width is 1 to 2.1, and the scan netlist, taps
-# and macros start placement at CORE_UTILIZATION.
+# and macros start placement at CORE_UTILIZATION. The outline is frozen at
+# that of release 1.0 (384.156 x 183.06 um), which CORE_UTILIZATION gave
+# then, so that the die and the pins stay the same for the chip.
 CORE_UTILIZATION        := 53
+OUTLINE_ROWS            := 678
+OUTLINE_SITES           := 7114
+PIN_FILE                := flow/pins_1.0.txt
 CORE_ASPECT_RATIO       := 0.47619
 MACRO_HALO              := 2.0
 MACRO_CHANNEL           := 14.0
@@ -86,7 +91,7 @@ UTILIZATION_TOLERANCE   := 2.0
 LIMITS_FILE             := signoff/venc.limits.toml
 
 SYNTH_VARS     := DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES SYNTH_SDC SYNTH_VERSION
-FLOORPLAN_VARS := CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_HALO MACRO_CHANNEL CORRIDOR_MIN \
+FLOORPLAN_VARS := CORE_UTILIZATION OUTLINE_ROWS OUTLINE_SITES PIN_FILE CORE_ASPECT_RATIO MACRO_HALO MACRO_CHANNEL CORRIDOR_MIN \
                   TAP_CELL TAP_DISTANCE MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER MAX_ROUTING_LAYER \
                   PNR_VERSION
 PLACE_VARS     := $(FLOORPLAN_VARS) PLACE_DENSITY SCAN_CHAINS
@@ -141,7 +146,7 @@ synth: $(FLOW_DIR)/1_synth.v
 # Floorplan, macros, pins, taps, power grid and scan swap
 # -----------------------------------------------------------------------------
 $(FLOW_DIR)/2_floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
-	$(call stamp,$(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl flow/scan.tcl $(SDC_FUNC) $<,$(FLOORPLAN_VARS))
+	$(call stamp,$(FLOW_SCRIPTS) flow/floorplan.tcl flow/pins.tcl $(PIN_FILE) flow/scan.tcl $(SDC_FUNC) $<,$(FLOORPLAN_VARS))
 
 # The first pass only counts the taps for the outline of the second.
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.stamp

@@ -889,7 +889,11 @@ RTL after the changes named in the freeze record, its 13,136 um2 of cells
 after scan, 210 um2 of taps and 23,892 um2 of macros give a core of 384.156
 um by 183.06 um (70,324 um2, 678 rows of 7,114 sites) at a starting
 utilisation of 52.95%, the rounding to whole sites and rows taking the rest
-(run route-9).
+(run route-9). That outline and its signal pins are frozen: later releases
+keep the 678 rows of 7,114 sites and place each pin where release 1.0 has it
+(flow/pins_1.0.txt), so the die and the pins stay the same for the chip.
+Release 1.2 starts at 53.08%, from 13,222 um2 of cells after scan (run
+record-10).
 The figures of each run are in the run records. The cells come in the LVT, RVT and SLVT flavours,
 and SLVT cells are at most 25% of the instances.
 

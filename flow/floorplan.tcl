@@ -60,6 +60,13 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   }
 }
 set sites       [expr {int(ceil($core_width / $site_width))}]
+
+# A frozen outline keeps its rows and sites, so that the die and the pins
+# stay those of the release that froze it.
+if {[info exists ::env(OUTLINE_ROWS)] && $::env(OUTLINE_ROWS) ne ""} {
+  set rows  $::env(OUTLINE_ROWS)
+  set sites $::env(OUTLINE_SITES)
+}
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

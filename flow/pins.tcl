@@ -54,4 +54,29 @@ set_io_pin_constraint -region top:[expr {$table_east + $margin}]-[expr {$die_wid
 set_io_pin_constraint -region bottom:[expr {$south_west_end + $margin}]-[expr {$south_east_start - $margin}] \
   -pin_names [port_names {reg_* clk_core clk_reg scan_clk rst_core_n rst_reg_n test_mode scan_en scan_in* scan_out*}]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $margin
+# A frozen pin file puts every signal pin where the release that froze it
+# had it, and the constraints above then only check the sides.
+if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+  set pin_file [open $::env(PIN_FILE)]
+  set placed 0
+  while {[gets $pin_file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $pin_file
+  set signal_ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+      incr signal_ports
+    }
+  }
+  if {$placed != $signal_ports} {
+    error "pins: $placed pins in $::env(PIN_FILE) for $signal_ports signal ports"
+  }
+} else {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $margin
+}

@@ -254,7 +254,7 @@ named in the last column cover the cases since then.
                                                                       against the rule. Fixed in the patch: the stage-3
                                                                       compare is one higher. During the flush pass a
                                                                       frame start is never early
-   RC-3   a frame start that lowers LINE_CYCLES and        serious    open (RF-8 below)                                     none
+   RC-3   a frame start that lowers LINE_CYCLES and        serious    RF-8 below, fixed in release 1.2 (section 6)          rate_lowered
           LATENCY, with legal lines
    RC-4   an early line during or just after a reset of    none       a core reset clears the counter and sets the count    resets_min, reset_core (unchanged);
           each domain                                                 queue empty; a clk_vin reset cuts by the lost-word    early_lines
@@ -276,34 +276,34 @@ named in the last column cover the cases since then.
           searched
    =====  ===============================================  =========  ====================================================  ==========================================
 
-Two findings of the change review stay open, and a third came from the
-testbench runs written for release 1.1.
+Two findings came from the change review, and a third from the testbench
+runs written for release 1.1. RF-8 and RF-10 are fixed in release 1.2 and
+RF-9 stays as the specification states it.
 
 .. table:: Open findings of the change review
 
    =====  ===============================================  =========  ====================================================
    Item   Failing case                                     Severity   Fix or reason for none
    =====  ===============================================  =========  ====================================================
-   RF-8   frame A at LINE_CYCLES 8,333 and LATENCY 29,428  serious    present in release 1.0 and not changed by release
-          (W = 3,840), then frame B at LINE_CYCLES 4,400              1.1. Until a change, the interface (section 2.2)
-          and LATENCY 13,264, each legal and with legal               asks that LINE_CYCLES or LATENCY be lowered only
-          line spacing: the start of B's precinct 1                   across a frame that is not encoded (ENABLE at 0).
-          reaches cs_out while A's last start and B's                 The fix that the review proposes: a frame start
-          first are both queued, and is dropped with no               is skipped unless LATENCY >= 2 LC + W + 64 of the
-          flag. B's descriptor is then never started and              frame before, and a start that finds the queue
-          the coder stops until rst_core_n                            full cuts the frame instead of vanishing
+   RF-8   frame A at LINE_CYCLES 8,333 and LATENCY 29,428  serious    fixed in release 1.2 (section 6): a frame start that
+          (W = 3,840), then frame B at LINE_CYCLES 4,400              lowers LINE_CYCLES or LATENCY below the last
+          and LATENCY 13,264, each legal and with legal               encoded frame's while one of its precincts waits
+          line spacing: the start of B's precinct 1                   or is coded is skipped with
+          reaches cs_out while A's last start and B's                 STATUS.LATENCY_REJECTED, so no start or
+          first are both queued, and is dropped with no               descriptor is dropped
+          flag. B's descriptor is then never started and
+          the coder stops until rst_core_n
    RF-9   an early line start in line 3 of a frame, after  minor      the slack clear of a cut is taken by the next
           pair 0 has left the transform: pair 0 is still              search of a precinct 0, which is then the cut
           coded, and its search after the cut takes the               frame's own. The specification (2.2) and the
           zero slack, so the next frame starts from the               interface state this exception; the model's cut
           slack that it leaves instead of zero                        follows the rule without it, so the directed run
                                                                       places no early line there
-   RF-10  axi_aresetn alone while reconstruction beats     serious    present in release 1.0 and not changed by release
-          are owed (one burst held 300 cycles, lines                  1.1. The specification gives no outcome for a
-          legal): the coder's count of beats to drop                  bridge reset alone in mid-stream. The run refusal
-          stays ahead of the stream for good, and every               asserts rst_core_n with it. Until a change, the
-          later inter frame gives its bands up                        interface's reset rules must be read as asking for
-                                                                      rst_core_n with every axi_aresetn in traffic
+   RF-10  axi_aresetn alone while reconstruction beats     serious    fixed in release 1.2 (section 6): the bridge reset
+          are owed (one burst held 300 cycles, lines                  also resets the coder's write-back and
+          legal): the coder's count of beats to drop                  reconstruction sides, the valid flags are cleared,
+          stays ahead of the stream for good, and every               and prediction works again from the frame after
+          later inter frame gives its bands up                        next (specification 10.2)
    =====  ===============================================  =========  ====================================================
 
 Two more observations come from the testbench runs written for release 1.1.
@@ -317,3 +317,78 @@ overflow run's frames are cut by the early-line rule before the first word
 marked as lost leaves the FIFO, so no run of 1.1 shows a FIFO overflow
 itself cutting a frame.
 
+6. Faults of release 1.1 found at its ports
+===========================================
+
+Release 1.1 was simulated at its ports against the specification, the
+interface description and the requirements, and six faults were found that
+lose or corrupt data or stop a main function with legal input. Release 1.2
+mends each at its cause, in a new layout. Each has a testbench run that
+fails on the RTL of release 1.1 and passes on that of release 1.2.
+
+.. table:: Faults of release 1.1
+
+   =====  ===============================================  =========  ====================================================  ==============
+   Item   Failing case                                     Severity   Fix in release 1.2                                    Run
+   =====  ===============================================  =========  ====================================================  ==============
+   RF-11  W 64, H 8 at the least line period: the          serious    the prediction read of a region waits until every     pred_order
+          prediction stream reads region 3 of the next                write burst of that region from the frame before
+          frame before its write-back, and a slow write               has had its response (axi_master, coder_writeback;
+          channel widens the case                                     specification 8.3, interface 4)
+   RF-12  W 3,840 at LC = W + 128 with a bridge that is    serious    a burst counts as done once its last beat is read,    wb_drain
+          always ready: a write burst takes 17 read                   so it takes 16 slots, and a beat taken within three
+          slots, the buffer fills and 1,728 beats are                 offered cycles costs no slot (coder_writeback;
+          discarded                                                   integration notes 2.1, row Bridge)
+   RF-8   LINE_CYCLES and LATENCY lowered across a         serious    a frame start that lowers them below the last         rate_lowered
+          skipped frame shorter than the old LATENCY and              encoded frame's while a precinct of it waits or is
+          the coding of the last precinct: starts and                 coded is skipped with STATUS.LATENCY_REJECTED
+          descriptors dropped, precincts lost                         (cs_out, coder_queue, dwt_vert; specification 2.2,
+                                                                      interface 2.2)
+   RF-13  H/2 odd: the next frame's copy at its t0[0]      serious    the copies go to two slots in turn at every t0, and   odd_pairs
+          overwrites the per-precinct copies of the last              the slot travels with the precinct to the costing,
+          precinct while it is costed, queued, searched               the coder queue, the search and the slack update
+          and its slack updated                                       (rate_select, rate_cost, coder_queue, cs_out;
+                                                                      specification 9.2)
+   RF-14  rst_vin_n in mid-line: the cut waits for the     serious    the cut is taken when the flush reaches the core,     vin_reset_cut
+          next word, a start of the aborted precinct                  and starts of the cut frame that had fired are taken
+          fires, and every later precinct falls back                  back from the rate selection (vin_fifo, dwt_vert,
+                                                                      cs_out, rate_select; specification 10.2)
+   RF-10  axi_aresetn alone in traffic: the write-back     serious    the bridge reset also resets the coder's write-back   aresetn_alone
+          stops for good and every later frame is intra               and reconstruction sides and clears the valid flags
+                                                                      without AXI_ERROR, so prediction works again from
+                                                                      the frame after next (axi_master, coder_writeback,
+                                                                      coder; specification 10.2, interface 2.4)
+   =====  ===============================================  =========  ====================================================  ==============
+
+Each run fails on the RTL of release 1.1 and passes on that of release 1.2
+(testbench description, sections 3.4 to 3.9). The mend of RF-13 was taken
+further after a case worked by reasoning: a cut after pair 1's t0 keeps
+precinct 0, and a frame start right after it copies the next frame's
+precinct 0 while the kept one is still to be searched. The slot of the
+copies therefore travels with the precinct, and after a cut the next t0
+takes the slot other than that of the last precinct kept. A scratch run
+with the registers changed between the cut frame and the next showed the
+kept precinct searched with the next frame's limit and shift before this
+change and with its own after it. No run of the testbench reaches that case.
+
+The following weaknesses of the mends were found by reasoning and are open.
+
+.. table:: Open weaknesses of release 1.2
+
+   =====  ==============================================================  =========
+   Item   Weakness                                                         Severity
+   =====  ==============================================================  =========
+   RF-15  an abort in the same cycle as a new frame's t0[0] (a FIFO        minor
+          reset one column after the frame start) is judged against the
+          old frame in cs_out and can drop the previous frame's last
+          start, although that precinct is kept
+   RF-16  a frame that lowers LINE_CYCLES or LATENCY is skipped while      minor
+          any precinct of the frame before is pending, even where the
+          lowering would have been harmless, so such a change costs one
+          to five frames
+   RF-17  the costing slot follows the order of the precincts that         minor
+          finish costing, and a precinct coded without a choice takes
+          the limit of its own start or of the one before. A sequence
+          that broke either order would use the wrong copies until
+          rst_core_n. No such sequence was found
+   =====  ==============================================================  =========

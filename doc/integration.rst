@@ -20,16 +20,12 @@ east edge, the frame-store bridge on the north edge, and registers, clocks,
 resets and test on the south edge.
 
 Every figure below names the run that made it. Sections 1 to 6 describe
-release 1.0, commit bb2bae5, signed off by run release-1.0, whose hand-off
-package (``make handoff``, run name release-1.0 in its manifest) the chip
-holds. Release 1.1 is a change on that layout, and section 7 gives what it
-changes for the chip. Its layout is byte for byte that of route-9, the earlier layout of
-the same RTL, constraints and flow, so figures read from route-9's layout
-hold for it. The layout tool places the signal pins again in every run from
-the placement, and 582 of the 720 signal pins of release-1.0 lie up to 44.6
-um along their edge from their place in signoff-8, an older layout. A layout
-made after release 1.0 must therefore be given the release's pin places,
-which the flow does not yet take from a file.
+release 1.0, commit bb2bae5, signed off by run release-1.0. Release 1.2 is a
+new layout of the mended RTL inside release 1.0's outline, with every signal
+pin where release 1.0 has it (flow/pins_1.0.txt, read by the floorplan), and
+section 7 gives what it changes for the chip. Release 1.1, an engineering
+change on release 1.0's layout that was not signed off, is replaced by
+release 1.2.
 
 1.2 Outline
 -----------

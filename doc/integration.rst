@@ -680,49 +680,40 @@ hold for any mean arrival of scan_clk at the flops up to 1,500 ps, which was
 not measured (section 2.3). The file has no capture procedure and no
 patterns, because the capture mode was not timed (section 5.2).
 
-7. Release 1.1
+7. Release 1.2
 ==============
 
-Release 1.1 is an engineering change on the routed database of release 1.0
-for finding RF-7 (Ravenna-VENC design review record): a line or frame start
-that comes LINE_CYCLES - 7 clk_core cycles or fewer after the line start
-before it now cuts the frame, and the coder starts a precinct only when the
-count words of the one before are written. It added 25 cells and removed 7
-(run eco-1), and the sign-off command's frozen check holds it to release
-1.0. The chip sees the differences in the following table.
+Release 1.2 mends six faults of the RTL of release 1.0 and 1.1 (Ravenna-VENC
+design review record, section 6) and carries the change of release 1.1 for
+finding RF-7. It is a new layout inside release 1.0's outline, with every
+signal pin where release 1.0 has it. The chip sees the differences in the
+following table.
 
-.. table:: What release 1.1 changes for the chip
+.. table:: What release 1.2 changes for the chip
 
    ======================  ==================================================
-   Item                    Release 1.1 against release 1.0
+   Item                    Release 1.2 against release 1.0
    ======================  ==================================================
-   Outline and pins        the same: no pin moved, and the pin order and the
-                           die and core outlines are those of release 1.0
-                           (frozen check, run eco-1)
+   Outline and pins        the same die (384.156 x 183.06 um) and the same
+                           place, layer and shape for each of the 720 signal
+                           pins (flow/pins_1.0.txt)
    Supply pins, feed       the same M7 straps and feed points
    points
    Behaviour               lines or frame starts closer than LINE_CYCLES - 7
-                           cycles cut the frame and set STATUS.CUT_FRAME;
-                           the stream is the model's again from the next
-                           frame start, with every band of that frame intra
-                           (interface, section 2.2)
-   Configuration rules     LINE_CYCLES or LATENCY lowered only across a
-                           frame that is not encoded (RF-8), and a bridge
-                           reset in traffic only with rst_core_n (RF-10);
-                           both hold for release 1.0 too
-   Port timing             within 0.9 ps of release 1.0 at every port in
-                           both modes at SS, TT and FF (block timing of the
-                           views check, worst at rst_core_n in the shift
-                           mode)
-   Scheduled offsets       the same offsets; the offset table differs by
-                           0.1 ps in four entries (runs/offsets_eco.rst)
-   Abstract                each signal pin has a window in the obstructions
-                           of its layer (section 6.3)
-   Scan chains             the same 16 chains, now also as a STIL file
-                           (section 6.6)
+                           cycles cut the frame (CUT_FRAME); a frame start
+                           that lowers LINE_CYCLES or LATENCY while a
+                           precinct of the frame before is pending is
+                           skipped (LATENCY_REJECTED); a clk_vin reset cuts
+                           the frame at once; axi_aresetn alone makes the
+                           next frame intra, and prediction works again from
+                           the frame after (interface description, sections
+                           2.2 and 2.4, specification 10.2)
+   Bridge                  write acceptance within 3 cycles of each beat's
+                           offer while a precinct is coded (section 2.1, row
+                           Bridge)
+   Configuration rules     none beyond the interface description; the rules
+                           for RF-8 and RF-10 are gone
+   Timing, offsets,        new figures of the new layout (run record-10);
+   scan chains, power      the chains keep their ports and number but not
+                           their cells
    ======================  ==================================================
-
-The port timing was compared between the block timing of release-1.0's
-views check and that of the release run of 1.1 (release-1.1). The hand-off
-package of release 1.1 is built by ``make signoff`` from the change's
-database (build/eco/handoff), and its manifest names the run.

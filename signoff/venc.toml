@@ -5,6 +5,10 @@
 include = ["signoff/venc.limits.toml", "signoff/feed_points.toml", "signoff/venc_design.toml"]
 design  = "design.json"
 
+# The testbench builds with line coverage took over an hour each on this
+# machine, a single compiler process apiece, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/flow/1_synth.v"
 def   = "build/flow/6_final.def"

@@ -2041,34 +2041,73 @@ module venc_tb;
       end
   endfunction
 
-  task automatic run_part(input string name);
+  // Each run has a process of its own, because Verilator inlines every task
+  // into its caller: one dispatch process made one C++ function of 220,000
+  // lines, which took over an hour to compile. A part is requested by its
+  // number in run_number. An always block in place of initial forever lost
+  // the video of pred_order after its first frame in Verilator.
+  int part_request  = -1;
+  bit part_finished = 0;
+
+  initial forever begin wait (part_request ==  0); run_workload();      part_finished = 1; wait (part_request !=  0); end
+  initial forever begin wait (part_request ==  1); run_full_rate();     part_finished = 1; wait (part_request !=  1); end
+  initial forever begin wait (part_request ==  2); run_reset_core();    part_finished = 1; wait (part_request !=  2); end
+  initial forever begin wait (part_request ==  3); run_reset_vin();     part_finished = 1; wait (part_request !=  3); end
+  initial forever begin wait (part_request ==  4); run_reset_reg();     part_finished = 1; wait (part_request !=  4); end
+  initial forever begin wait (part_request ==  5); run_resets_min();    part_finished = 1; wait (part_request !=  5); end
+  initial forever begin wait (part_request ==  6); run_registers();     part_finished = 1; wait (part_request !=  6); end
+  initial forever begin wait (part_request ==  7); run_axi_faults();    part_finished = 1; wait (part_request !=  7); end
+  initial forever begin wait (part_request ==  8); run_geometry();      part_finished = 1; wait (part_request !=  8); end
+  initial forever begin wait (part_request ==  9); run_overflow();      part_finished = 1; wait (part_request !=  9); end
+  initial forever begin wait (part_request == 10); run_slack();         part_finished = 1; wait (part_request != 10); end
+  initial forever begin wait (part_request == 11); run_slack_long();    part_finished = 1; wait (part_request != 11); end
+  initial forever begin wait (part_request == 12); run_refusal();       part_finished = 1; wait (part_request != 12); end
+  initial forever begin wait (part_request == 13); run_buffer_full();   part_finished = 1; wait (part_request != 13); end
+  initial forever begin wait (part_request == 14); run_early_lines();   part_finished = 1; wait (part_request != 14); end
+  initial forever begin wait (part_request == 15); run_pred_order();    part_finished = 1; wait (part_request != 15); end
+  initial forever begin wait (part_request == 16); run_wb_drain();      part_finished = 1; wait (part_request != 16); end
+  initial forever begin wait (part_request == 17); run_aresetn_alone(); part_finished = 1; wait (part_request != 17); end
+  initial forever begin wait (part_request == 18); run_rate_lowered();  part_finished = 1; wait (part_request != 18); end
+  initial forever begin wait (part_request == 19); run_odd_pairs();     part_finished = 1; wait (part_request != 19); end
+  initial forever begin wait (part_request == 20); run_vin_reset_cut(); part_finished = 1; wait (part_request != 20); end
+
+  function automatic int run_number(input string name);
     case (name)
-      "workload":    run_workload();
-      "full_rate":   run_full_rate();
-      "reset_core":  run_reset_core();
-      "reset_vin":   run_reset_vin();
-      "reset_reg":   run_reset_reg();
-      "resets_min":  run_resets_min();
-      "registers":   run_registers();
-      "axi_faults":  run_axi_faults();
-      "geometry":    run_geometry();
-      "overflow":    run_overflow();
-      "slack":       run_slack();
-      "slack_long":  run_slack_long();
-      "refusal":     run_refusal();
-      "buffer_full": run_buffer_full();
-      "early_lines": run_early_lines();
-      "pred_order":  run_pred_order();
-      "wb_drain":    run_wb_drain();
-      "aresetn_alone": run_aresetn_alone();
-      "rate_lowered":  run_rate_lowered();
-      "odd_pairs":     run_odd_pairs();
-      "vin_reset_cut": run_vin_reset_cut();
-      default: begin
-        clocks_started = 1;
-        fail($sformatf("no run named %s", name));
-      end
+      "workload":      return 0;
+      "full_rate":     return 1;
+      "reset_core":    return 2;
+      "reset_vin":     return 3;
+      "reset_reg":     return 4;
+      "resets_min":    return 5;
+      "registers":     return 6;
+      "axi_faults":    return 7;
+      "geometry":      return 8;
+      "overflow":      return 9;
+      "slack":         return 10;
+      "slack_long":    return 11;
+      "refusal":       return 12;
+      "buffer_full":   return 13;
+      "early_lines":   return 14;
+      "pred_order":    return 15;
+      "wb_drain":      return 16;
+      "aresetn_alone": return 17;
+      "rate_lowered":  return 18;
+      "odd_pairs":     return 19;
+      "vin_reset_cut": return 20;
+      default:         return -1;
     endcase
+  endfunction
+
+  task automatic run_part(input string name);
+    if (run_number(name) < 0) begin
+      clocks_started = 1;
+      fail($sformatf("no run named %s", name));
+      return;
+    end
+    part_finished = 0;
+    part_request  = run_number(name);
+    wait (part_finished);
+    part_request  = -1;
   endtask
 
   // ==========================================================================

@@ -59,6 +59,14 @@ detailed routing. The area is that of the cells and macros.
    release-1.1  c908c84    own checks only  --        --        --        --        --     38,379      release-1.1.rst
                            --release; make
                            exit 0
+   route-10     a53c625    GDS              +56.5     0         +10.6     --        0      38,569      record-11.rst
+   own-10       6f90431    own checks,      --        --        --        --        --     38,569      record-11.rst
+                           PASS
+   faults-2     9834aee    simulator,       --        --        --        --        --     --          record-11.rst
+                           faults
+   record-10    9834aee    sign-off,        --        --        --        --        --     38,569      record-11.rst
+                           stopped
+   record-11    af211bd    sign-off, PASS   +60.8     0         +10.4     --        0      38,569      record-11.rst
    ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -171,3 +179,10 @@ commit c908c84: every own step passed, the rebuilt release database is
 byte for byte release 1.0's and the change's is eco-1's, and the sign-off
 command had not ended when the work landed (release-1.1.rst).
 
+Run route-10 is the layout of release 1.2's RTL inside release 1.0's
+outline and pins, own-10 the own checks on it, and record-11 the sign-off
+command with --record on it (SIGNOFF PASS, 29 checks, not a release run).
+record-10, the same command before the testbench was split into one
+process a run, was stopped when its testbench builds timed out
+(record-11.rst). The route-10 slack is the flow's own timing; record-11's
+is the sign-off command's.

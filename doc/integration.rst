@@ -713,7 +713,7 @@ following table.
                            Bridge)
    Configuration rules     none beyond the interface description; the rules
                            for RF-8 and RF-10 are gone
-   Timing, offsets,        new figures of the new layout (run record-10);
+   Timing, offsets,        new figures of the new layout (run release-1.2);
    scan chains, power      the chains keep their ports and number but not
                            their cells
    ======================  ==================================================

@@ -67,6 +67,9 @@ detailed routing. The area is that of the cells and macros.
    record-10    9834aee    sign-off,        --        --        --        --        --     38,569      record-11.rst
                            stopped
    record-11    af211bd    sign-off, PASS   +60.8     0         +10.4     --        0      38,569      record-11.rst
+   release-1.2  44075df    sign-off, PASS   +60.8     0         +10.4     --        0      38,569      release-1.2.rst
+                           --release; make
+                           exit 0
    ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -186,3 +189,8 @@ record-10, the same command before the testbench was split into one
 process a run, was stopped when its testbench builds timed out
 (record-11.rst). The route-10 slack is the flow's own timing; record-11's
 is the sign-off command's.
+
+Run release-1.2 is ``make signoff`` from a clean clone of commit 44075df,
+with the sign-off command under ``--release``: SIGNOFF PASS with 31 checks,
+the six planted faults caught and the record check within 2%, and every part
+of ``make signoff`` passing (exit 0). It is release 1.2 (release-1.2.rst).

@@ -136,10 +136,11 @@ chip that breaks one of them must time the block again.
    Bridge                  returns every read beat and write response within 512
                            clk_core cycles of its request, and asserts axi_aresetn at
                            power-up and with its own reset, synchronously to clk_core.
-                           While a precinct is coded it accepts each write beat within
-                           3 cycles of its offer, and each write address and write
-                           response within 32 cycles. Longer stalls fill the 128-beat
-                           write-back buffer and then discard write-back data
+                           While a precinct is coded it accepts each write beat by the
+                           third cycle in which it is offered (axi_wready low for at
+                           most two cycles of each beat), and each write address and
+                           write response within 32 cycles. Longer stalls fill the
+                           128-beat write-back buffer and then discard write-back data
                            (STATUS.WB_DROPPED)
    Read latency            at the full input rate, the first beat of a read burst within
                            12 clk_core cycles of its address handshake and the beats of a
@@ -708,9 +709,8 @@ following table.
                            next frame intra, and prediction works again from
                            the frame after (interface description, sections
                            2.2 and 2.4, specification 10.2)
-   Bridge                  write acceptance within 3 cycles of each beat's
-                           offer while a precinct is coded (section 2.1, row
-                           Bridge)
+   Bridge                  write acceptance while a precinct is coded, as
+                           section 2.1 gives it (row Bridge)
    Configuration rules     none beyond the interface description; the rules
                            for RF-8 and RF-10 are gone
    Timing, offsets,        new figures of the new layout (run release-1.2);

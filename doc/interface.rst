@@ -307,8 +307,8 @@ below.
                                                can still be owed when the same frame writes the
                                                region back, and its beats are then dropped.
    west word and a reset of either FIFO side   The word is dropped while either side is in reset
-                                               or flushed. Words written before the reset are
-                                               discarded.
+                                               or flushed. Words that have not left the FIFO when
+                                               the flush reaches its read side are discarded.
    west word and a full FIFO                   The word is dropped, STATUS.FIFO_OVERFLOW is set
                                                and the frame is cut.
    ==========================================  ==================================================

@@ -47,15 +47,19 @@ module cs_out (
 
     assign entry_fire[0] = entry_valid[0] && entry_count[0] == 16'd1;
     assign entry_fire[1] = entry_valid[1] && entry_count[1] == 16'd1;
+
     // An abort concerns the frame in progress only. The last start of the
     // previous frame can still be queued when the new frame is cut in its
-    // first lines, so each entry carries the parity of its frame.
-    reg        current_frame;
-    reg  [1:0] entry_frame;
-    wire       arrival_frame = (pair_start_index == 11'd0) ? !current_frame : current_frame;
+    // first lines, so each entry records whether it belongs to the latest
+    // frame. The abort of a frame always arrives before the next frame's
+    // first start, and an abort in the cycle of that start concerns the
+    // arriving frame, whose start is refused, and no queued entry.
+    wire       new_frame    = line_pair_start && pair_start_index == 11'd0;
+    wire       abort_queued = start_abort && !new_frame;
+    reg  [1:0] entry_latest;
 
-    assign entry_drop[0] = start_abort && entry_frame[0] == current_frame && entry_pair[0] >= start_abort_index;
-    assign entry_drop[1] = start_abort && entry_frame[1] == current_frame && entry_pair[1] >= start_abort_index;
+    assign entry_drop[0] = abort_queued && entry_latest[0] && entry_pair[0] >= start_abort_index;
+    assign entry_drop[1] = abort_queued && entry_latest[1] && entry_pair[1] >= start_abort_index;
 
     wire       arrive    = line_pair_start && !(start_abort && pair_start_index >= start_abort_index);
     wire [1:0] entry_new;
@@ -79,20 +83,16 @@ module cs_out (
         end
     end
 
-    always @(posedge clk) begin
-        if (reset) begin
-            current_frame <= 1'b0;
-        end else if (line_pair_start) begin
-            current_frame <= arrival_frame;
-        end
-    end
-
     always @(posedge clk) begin : entry_fields
         integer e;
 
         for (e = 0; e < 2; e = e + 1) begin
             if (entry_new[e]) begin
-                entry_frame[e] <= arrival_frame;
+                entry_latest[e] <= 1'b1;
+            end else if (new_frame) begin
+                entry_latest[e] <= 1'b0;
+            end
+            if (entry_new[e]) begin
                 entry_pair[e]  <= pair_start_index;
                 entry_slot[e]  <= pair_start_slot;
                 entry_count[e] <= cfg_latency - 16'd1;
@@ -110,17 +110,19 @@ module cs_out (
         end
     end
 
-    reg start_frame;
+    reg start_latest;
 
     always @(posedge clk) begin
         if (entry_fire[0] && !entry_drop[0]) begin
-            start_pair  <= entry_pair[0];
-            start_slot  <= entry_slot[0];
-            start_frame <= entry_frame[0];
+            start_pair   <= entry_pair[0];
+            start_slot   <= entry_slot[0];
+            start_latest <= entry_latest[0] && !new_frame;
         end else if (entry_fire[1] && !entry_drop[1]) begin
-            start_pair  <= entry_pair[1];
-            start_slot  <= entry_slot[1];
-            start_frame <= entry_frame[1];
+            start_pair   <= entry_pair[1];
+            start_slot   <= entry_slot[1];
+            start_latest <= entry_latest[1] && !new_frame;
+        end else if (new_frame) begin
+            start_latest <= 1'b0;
         end
     end
 
@@ -133,8 +135,7 @@ module cs_out (
     // have reached their start, so the last start of the frame gives the
     // number of starts that the rate selection takes back.
     reg  fired_valid;
-    wire new_frame     = line_pair_start && pair_start_index == 11'd0;
-    wire fired_aborted = start_abort && (fired_valid || start_pulse) && start_frame == current_frame &&
+    wire fired_aborted = abort_queued && (fired_valid || start_pulse) && start_latest &&
                          start_pair >= start_abort_index;
 
     always @(posedge clk) begin
@@ -159,7 +160,7 @@ module cs_out (
     reg [15:0] held_line_cycles;
 
     always @(posedge clk) begin
-        if (line_pair_start && pair_start_index == 11'd0) begin
+        if (arrive && new_frame) begin
             held_latency     <= cfg_latency;
             held_line_cycles <= cfg_line_cycles;
         end

@@ -156,13 +156,22 @@ module cs_out (
     // last encoded frame is skipped while a precinct still waits here, waits
     // in the coder or is being coded, because the new starts would overtake
     // it. The decision in dwt_vert comes four cycles after the new values.
+    // A cut from pair 0 on leaves its frame with no precinct, so the values
+    // of the frame before it count again.
     reg [15:0] held_latency;
     reg [15:0] held_line_cycles;
+    reg [15:0] before_latency;
+    reg [15:0] before_line_cycles;
 
     always @(posedge clk) begin
         if (arrive && new_frame) begin
-            held_latency     <= cfg_latency;
-            held_line_cycles <= cfg_line_cycles;
+            before_latency     <= held_latency;
+            before_line_cycles <= held_line_cycles;
+            held_latency       <= cfg_latency;
+            held_line_cycles   <= cfg_line_cycles;
+        end else if (abort_queued && start_abort_index == 11'd0) begin
+            held_latency       <= before_latency;
+            held_line_cycles   <= before_line_cycles;
         end
     end
 

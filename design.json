@@ -103,7 +103,7 @@
       "+test=slack",
       "+test=early_lines",
       "+test=pred_order,wb_drain,aresetn_alone",
-      "+test=rate_lowered,odd_pairs,vin_reset_cut"
+      "+test=rate_lowered,odd_pairs,vin_reset_cut,vin_reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1830,6 +1830,7 @@ module venc_tb;
   `include "venc_tb_early.svh"
   `include "venc_tb_memory.svh"
   `include "venc_tb_config.svh"
+  `include "venc_tb_edge.svh"
 
   // ==========================================================================
   // Joined runs
@@ -1997,6 +1998,7 @@ module venc_tb;
     clear_early();
     clear_memory();
     clear_config();
+    clear_edge();
 
     // Reset lengths
     core_reset_cycles = 1024;
@@ -2049,52 +2051,54 @@ module venc_tb;
   int part_request  = -1;
   bit part_finished = 0;
 
-  initial forever begin wait (part_request ==  0); run_workload();      part_finished = 1; wait (part_request !=  0); end
-  initial forever begin wait (part_request ==  1); run_full_rate();     part_finished = 1; wait (part_request !=  1); end
-  initial forever begin wait (part_request ==  2); run_reset_core();    part_finished = 1; wait (part_request !=  2); end
-  initial forever begin wait (part_request ==  3); run_reset_vin();     part_finished = 1; wait (part_request !=  3); end
-  initial forever begin wait (part_request ==  4); run_reset_reg();     part_finished = 1; wait (part_request !=  4); end
-  initial forever begin wait (part_request ==  5); run_resets_min();    part_finished = 1; wait (part_request !=  5); end
-  initial forever begin wait (part_request ==  6); run_registers();     part_finished = 1; wait (part_request !=  6); end
-  initial forever begin wait (part_request ==  7); run_axi_faults();    part_finished = 1; wait (part_request !=  7); end
-  initial forever begin wait (part_request ==  8); run_geometry();      part_finished = 1; wait (part_request !=  8); end
-  initial forever begin wait (part_request ==  9); run_overflow();      part_finished = 1; wait (part_request !=  9); end
-  initial forever begin wait (part_request == 10); run_slack();         part_finished = 1; wait (part_request != 10); end
-  initial forever begin wait (part_request == 11); run_slack_long();    part_finished = 1; wait (part_request != 11); end
-  initial forever begin wait (part_request == 12); run_refusal();       part_finished = 1; wait (part_request != 12); end
-  initial forever begin wait (part_request == 13); run_buffer_full();   part_finished = 1; wait (part_request != 13); end
-  initial forever begin wait (part_request == 14); run_early_lines();   part_finished = 1; wait (part_request != 14); end
-  initial forever begin wait (part_request == 15); run_pred_order();    part_finished = 1; wait (part_request != 15); end
-  initial forever begin wait (part_request == 16); run_wb_drain();      part_finished = 1; wait (part_request != 16); end
-  initial forever begin wait (part_request == 17); run_aresetn_alone(); part_finished = 1; wait (part_request != 17); end
-  initial forever begin wait (part_request == 18); run_rate_lowered();  part_finished = 1; wait (part_request != 18); end
-  initial forever begin wait (part_request == 19); run_odd_pairs();     part_finished = 1; wait (part_request != 19); end
-  initial forever begin wait (part_request == 20); run_vin_reset_cut(); part_finished = 1; wait (part_request != 20); end
+  initial forever begin wait (part_request ==  0); run_workload();       part_finished = 1; wait (part_request !=  0); end
+  initial forever begin wait (part_request ==  1); run_full_rate();      part_finished = 1; wait (part_request !=  1); end
+  initial forever begin wait (part_request ==  2); run_reset_core();     part_finished = 1; wait (part_request !=  2); end
+  initial forever begin wait (part_request ==  3); run_reset_vin();      part_finished = 1; wait (part_request !=  3); end
+  initial forever begin wait (part_request ==  4); run_reset_reg();      part_finished = 1; wait (part_request !=  4); end
+  initial forever begin wait (part_request ==  5); run_resets_min();     part_finished = 1; wait (part_request !=  5); end
+  initial forever begin wait (part_request ==  6); run_registers();      part_finished = 1; wait (part_request !=  6); end
+  initial forever begin wait (part_request ==  7); run_axi_faults();     part_finished = 1; wait (part_request !=  7); end
+  initial forever begin wait (part_request ==  8); run_geometry();       part_finished = 1; wait (part_request !=  8); end
+  initial forever begin wait (part_request ==  9); run_overflow();       part_finished = 1; wait (part_request !=  9); end
+  initial forever begin wait (part_request == 10); run_slack();          part_finished = 1; wait (part_request != 10); end
+  initial forever begin wait (part_request == 11); run_slack_long();     part_finished = 1; wait (part_request != 11); end
+  initial forever begin wait (part_request == 12); run_refusal();        part_finished = 1; wait (part_request != 12); end
+  initial forever begin wait (part_request == 13); run_buffer_full();    part_finished = 1; wait (part_request != 13); end
+  initial forever begin wait (part_request == 14); run_early_lines();    part_finished = 1; wait (part_request != 14); end
+  initial forever begin wait (part_request == 15); run_pred_order();     part_finished = 1; wait (part_request != 15); end
+  initial forever begin wait (part_request == 16); run_wb_drain();       part_finished = 1; wait (part_request != 16); end
+  initial forever begin wait (part_request == 17); run_aresetn_alone();  part_finished = 1; wait (part_request != 17); end
+  initial forever begin wait (part_request == 18); run_rate_lowered();   part_finished = 1; wait (part_request != 18); end
+  initial forever begin wait (part_request == 19); run_odd_pairs();      part_finished = 1; wait (part_request != 19); end
+  initial forever begin wait (part_request == 20); run_vin_reset_cut();  part_finished = 1; wait (part_request != 20); end
+  initial forever begin wait (part_request == 21); run_vin_reset_edge(); part_finished = 1; wait (part_request != 21); end
 
   function automatic int run_number(input string name);
     case (name)
-      "workload":      return 0;
-      "full_rate":     return 1;
-      "reset_core":    return 2;
-      "reset_vin":     return 3;
-      "reset_reg":     return 4;
-      "resets_min":    return 5;
-      "registers":     return 6;
-      "axi_faults":    return 7;
-      "geometry":      return 8;
-      "overflow":      return 9;
-      "slack":         return 10;
-      "slack_long":    return 11;
-      "refusal":       return 12;
-      "buffer_full":   return 13;
-      "early_lines":   return 14;
-      "pred_order":    return 15;
-      "wb_drain":      return 16;
-      "aresetn_alone": return 17;
-      "rate_lowered":  return 18;
-      "odd_pairs":     return 19;
-      "vin_reset_cut": return 20;
-      default:         return -1;
+      "workload":       return 0;
+      "full_rate":      return 1;
+      "reset_core":     return 2;
+      "reset_vin":      return 3;
+      "reset_reg":      return 4;
+      "resets_min":     return 5;
+      "registers":      return 6;
+      "axi_faults":     return 7;
+      "geometry":       return 8;
+      "overflow":       return 9;
+      "slack":          return 10;
+      "slack_long":     return 11;
+      "refusal":        return 12;
+      "buffer_full":    return 13;
+      "early_lines":    return 14;
+      "pred_order":     return 15;
+      "wb_drain":       return 16;
+      "aresetn_alone":  return 17;
+      "rate_lowered":   return 18;
+      "odd_pairs":      return 19;
+      "vin_reset_cut":  return 20;
+      "vin_reset_edge": return 21;
+      default:          return -1;
     endcase
   endfunction
 

@@ -977,8 +977,9 @@ because buffering a leaf can only delay it. A later macro clock costs hold at
 FF on each of its input pins, 266 on each wide macro, so early offsets are
 preferred on the macros. A group is scheduled only where its offset buys
 slack. A group that would need a late offset while the insertion limit leaves
-none, or whose offset would be under 5 ps, stays at the nominal arrival and
-counts as unscheduled. The offset table gives, for each scheduled group, the
+none, whose offset would be under 5 ps, or that no tap of the tree brings to
+the side of the nominal arrival that its offset asks for, stays at the
+nominal arrival and counts as unscheduled. The offset table gives, for each scheduled group, the
 setup slack at SS and the hold slack at FF with and without its offset, and
 the side that it serves.
 

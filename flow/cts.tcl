@@ -132,6 +132,25 @@ dict for {name pins} $groups {
 # -----------------------------------------------------------------------------
 hang_all $groups $leaves $offsets $nominal $taps
 set nominal [mean [unscheduled_arrivals clk_core $scheduled]]
+
+# A group that no tap brings to its side of the nominal arrival buys nothing
+# there, and a small late offset can come out early. It hangs at the nominal
+# arrival again and stays out of the schedule.
+set missed {}
+dict for {name pins} $groups {
+  set wanted [dict get $offsets $name]
+  set reached [group_offset $pins $nominal]
+  if {$wanted != 0.0 && $reached * $wanted <= 0.0} {
+    puts [format "schedule: %-34s wanted %6.1f reached %6.1f, left at the nominal arrival" $name $wanted $reached]
+    dict set offsets $name 0.0
+    lappend missed $name
+  }
+}
+if {[llength $missed]} {
+  hang_all [dict filter $groups key {*}$missed] [dict filter $leaves key {*}$missed] $offsets $nominal $taps
+  set nominal [mean [unscheduled_arrivals clk_core $scheduled]]
+}
+
 set schedule [open $::env(FLOW_DIR)/4_cts.schedule w]
 puts $schedule "# Scheduled clk_core groups: name, planned offset (ps) and pins. Written by flow/cts.tcl."
 puts $schedule "# The offset of a clock gate's pin is that of the registers behind the gate."

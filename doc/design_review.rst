@@ -373,15 +373,11 @@ change and with its own after it. No run of the testbench reaches that case.
 
 The following weaknesses of the mends were found by reasoning and are open.
 
-.. table:: Open weaknesses of release 1.2
+.. table:: Open weaknesses of the mends
 
    =====  ==============================================================  =========
    Item   Weakness                                                         Severity
    =====  ==============================================================  =========
-   RF-15  an abort in the same cycle as a new frame's t0[0] (a FIFO        minor
-          reset one column after the frame start) is judged against the
-          old frame in cs_out and can drop the previous frame's last
-          start, although that precinct is kept
    RF-16  a frame that lowers LINE_CYCLES or LATENCY is skipped while      minor
           any precinct of the frame before is pending, even where the
           lowering would have been harmless, so such a change costs one
@@ -392,3 +388,27 @@ The following weaknesses of the mends were found by reasoning and are open.
           that broke either order would use the wrong copies until
           rst_core_n. No such sequence was found
    =====  ==============================================================  =========
+
+7. Fault of release 1.2 found at its ports
+==========================================
+
+Release 1.2 was simulated at its ports in the same way, and one fault was
+found that loses a frame with legal input. Release 1.3 mends it at its cause,
+in a new layout. Its run fails on the RTL of release 1.2 and passes on that
+of release 1.3.
+
+.. table:: Fault of release 1.2
+
+   =====  ===============================================  =========  ====================================================  ==============
+   Item   Failing case                                     Severity   Fix in release 1.3                                    Run
+   =====  ===============================================  =========  ====================================================  ==============
+   RF-15  rst_vin_n a few clk_core cycles after the word   serious    an abort that arrives with a frame's first t0         vin_reset_edge
+          that starts frame f+1 (W 256, H 16, LC 384,                 concerns that frame alone: its start is refused and
+          LATENCY 1,216): the cut of f+1 reaches cs_out               no waiting start is dropped. Waiting starts and the
+          in the cycle of its first t0 and is judged                  last fired start are matched by whether they belong
+          against frame f, whose last start is dropped.               to the latest frame, and the held LINE_CYCLES and
+          That precinct is coded 12,331 cycles late at                LATENCY come only from a first t0 that is not
+          the coarsest candidate, frame f+2 sends                     refused (cs_out; specification 2.2 and 10.2)
+          nothing, and a write-back is issued while the
+          reconstruction read of its address is owed
+   =====  ===============================================  =========  ====================================================  ==============

@@ -298,7 +298,11 @@ start_taken_back[2].
 start_pulse comes cfg_latency cycles after line_pair_start, with the
 precinct's index on start_pair and its slot (pair_start_slot at its t0) on
 start_slot. Two starts can wait. start_abort drops the waiting starts of the
-current frame from start_abort_index on.
+frame in progress from start_abort_index on. Each waiting start records
+whether it belongs to the latest frame, whose first t0 clears the mark of
+the others. An abort in the cycle of a frame's first t0 concerns that frame
+alone: its start is refused and no waiting start is dropped, because the
+abort of the frame before always arrives a cycle or more ahead of that t0.
 
 A start can fire before a cut aborts its precinct when a line stalls for
 longer than LATENCY. Only the pair at start_abort_index and the next one can
@@ -307,7 +311,7 @@ cut takes back (0, 1 or 2), in the cycle after start_abort.
 
 frame_blocked is 1 while a start waits here or coder_pending is 1, and
 cfg_latency or cfg_line_cycles is lower than its value at the last t0 of
-precinct 0.
+precinct 0 that was not refused.
 
 6. Memory side and registers
 ============================

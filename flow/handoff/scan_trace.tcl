@@ -23,12 +23,13 @@ proc is_scan_flop {master} {
   return [regexp {^SDF[HL]x\d+_ASAP7_75t_} $master]
 }
 
+# Repair can take the kit's clock inverters (CKINVDC) for data nets too.
 proc is_repeater {master} {
-  return [regexp {^(BUF|INV|HB)} $master]
+  return [regexp {^(BUF|INV|CKINV|HB)} $master]
 }
 
 proc is_inverter {master} {
-  return [regexp {^INV} $master]
+  return [regexp {^(CK)?INV} $master]
 }
 
 # The SI pins and scan_out ports that a net reaches through repeaters, each

@@ -70,6 +70,16 @@ detailed routing. The area is that of the cells and macros.
    release-1.2  44075df    sign-off, PASS   +60.8     0         +10.4     --        0      38,569      release-1.2.rst
                            --release; make
                            exit 0
+   route-11     d50f9f5    GDS              +23.9     0         +11.1     --        0      38,583      record-13.rst
+   own-11       d50f9f5    own checks,      --        --        --        --        --     --          record-13.rst
+                           offset table
+                           FAIL
+   record-12    d50f9f5    sign-off,        --        --        --        --        --     --          record-13.rst
+                           stopped
+   route-12     0985aa4    GDS              +15.4     0         +10.5     --        0      38,555      record-13.rst
+   own-12       640031f    own checks,      --        --        --        --        --     38,555      record-13.rst
+                           PASS
+   record-13    2891cca    sign-off, PASS   +21.2     0         +10.1     --        0      38,555      record-13.rst
    ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -194,3 +204,13 @@ Run release-1.2 is ``make signoff`` from a clean clone of commit 44075df,
 with the sign-off command under ``--release``: SIGNOFF PASS with 31 checks,
 the six planted faults caught and the record check within 2%, and every part
 of ``make signoff`` passing (exit 0). It is release 1.2 (release-1.2.rst).
+
+Run route-11 is the layout of the first mend of RF-15, own-11 the own
+checks on it, whose offset table stopped on a group that bought nothing, and
+record-12 the sign-off command on it, stopped when the run vin_reset_edge
+showed a second fault of the same cause. Run route-12 is the layout of
+release 1.3's RTL with the clock-tree rule that keeps such groups out of the
+schedule, own-12 the own checks on it, and record-13 the sign-off command
+with --record on it (SIGNOFF PASS, 29 checks, not a release run). The
+route-11 area is the flow's design area, and route-11 and route-12 slacks are
+the flow's own timing (record-13.rst).

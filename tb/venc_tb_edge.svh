@@ -161,10 +161,15 @@
   // one line, and LATENCY is written back before the next frame starts,
   // while the last precinct of the frame before still waits for its start
   // time.
+  // With stall set, the frame at the reset sends only that many words, and
+  // the port stays idle until two frame periods after its start. The starts
+  // of the pairs whose rows the stall holds fire before the reset cuts
+  // them, and the frame before stays model-equal to its last precinct. The
+  // precincts below kept had left the transform and are judged by rule.
   // The configuration is kept through a core reset, so a segment that
   // repeats the case before only resets the core.
   task automatic edge_segment(input venc_case c, input int frame, input real offset, input venc_case earlier,
-                              input bit raise = 0);
+                              input bit raise = 0, input int stall = 0, input int kept = 0);
     logic [31:0] value;
     int last;
     if (earlier != c)
@@ -182,8 +187,16 @@
     begin_segment(c);
     /* verilator unroll_disable */
     for (int f = 0; f < c.frames; f++) begin
-      if (f == frame)
+      if (f == frame) begin
+        if (kept > 0) begin
+          expect_frame(c, f, 0, 0, 0, kept - 1);
+          frame_rules(f, 0, 0, 24'(c.band_mode));
+          /* verilator unroll_disable */
+          for (int n = 0; n < kept; n++)
+            edge_starts.push_back('{frame: f, index: n});
+        end
         continue;
+      end
       expect_frame(c, f);
       frame_modes(c, f, f == 0 ? 24'h0 : 24'(c.band_mode));
       if (f > frame)
@@ -193,7 +206,7 @@
         edge_starts.push_back('{frame: f, index: n});
     end
     foreach (expected[i])
-      if (expected[i].frame == frame - 1 && expected[i].index == last) begin
+      if (stall == 0 && expected[i].frame == frame - 1 && expected[i].index == last) begin
         expected[i].exact       = 0;
         expected[i].zero_ref    = 1;
         expected[i].modes_exact = 0;
@@ -211,7 +224,19 @@
         send_frame(c, 0, -1, -1, 0, 0, 1);
         /* verilator unroll_disable */
         for (int f = 1; f < c.frames; f++)
-          send_frame(c, f, (raise && f == frame) ? 1 : -1, -1, 0, 1, 1);
+          if (stall > 0 && f == frame) begin
+            int lines;
+            lines = (stall + c.active_words - 1) / c.active_words;
+            if (stall % c.active_words == 0)
+              send_frame(c, f, lines, -1, 0, 1, 1);
+            else
+              send_frame(c, f, lines, lines - 1, stall % c.active_words, 1, 1);
+            repeat ((2 * c.height - lines) * (c.active_words + c.blanking_words)) begin
+              video_idle();
+              @(posedge clk_vin);
+            end
+          end else
+            send_frame(c, f, (raise && f == frame) ? 1 : -1, -1, 0, 1, 1);
         video_busy = 0;
       end
     join_none
@@ -273,4 +298,6 @@
     /* verilator unroll_disable */
     for (int i = 0; i < placements.size(); i++)
       edge_segment(narrow, 2, placements[i], narrow, 1);
+    edge_segment(narrow, 2, 1100.0, narrow, 0, 32);
+    edge_segment(narrow, 2, 2350.0, narrow, 0, 68, 1);
   endtask

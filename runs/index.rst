@@ -80,6 +80,9 @@ detailed routing. The area is that of the cells and macros.
    own-12       640031f    own checks,      --        --        --        --        --     38,555      record-13.rst
                            PASS
    record-13    2891cca    sign-off, PASS   +21.2     0         +10.1     --        0      38,555      record-13.rst
+   release-1.3  a30c5ab    sign-off, PASS   +21.2     0         +10.1     --        0      38,555      release-1.3.rst
+                           --release; make
+                           exit 0
    ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -214,3 +217,9 @@ schedule, own-12 the own checks on it, and record-13 the sign-off command
 with --record on it (SIGNOFF PASS, 29 checks, not a release run). The
 route-11 area is the flow's design area, and route-11 and route-12 slacks are
 the flow's own timing (record-13.rst).
+
+Run release-1.3 is ``make signoff`` from a clean clone of commit a30c5ab,
+with the sign-off command under ``--release``: SIGNOFF PASS with 31 checks,
+the six planted faults caught and the record check within 2%, and every part
+of ``make signoff`` passing (exit 0). Its layout is byte for byte that of
+route-12. It is release 1.3 (release-1.3.rst).

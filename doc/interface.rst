@@ -87,7 +87,11 @@ the slack that it leaves (specification, section 2.2).
 A frame start that lowers LINE_CYCLES or LATENCY below the values of the last
 encoded frame is skipped, and STATUS.LATENCY_REJECTED is set, while a precinct
 still waits for its start time or is being coded. The first frame start after
-that precinct has been coded is encoded. A frame that is skipped for a change
+that precinct has been coded is encoded. A frame start that cuts the frame in
+progress is judged after that cut, so the precincts that the cut drops do not
+wait. A frame cut before its first precinct has left the transform, a few
+cycles after the end of its line 2, codes nothing and is not an encoded
+frame. A frame that is skipped for a change
 of width during the flush pass (specification, section 2.2) does not set the
 bit.
 

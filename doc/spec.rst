@@ -131,10 +131,13 @@ The core counts words and lines against the active W and H. The rules are:
   STATUS.LATENCY_REJECTED is set, while a precinct is still queued for its
   start time or being coded, because its starts would overtake that precinct
   (section 7.1). The first frame start after that precinct has been coded is
-  encoded. A frame that starts before the flush pass of the previous frame
-  (section 3.2) has ended and that changes LINE_WIDTH is skipped too, with no
-  status bit, because its line 1 would meet the flush pass in the line
-  memories. Only back-to-back frames that change width lose a frame, and such
+  encoded. A frame start that cuts the frame in progress is judged after that
+  cut, so the precincts that the cut drops no longer count. A frame cut
+  before its first precinct has left the vertical level codes nothing and is
+  not an encoded frame. A frame that starts before the flush pass of the
+  previous frame (section 3.2) has ended and that changes LINE_WIDTH is
+  skipped too, with no status bit, because its line 1 would meet the flush
+  pass in the line memories. Only back-to-back frames that change width lose a frame, and such
   a change makes the reference invalid anyway.
 
 W must be a multiple of 64 from 64 to 3,840, and H must be even from 8 to

@@ -90,7 +90,7 @@ does not raise it.
 
 Inputs: the vin_fifo read side (column_flush included), cfg_enable,
 cfg_line_width[12], cfg_frame_height[12], cfg_line_cycles[16],
-cfg_latency[16], config_loaded, frame_blocked from cs_out.
+cfg_latency[16], config_loaded, frame_blocked and cut_blocked from cs_out.
 The outputs are listed in the following table.
 
 .. table:: dwt_vert outputs
@@ -114,12 +114,20 @@ The outputs are listed in the following table.
    pair_start_index[11]    its index
    start_abort             pulse: drop queued starts from start_abort_index on
    start_abort_index[11]   first index to drop
+   abort_next              start_abort of the next cycle
+   pairs_done[11]          pairs of the frame emitted whole, the
+                           start_abort_index of a cut in this cycle
+   pairs_done_next[11]     pairs_done of the next cycle (a frame start's
+                           clear left out)
+   first_start_taken       a frame starts this cycle
+   first_start_pending     line_pair_start of pair 0 comes next cycle
    event_cut_frame         pulse
    event_latency_rejected  pulse
    ======================  =======================================================
 
-A frame start is skipped with event_latency_rejected while frame_blocked is 1.
-frame_blocked raises no event for a frame start that is already skipped for a
+A frame start is skipped with event_latency_rejected while cut_blocked is 1,
+if it cuts the frame in progress, or while frame_blocked is 1, if it does
+not. Neither raises an event for a frame start that is already skipped for a
 width change during the flush pass.
 
 A column_flush cuts the frame in progress (event_cut_frame) when it leaves the
@@ -290,10 +298,11 @@ fetches. The write-back starts again with the next precinct launched.
 
 Inputs: clk, reset, scan_enable, cfg_latency[16], cfg_line_cycles[16],
 line_pair_start, pair_start_index, pair_start_slot, start_abort,
-start_abort_index, coder_pending, coder words (word_valid, word_data[128],
-word_first). Outputs: cs_data[128], cs_valid, cs_precinct_start (registered
-ports), start_pulse, start_pair[11], start_slot, frame_blocked,
-start_taken_back[2].
+start_abort_index, abort_next, abort_next_index[11] (pairs_done),
+pairs_done_next[11], first_start_taken, first_start_pending, coder_pending,
+coder words (word_valid, word_data[128], word_first). Outputs: cs_data[128],
+cs_valid, cs_precinct_start (registered ports), start_pulse, start_pair[11],
+start_slot, frame_blocked, cut_blocked, start_taken_back[2].
 
 start_pulse comes cfg_latency cycles after line_pair_start, with the
 precinct's index on start_pair and its slot (pair_start_slot at its t0) on
@@ -309,9 +318,20 @@ longer than LATENCY. Only the pair at start_abort_index and the next one can
 have started, so start_taken_back gives the number of fired starts that the
 cut takes back (0, 1 or 2), in the cycle after start_abort.
 
-frame_blocked is 1 while a start waits here or coder_pending is 1, and
-cfg_latency or cfg_line_cycles is lower than its value at the last t0 of
-precinct 0 that was not refused.
+The held LATENCY and LINE_CYCLES are those of the latest frame whose first
+t0 was not refused, unless that frame was cut from pair 0 on. Such a frame
+codes nothing, and the values of the frame before it are held again.
+frame_blocked and cut_blocked are 1 while cfg_latency or cfg_line_cycles is
+lower than the held value and a start waits here or coder_pending is 1. Both
+are formed for a decision in the next cycle, on the queue and held values as
+they stand after every cut that reaches cs_out up to the cycle after that
+decision: a cut made now (abort_next, at abort_next_index) for
+frame_blocked, and in addition a cut by the deciding column itself (at
+pairs_done_next) for cut_blocked. The waiting starts of the latest frame
+from a cut's index on do not count, and a cut from pair 0 on compares with
+the values of the frame before. A frame whose first t0 is still on its way
+(first_start_taken, first_start_pending) has left nothing to take back, and
+a cut made now that meets that t0 is the arriving frame's own.
 
 6. Memory side and registers
 ============================

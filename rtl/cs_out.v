@@ -14,6 +14,11 @@ module cs_out (
     input  wire         pair_start_slot,
     input  wire         start_abort,
     input  wire [10:0]  start_abort_index,
+    input  wire         abort_next,
+    input  wire [10:0]  abort_next_index,
+    input  wire [10:0]  pairs_done_next,
+    input  wire         first_start_taken,
+    input  wire         first_start_pending,
     input  wire         coder_pending,
 
     input  wire         word_valid,
@@ -28,6 +33,7 @@ module cs_out (
     output reg  [10:0]  start_pair,
     output reg          start_slot,
     output reg          frame_blocked,
+    output reg          cut_blocked,
     output reg  [1:0]   start_taken_back
 );
 
@@ -155,32 +161,79 @@ module cs_out (
     // A frame start that lowers LINE_CYCLES or LATENCY below those of the
     // last encoded frame is skipped while a precinct still waits here, waits
     // in the coder or is being coded, because the new starts would overtake
-    // it. The decision in dwt_vert comes four cycles after the new values.
-    // A cut from pair 0 on leaves its frame with no precinct, so the values
-    // of the frame before it count again.
+    // it. A cut from pair 0 on leaves its frame with no precinct, so the
+    // values of the frame before it count again.
     reg [15:0] held_latency;
     reg [15:0] held_line_cycles;
     reg [15:0] before_latency;
     reg [15:0] before_line_cycles;
 
+    wire frame_arrives = arrive && new_frame;
+    wire held_restored = abort_queued && start_abort_index == 11'd0;
+
     always @(posedge clk) begin
-        if (arrive && new_frame) begin
+        if (frame_arrives) begin
             before_latency     <= held_latency;
             before_line_cycles <= held_line_cycles;
             held_latency       <= cfg_latency;
             held_line_cycles   <= cfg_line_cycles;
-        end else if (abort_queued && start_abort_index == 11'd0) begin
+        end else if (held_restored) begin
             held_latency       <= before_latency;
             held_line_cycles   <= before_line_cycles;
         end
     end
 
+    // dwt_vert decides a frame start in the cycle after these flags are
+    // formed, and a cut made by that frame start's column, or by the column
+    // before it, reaches the queue only after the decision. The flags are
+    // therefore formed on the queue and values as they will stand after
+    // those cuts: frame_blocked for a frame start that cuts nothing, and
+    // cut_blocked for one that cuts the frame in progress. A frame whose
+    // first t0 has not yet reached the queue leaves nothing to take back.
+    wire lower_than_held   = cfg_latency < held_latency || cfg_line_cycles < held_line_cycles;
+    wire lower_than_before = cfg_latency < before_latency || cfg_line_cycles < before_line_cycles;
+
+    wire next_lower_than_held   = frame_arrives ? 1'b0
+                                : held_restored ? lower_than_before : lower_than_held;
+    wire next_lower_than_before = frame_arrives ? lower_than_held : lower_than_before;
+
+    // Entries in the next cycle, with a start firing now still counted
+    wire [1:0]  next_waiting = entry_new | (entry_valid & ~entry_drop);
+    wire [1:0]  next_latest;
+    wire [10:0] next_pair [0:1];
+
+    assign next_latest[0] = entry_new[0] || (entry_latest[0] && !new_frame);
+    assign next_latest[1] = entry_new[1] || (entry_latest[1] && !new_frame);
+    assign next_pair[0]   = entry_new[0] ? pair_start_index : entry_pair[0];
+    assign next_pair[1]   = entry_new[1] ? pair_start_index : entry_pair[1];
+
+    // Cut by the column before, unless it met a first t0 in flight
+    wire       plain_cut     = abort_next && !first_start_pending;
+    wire [1:0] plain_kept;
+    wire       plain_lower   = (plain_cut && abort_next_index == 11'd0) ? next_lower_than_before
+                                                                         : next_lower_than_held;
+
+    assign plain_kept[0] = next_waiting[0] && !(plain_cut && next_latest[0] && next_pair[0] >= abort_next_index);
+    assign plain_kept[1] = next_waiting[1] && !(plain_cut && next_latest[1] && next_pair[1] >= abort_next_index);
+
+    // Cut by the frame start itself
+    wire       cut_settled = abort_next || first_start_taken || first_start_pending;
+    wire [1:0] cut_kept;
+    wire       cut_lower   = (pairs_done_next == 11'd0) ? next_lower_than_before : next_lower_than_held;
+
+    assign cut_kept[0] = next_waiting[0] && !(next_latest[0] && next_pair[0] >= pairs_done_next);
+    assign cut_kept[1] = next_waiting[1] && !(next_latest[1] && next_pair[1] >= pairs_done_next);
+
+    wire plain_blocked = (plain_kept != 2'b00 || coder_pending) && plain_lower;
+
     always @(posedge clk) begin
         if (reset) begin
             frame_blocked <= 1'b0;
+            cut_blocked   <= 1'b0;
         end else begin
-            frame_blocked <= (entry_valid != 2'b00 || coder_pending)
-                          && (cfg_latency < held_latency || cfg_line_cycles < held_line_cycles);
+            frame_blocked <= plain_blocked;
+            cut_blocked   <= cut_settled ? plain_blocked
+                           : (cut_kept != 2'b00 || coder_pending) && cut_lower;
         end
     end
 

@@ -21,6 +21,7 @@ module dwt_vert (
     input  wire [15:0] cfg_latency,
     input  wire        config_loaded,
     input  wire        frame_blocked,
+    input  wire        cut_blocked,
 
     output reg         frame_apply,
     output reg         step_enable,
@@ -40,6 +41,11 @@ module dwt_vert (
     output reg  [10:0] pair_start_index,
     output reg         start_abort,
     output reg  [10:0] start_abort_index,
+    output wire        abort_next,
+    output reg  [10:0] pairs_done,
+    output wire [10:0] pairs_done_next,
+    output wire        first_start_taken,
+    output wire        first_start_pending,
     output reg         event_cut_frame,
     output reg         event_latency_rejected
 );
@@ -158,11 +164,15 @@ module dwt_vert (
         end
     end
 
+    // A frame start that cuts the frame in progress is judged on the start
+    // queue as that cut leaves it
+    wire start_blocked = in_frame ? cut_blocked : frame_blocked;
+
     wire width_allowed = ~flush_active | width_same;
-    wire frame_allowed = cfg_enable & config_loaded & latency_legal & ~frame_blocked & width_allowed;
+    wire frame_allowed = cfg_enable & config_loaded & latency_legal & ~start_blocked & width_allowed;
     wire start_frame       = track_frame_start & frame_allowed;
     wire reject_frame      = track_frame_start & cfg_enable & config_loaded
-                           & (~latency_legal | (frame_blocked & width_allowed));
+                           & (~latency_legal | (start_blocked & width_allowed));
 
     wire start_line    = in_frame & line_complete & track_line_start & ~line_early
                        & ~track_frame_start & ~track_error;
@@ -612,7 +622,6 @@ module dwt_vert (
     reg [3:0]  drain_count;
     reg        output_flush;
     reg        normal_open;
-    reg [10:0] pairs_done;
 
     // A FIFO reset between lines waits until the pair of the complete line
     // has left, because every word of that line left the FIFO before it.
@@ -636,6 +645,12 @@ module dwt_vert (
     wire first_now   = flush_step ? flush_stage[7][3] : pipe[8][PIPE_FIRST];
     wire last_now    = flush_step ? flush_stage[7][4] : pipe[8][PIPE_LAST];
     wire drain_now   = (drain_count != 4'd0) & ~(cut_frame & ~output_flush);
+
+    // pairs_done_next leaves out the clear at a frame start, which the start
+    // check does not need
+    wire pair_finished = ~step_now & drain_now & (drain_count == 4'd1) & ~output_flush;
+
+    assign pairs_done_next = pairs_done + {10'd0, pair_finished};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -668,8 +683,8 @@ module dwt_vert (
                 drain_count <= drain_count - 4'd1;
                 if ((drain_count == 4'd1) & ~output_flush) begin
                     normal_open <= 1'b0;
-                    pairs_done  <= pairs_done + 11'd1;
                 end
+                pairs_done <= pairs_done_next;
             end else begin
                 step_enable <= 1'b0;
                 step_column <= 1'b0;
@@ -725,6 +740,10 @@ module dwt_vert (
     reg        pair_start_pending;
     reg [10:0] pair_start_pending_index;
 
+    assign abort_next          = cut_frame | flush_cut;
+    assign first_start_taken   = start_frame;
+    assign first_start_pending = pair_start_pending & (pair_start_pending_index == 11'd0);
+
     always @(posedge clk) begin
         if (reset) begin
             pair_start_pending     <= 1'b0;
@@ -737,13 +756,13 @@ module dwt_vert (
             pair_start_pending     <= pair_start_now;
             line_pair_start        <= pair_start_pending;
             pair_abort             <= cut_frame & normal_open;
-            start_abort            <= cut_frame | flush_cut;
-            event_cut_frame        <= cut_frame | flush_cut;
+            start_abort            <= abort_next;
+            event_cut_frame        <= abort_next;
             event_latency_rejected <= reject_frame;
         end
         pair_start_pending_index <= pair_start_now_index;
         pair_start_index         <= pair_start_pending_index;
-        if (cut_frame | flush_cut) begin
+        if (abort_next) begin
             start_abort_index <= pairs_done;
         end
     end

@@ -212,6 +212,12 @@ module venc #(
     wire        event_cut_frame;
     wire        event_latency_rejected;
     wire        frame_blocked;
+    wire        cut_blocked;
+    wire        abort_next;
+    wire [10:0] pairs_done;
+    wire [10:0] pairs_done_next;
+    wire        first_start_taken;
+    wire        first_start_pending;
 
     dwt_vert u_dwt_vert (
         .clk                    (core_clock),
@@ -230,6 +236,7 @@ module venc #(
         .cfg_latency            (cfg_latency),
         .config_loaded          (config_loaded),
         .frame_blocked          (frame_blocked),
+        .cut_blocked            (cut_blocked),
         .frame_apply            (frame_apply),
         .step_enable            (step_enable),
         .step_column            (step_column),
@@ -248,6 +255,11 @@ module venc #(
         .pair_start_index       (pair_start_index),
         .start_abort            (start_abort),
         .start_abort_index      (start_abort_index),
+        .abort_next             (abort_next),
+        .pairs_done             (pairs_done),
+        .pairs_done_next        (pairs_done_next),
+        .first_start_taken      (first_start_taken),
+        .first_start_pending    (first_start_pending),
         .event_cut_frame        (event_cut_frame),
         .event_latency_rejected (event_latency_rejected)
     );
@@ -656,28 +668,34 @@ module venc #(
     );
 
     cs_out u_cs_out (
-        .clk               (core_clock),
-        .reset             (core_reset),
-        .scan_enable       (scan_en),
-        .cfg_latency       (cfg_latency),
-        .cfg_line_cycles   (cfg_line_cycles),
-        .line_pair_start   (line_pair_start),
-        .pair_start_index  (pair_start_index),
-        .pair_start_slot   (pair_start_slot),
-        .start_abort       (start_abort),
-        .start_abort_index (start_abort_index),
-        .coder_pending     (coder_pending),
-        .word_valid        (word_valid),
-        .word_data         (word_data),
-        .word_first        (word_first),
-        .cs_data           (cs_data),
-        .cs_valid          (cs_valid),
-        .cs_precinct_start (cs_precinct_start),
-        .start_pulse       (start_pulse),
-        .start_pair        (start_pair),
-        .start_slot        (start_slot),
-        .frame_blocked     (frame_blocked),
-        .start_taken_back  (start_taken_back)
+        .clk                 (core_clock),
+        .reset               (core_reset),
+        .scan_enable         (scan_en),
+        .cfg_latency         (cfg_latency),
+        .cfg_line_cycles     (cfg_line_cycles),
+        .line_pair_start     (line_pair_start),
+        .pair_start_index    (pair_start_index),
+        .pair_start_slot     (pair_start_slot),
+        .start_abort         (start_abort),
+        .start_abort_index   (start_abort_index),
+        .abort_next          (abort_next),
+        .abort_next_index    (pairs_done),
+        .pairs_done_next     (pairs_done_next),
+        .first_start_taken   (first_start_taken),
+        .first_start_pending (first_start_pending),
+        .coder_pending       (coder_pending),
+        .word_valid          (word_valid),
+        .word_data           (word_data),
+        .word_first          (word_first),
+        .cs_data             (cs_data),
+        .cs_valid            (cs_valid),
+        .cs_precinct_start   (cs_precinct_start),
+        .start_pulse         (start_pulse),
+        .start_pair          (start_pair),
+        .start_slot          (start_slot),
+        .frame_blocked       (frame_blocked),
+        .cut_blocked         (cut_blocked),
+        .start_taken_back    (start_taken_back)
     );
 
     // ========================================================================

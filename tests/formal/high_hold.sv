@@ -20,7 +20,8 @@ module high_hold (
     input  wire [15:0] cfg_line_cycles,
     input  wire [15:0] cfg_latency,
     input  wire        config_loaded,
-    input  wire        frame_blocked
+    input  wire        frame_blocked,
+    input  wire        cut_blocked
 );
 
     // ------------------------------------------------------------------------
@@ -57,6 +58,7 @@ module high_hold (
         .cfg_latency            (cfg_latency),
         .config_loaded          (config_loaded),
         .frame_blocked          (frame_blocked),
+        .cut_blocked            (cut_blocked),
         .frame_apply            (),
         .step_enable            (step_enable),
         .step_column            (step_column),
@@ -75,6 +77,11 @@ module high_hold (
         .pair_start_index       (),
         .start_abort            (),
         .start_abort_index      (),
+        .abort_next             (),
+        .pairs_done             (),
+        .pairs_done_next        (),
+        .first_start_taken      (),
+        .first_start_pending    (),
         .event_cut_frame        (),
         .event_latency_rejected ()
     );

@@ -81,6 +81,7 @@ module dwt_vert_tb;
         .cfg_latency            (cfg_latency),
         .config_loaded          (config_loaded),
         .frame_blocked          (1'b0),
+        .cut_blocked            (1'b0),
         .frame_apply            (frame_apply),
         .step_enable            (step_enable),
         .step_column            (step_column),

@@ -15,6 +15,13 @@ if {$::env(ECO_MODE) eq "func"} {
   unset_case_analysis [get_ports scan_en]
 } else {
   read_sdc $::env(SDC_SHIFT)
+
+  # The sign-off takes its own reference register for the scan ports, the
+  # one nearest the mean arrival on its own extraction, and it can lie 5 to
+  # 10 ps from the one taken here. The scan ports are repaired against 20 ps
+  # more hold, which their 10 ns period pays for.
+  set_input_delay  {*}$outside -min -20.0 [get_ports scan_in*]
+  set_output_delay {*}$outside -min -20.0 [get_ports scan_out*]
 }
 set_propagated_clock [all_clocks]
 set_layers

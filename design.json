@@ -101,7 +101,7 @@
       "+test=geometry",
       "+test=overflow",
       "+test=slack",
-      "+test=early_lines",
+      "+test=early_lines,cut_lowering",
       "+test=pred_order,wb_drain,aresetn_alone",
       "+test=rate_lowered,odd_pairs,vin_reset_cut,vin_reset_edge"
     ]

@@ -406,9 +406,32 @@ of release 1.3.
           that starts frame f+1 (W 256, H 16, LC 384,                 concerns that frame alone: its start is refused and
           LATENCY 1,216): the cut of f+1 reaches cs_out               no waiting start is dropped. Waiting starts and the
           in the cycle of its first t0 and is judged                  last fired start are matched by whether they belong
-          against frame f, whose last start is dropped.               to the latest frame, and the held LINE_CYCLES and
-          That precinct is coded 12,331 cycles late at                LATENCY come only from a first t0 that is not
-          the coarsest candidate, frame f+2 sends                     refused (cs_out; specification 2.2 and 10.2)
-          nothing, and a write-back is issued while the
-          reconstruction read of its address is owed
+          against frame f, whose last start is dropped.               to the latest frame. The held LINE_CYCLES and
+          That precinct is coded 12,331 cycles late at                LATENCY are those of the latest frame whose first t0
+          the coarsest candidate, frame f+2 sends                     was not refused, or of the frame before it once that
+          nothing, and a write-back is issued while the               frame is cut from pair 0 on (cs_out; specification
+          reconstruction read of its address is owed                  2.2 and 10.2)
+   =====  ===============================================  =========  ====================================================  ==============
+
+8. Fault of release 1.3 found at its ports
+==========================================
+
+Release 1.3 was simulated at its ports in the same way, and one fault was
+found that skips a frame that the interface description says is encoded.
+Release 1.4 mends it at its cause, in a new layout. Its run fails on the RTL
+of release 1.3 and passes on that of release 1.4.
+
+.. table:: Fault of release 1.3
+
+   =====  ===============================================  =========  ====================================================  ==============
+   Item   Failing case                                     Severity   Fix in release 1.4                                    Run
+   =====  ===============================================  =========  ====================================================  ==============
+   RF-18  W 192, H 14, LC 583, LATENCY 1,974: frame f+1    serious    a frame start is judged on the start queue and held   cut_lowering
+          at LATENCY 2,076 sends line 0 alone, and the                values as they stand after every cut that reaches
+          start of frame f+2, LC + 1 cycles later and                 cs_out up to the cycle after the decision, its own
+          back at 1,974, is decided before its own cut of             column's cut included. The waiting starts that a cut
+          f+1 reaches cs_out. It is judged against f+1's              drops do not count, and after a cut from pair 0 on
+          LATENCY and queued start and skipped with                   the values of the frame before are compared (cs_out,
+          LATENCY_REJECTED, while frame f's last precinct             dwt_vert; specification 2.2)
+          waits
    =====  ===============================================  =========  ====================================================  ==============

@@ -1831,6 +1831,7 @@ module venc_tb;
   `include "venc_tb_memory.svh"
   `include "venc_tb_config.svh"
   `include "venc_tb_edge.svh"
+  `include "venc_tb_cut.svh"
 
   // ==========================================================================
   // Joined runs
@@ -1999,6 +2000,7 @@ module venc_tb;
     clear_memory();
     clear_config();
     clear_edge();
+    clear_cut();
 
     // Reset lengths
     core_reset_cycles = 1024;
@@ -2073,6 +2075,7 @@ module venc_tb;
   initial forever begin wait (part_request == 19); run_odd_pairs();      part_finished = 1; wait (part_request != 19); end
   initial forever begin wait (part_request == 20); run_vin_reset_cut();  part_finished = 1; wait (part_request != 20); end
   initial forever begin wait (part_request == 21); run_vin_reset_edge(); part_finished = 1; wait (part_request != 21); end
+  initial forever begin wait (part_request == 22); run_cut_lowering();   part_finished = 1; wait (part_request != 22); end
 
   function automatic int run_number(input string name);
     case (name)
@@ -2098,6 +2101,7 @@ module venc_tb;
       "odd_pairs":      return 19;
       "vin_reset_cut":  return 20;
       "vin_reset_edge": return 21;
+      "cut_lowering":   return 22;
       default:          return -1;
     endcase
   endfunction

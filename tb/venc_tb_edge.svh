@@ -14,6 +14,7 @@
   typedef struct {
     int frame;
     int index;
+    int latency;
   } edge_start_t;
 
   bit          edge_watch        = 0;
@@ -21,7 +22,6 @@
   longint      edge_line_cycles [longint];
   int          edge_line         = 0;
   edge_start_t edge_starts [$];
-  int          edge_latency      = 0;
   bit          edge_offset_known = 0;
   int          edge_offset       = 0;
   int          edge_spread_low   = 0;
@@ -63,7 +63,7 @@
         int offset;
         start = edge_starts.pop_front();
         line  = longint'(start.frame) * 4096 + 2 * start.index;
-        offset = int'(core_cycle - edge_line_cycles[line]) - edge_latency;
+        offset = int'(core_cycle - edge_line_cycles[line]) - start.latency;
         if (!edge_offset_known) begin
           edge_offset_known = 1;
           edge_offset = offset;
@@ -180,7 +180,6 @@
       core_reset_between_segments();
     setup_clocks(c);
     clear_edge();
-    edge_latency = c.latency;
     last = c.precincts() - 1;
 
     // Expected precincts and start times
@@ -193,7 +192,7 @@
           frame_rules(f, 0, 0, 24'(c.band_mode));
           /* verilator unroll_disable */
           for (int n = 0; n < kept; n++)
-            edge_starts.push_back('{frame: f, index: n});
+            edge_starts.push_back('{frame: f, index: n, latency: c.latency});
         end
         continue;
       end
@@ -203,7 +202,7 @@
         frame_rules(f, 0, 0, 24'(c.band_mode));
       /* verilator unroll_disable */
       for (int n = 0; n <= last; n++)
-        edge_starts.push_back('{frame: f, index: n});
+        edge_starts.push_back('{frame: f, index: n, latency: c.latency});
     end
     foreach (expected[i])
       if (stall == 0 && expected[i].frame == frame - 1 && expected[i].index == last) begin

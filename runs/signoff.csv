@@ -2,19 +2,19 @@ name,figure,value
 venc,bench_coefficients_per_cycle,2.002
 venc,bench_traffic_end_ns,63888
 venc,bench_traffic_start_ns,8848
-venc,cell_area_um2,14663.1
+venc,cell_area_um2,14668.9
 venc,core_area_um2,70323.6
 venc,die_area_um2,70323.6
-venc,excepted_endpoints,7310
+venc,excepted_endpoints,7312
 venc,exceptions,24
-venc,hold_slack_ns,0.010073
+venc,hold_slack_ns,0.009814
 venc,max_delays_ns,17.6228
 venc,period_ns,0.8888
-venc,power_mw,78.7374
-venc,setup_slack_ns,0.0212
-venc,synth_cells,63048
-venc,timed_endpoints,108621
-venc,wire_length_um,726404
+venc,power_mw,79.044
+venc,setup_slack_ns,0.049026
+venc,synth_cells,62930
+venc,timed_endpoints,108625
+venc,wire_length_um,711329
 venc_eco,bench_coefficients_per_cycle,2.002
 venc_eco,bench_traffic_end_ns,63888
 venc_eco,bench_traffic_start_ns,8848

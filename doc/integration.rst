@@ -20,12 +20,12 @@ east edge, the frame-store bridge on the north edge, and registers, clocks,
 resets and test on the south edge.
 
 Every figure below names the run that made it. Sections 1 to 6 describe
-release 1.0, commit bb2bae5, signed off by run release-1.0. Release 1.3 is a
+release 1.0, commit bb2bae5, signed off by run release-1.0. Release 1.4 is a
 new layout of the mended RTL inside release 1.0's outline, with every signal
 pin where release 1.0 has it (flow/pins_1.0.txt, read by the floorplan), and
 section 7 gives what it changes for the chip. Releases 1.1 (an engineering
-change on release 1.0's layout that was not signed off) and 1.2 are replaced
-by release 1.3.
+change on release 1.0's layout that was not signed off), 1.2 and 1.3 are
+replaced by release 1.4.
 
 1.2 Outline
 -----------
@@ -681,19 +681,19 @@ hold for any mean arrival of scan_clk at the flops up to 1,500 ps, which was
 not measured (section 2.3). The file has no capture procedure and no
 patterns, because the capture mode was not timed (section 5.2).
 
-7. Release 1.3
+7. Release 1.4
 ==============
 
-Release 1.3 mends seven faults of the RTL of releases 1.0 to 1.2 (Ravenna-VENC
-design review record, sections 6 and 7) and carries the change of release 1.1
+Release 1.4 mends eight faults of the RTL of releases 1.0 to 1.3 (Ravenna-VENC
+design review record, sections 6 to 8) and carries the change of release 1.1
 for finding RF-7. It is a new layout inside release 1.0's outline, with every
 signal pin where release 1.0 has it. The chip sees the differences in the
 following table.
 
-.. table:: What release 1.3 changes for the chip
+.. table:: What release 1.4 changes for the chip
 
    ======================  ==================================================
-   Item                    Release 1.3 against release 1.0
+   Item                    Release 1.4 against release 1.0
    ======================  ==================================================
    Outline and pins        the same die (384.156 x 183.06 um) and the same
                            place, layer and shape for each of the 720 signal
@@ -704,18 +704,19 @@ following table.
                            cycles cut the frame (CUT_FRAME); a frame start
                            that lowers LINE_CYCLES or LATENCY while a
                            precinct of the frame before is pending is
-                           skipped (LATENCY_REJECTED); a clk_vin reset cuts
-                           the frame at once, and one at a frame's first
-                           word cuts that frame alone; axi_aresetn alone
-                           makes the next frame intra, and prediction works
-                           again from the frame after (interface
-                           description, sections 2.2 and 2.4, specification
-                           10.2)
+                           skipped (LATENCY_REJECTED), judged after the cut
+                           that the frame start itself makes; a clk_vin
+                           reset cuts the frame at once, and one at a
+                           frame's first word cuts that frame alone;
+                           axi_aresetn alone makes the next frame intra, and
+                           prediction works again from the frame after
+                           (interface description, sections 2.2 and 2.4,
+                           specification 10.2)
    Bridge                  write acceptance while a precinct is coded, as
                            section 2.1 gives it (row Bridge)
    Configuration rules     none beyond the interface description; the rules
                            for RF-8 and RF-10 are gone
-   Timing, offsets,        new figures of the new layout (run release-1.3);
-   scan chains, power      the chains keep their ports and number but not
-                           their cells
+   Timing, offsets,        new figures of the new layout (runs record-15
+   scan chains, power      and own-14); the chains keep their ports and
+                           number but not their cells
    ======================  ==================================================

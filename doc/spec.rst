@@ -895,8 +895,8 @@ utilisation of 52.95%, the rounding to whole sites and rows taking the rest
 (run route-9). That outline and its signal pins are frozen: later releases
 keep the 678 rows of 7,114 sites and place each pin where release 1.0 has it
 (flow/pins_1.0.txt), so the die and the pins stay the same for the chip.
-Release 1.3 starts at 53.13%, from 13,261 um2 of cells after scan (run
-own-12).
+Release 1.4 starts at 53.13%, from 37,360 um2 of cells after scan, taps and
+macros (run own-13).
 The figures of each run are in the run records. The cells come in the LVT, RVT and SLVT flavours,
 and SLVT cells are at most 25% of the instances.
 

@@ -83,6 +83,16 @@ detailed routing. The area is that of the cells and macros.
    release-1.3  a30c5ab    sign-off, PASS   +21.2     0         +10.1     --        0      38,555      release-1.3.rst
                            --release; make
                            exit 0
+   route-13     6495185    GDS              +44.7     0         +10.1     --        0      38,769      record-14.rst
+   own-13       6495185    own checks,      --        --        --        --        --     38,769      record-14.rst
+                           PASS
+   record-14    36d2482    sign-off,        --        --        -5.8      --        --     38,769      record-14.rst
+                           slack FAIL,
+                           stopped
+   route-14     8d9917e    GDS              +44.7     0         +10.1     --        0      38,771      record-14.rst
+   own-14       2947702    own checks,      --        --        --        --        --     38,771      record-14.rst
+                           PASS
+   record-15    2947702    sign-off, PASS   +49.0     0         +9.8      --        0      38,771      record-14.rst
    ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -223,3 +233,12 @@ with the sign-off command under ``--release``: SIGNOFF PASS with 31 checks,
 the six planted faults caught and the record check within 2%, and every part
 of ``make signoff`` passing (exit 0). Its layout is byte for byte that of
 route-12. It is release 1.3 (release-1.3.rst).
+
+Run route-13 is the layout of release 1.4's RTL (the mend of RF-18),
+own-13 the own checks on it, and record-14 the sign-off command on it,
+stopped after its slack check failed hold in shift at a scan input by 5.8
+ps. Run route-14 is the same layout with the shift repair's margin at the
+scan ports, own-14 its own checks and record-15 the sign-off command with
+--record on it (SIGNOFF PASS, 29 checks, not a release run). Route-13 and
+route-14 slacks are the flow's own timing, and the record-14 hold figure is
+that of shift at SS (record-14.rst).

@@ -716,7 +716,7 @@ following table.
                            section 2.1 gives it (row Bridge)
    Configuration rules     none beyond the interface description; the rules
                            for RF-8 and RF-10 are gone
-   Timing, offsets,        new figures of the new layout (runs record-15
-   scan chains, power      and own-14); the chains keep their ports and
-                           number but not their cells
+   Timing, offsets,        new figures of the new layout (run release-1.4);
+   scan chains, power      the chains keep their ports and number but not
+                           their cells
    ======================  ==================================================

@@ -93,6 +93,9 @@ detailed routing. The area is that of the cells and macros.
    own-14       2947702    own checks,      --        --        --        --        --     38,771      record-14.rst
                            PASS
    record-15    2947702    sign-off, PASS   +49.0     0         +9.8      --        0      38,771      record-14.rst
+   release-1.4  1002560    sign-off, PASS   +49.0     0         +9.8      --        0      38,771      release-1.4.rst
+                           --release; make
+                           exit 0
    ===========  =========  ===============  ========  ========  ========  ========  =====  ==========  ====================
 
 The offset table of the last layout is in offsets.rst, generated from the
@@ -242,3 +245,9 @@ scan ports, own-14 its own checks and record-15 the sign-off command with
 --record on it (SIGNOFF PASS, 29 checks, not a release run). Route-13 and
 route-14 slacks are the flow's own timing, and the record-14 hold figure is
 that of shift at SS (record-14.rst).
+
+Run release-1.4 is ``make signoff`` from a clean clone of commit 1002560,
+with the sign-off command under ``--release``: SIGNOFF PASS with 31 checks,
+the six planted faults caught and the record check within 2%, and every part
+of ``make signoff`` passing (exit 0). Its layout is byte for byte that of
+route-14. It is release 1.4 (release-1.4.rst).
